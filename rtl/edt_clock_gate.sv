@@ -1,0 +1,16 @@
+// Latch-based clock gate on the kit cell.
+module edt_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE(enable),
+    .CLK (clk),
+    .SCE (test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,23 @@
+// Reset synchronizer: asynchronous assertion, release after two clock edges.
+module edt_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic released;
+
+  edt_sync #(
+    .WIDTH(1)
+  ) u_sync (
+    .clk  (clk),
+    .rst_n(rst_n_in),
+    .d    (1'b1),
+    .q    (released)
+  );
+
+  // Scan drives the reset pin directly, so the synchronizer is bypassed in test mode.
+  assign rst_n_out = test_mode ? rst_n_in : released;
+
+endmodule
