@@ -387,6 +387,9 @@ A descriptor that would start a new stream is accepted only when all of the foll
 * the output FIFO has room for every record in flight and for this one and a possible partner.
 
 A descriptor that joins is accepted in the look-ahead cycle described above.
+Because ``tag_ready`` comes from a flip-flop, it is high in the look-ahead cycle whatever descriptor is then offered.
+A descriptor accepted in that cycle that does not join A becomes the first descriptor of the next stream, and the first two conditions above do not apply to it.
+Its stream starts after A's stream, once samples t to t+9 are written, and has its own look-ahead cycle in the cycle before its first read.
 An expired descriptor is accepted at once whenever the FIFO has room, and gives its record without a read.
 The misaligned status does not delay acceptance.
 

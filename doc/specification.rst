@@ -1,0 +1,683 @@
+Pornic-EDT specification
+========================
+
+Pornic-EDT measures, for every electron that the tagger reports, the calorimeter energy in an 8-sample window from the electron's sample time.
+It flags the electron when that energy falls short of the tagger's expected energy by more than a programmable threshold.
+The engine runs at 120 MHz in IHP SG13G2 and sustains one isolated electron every 8 core cycles.
+
+The design is one sector partition, hardened once and placed four times (one per ECAL quadrant), under a top level that holds the window arbiter, the sector combine, the weight split and the output.
+Ports, formats, arithmetic, arbiter rules and resets are specified in the Pornic-EDT interface note.
+This note covers the architecture, the pipeline, the clocks and the physical plan.
+Sizes marked as estimates come from the plan and are corrected by the first synthesis count and the first placement.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contains
+   * - (top)
+     - ``edt_top``
+     - window arbiter, four-sector combine, weight split, deficit compare, output FIFO, top ring segment
+   * - ``u_sector0`` to ``u_sector3``
+     - ``edt_sector``
+     - sample capture and write, write time synchronizer, live flag, read pipeline, gain lanes, tap lanes, sector ring segment
+   * - ``u_sector*/u_ram0`` to ``u_ram3``
+     - ``edt_sample_ram``
+     - one ``RM_IHPSG13_2P_512x32_c2_bm_bist`` each, four cells of 8 bits per word
+   * - ``u_weight_ram``
+     - ``edt_weight_ram``
+     - one ``RM_IHPSG13_1P_256x16_c2_bm_bist``, the weight table
+
+Clock gates use ``edt_clock_gate`` (on ``sg13g2_slgcp_1``), and synchronizers use ``edt_sync`` and ``edt_reset_sync``.
+Every SRAM is used through its wrapper, which ties the BIST inputs off, ties ``*_DLY`` to 1 as the datasheet requires and holds the bit masks at all ones.
+
+Data flow
+---------
+
+Sample write
+^^^^^^^^^^^^
+
+Each sector registers its 128-bit frame and its valid at the south pins on ``clk_fe``.
+The write time starts at 0 on the first valid frame after reset and then advances on every ``clk_fe`` cycle, so a missing frame writes a word of zeros and keeps the addresses in step with the crossings.
+The boards begin valid frames on a common crossing, which is also sample time 0 for the tagger, so the four sectors agree without depending on the phase of their reset synchronizers.
+Address bits [8:0] select one word in all four sample macros (port A), and 512 words at 25 ns hold 12.8 us of history.
+
+Write time crossing
+^^^^^^^^^^^^^^^^^^^
+
+The macros carry the data into ``clk_core``.
+Only the write time crosses in logic. It is Gray coded in ``clk_fe`` and passed through a two-stage synchronizer inside the partition, so every partition output to the top is in ``clk_core``.
+The arbiter reads only samples that the synchronized write time shows as written, and an address is rewritten only 512 samples later, past the expiry guard.
+The partition also reports whether its stream is live and a one-cycle restart pulse, which the top turns into the misaligned mark.
+
+Window arbiter
+^^^^^^^^^^^^^^
+
+Descriptors arrive in sample-time order.
+The arbiter starts a stream one cycle after accepting its first descriptor A and uses that cycle to look at the port.
+A descriptor B offered then joins A when the two windows overlap (time difference 0 to 7), and one stream covers the union of 8 to 15 samples.
+The decision rests on sample times alone, which the tagger contract makes possible.
+
+A stream is started only once samples t to t+9 of its first descriptor are written in every live sector.
+The two extra samples make sure that a partner of sample time up to t+7 is already at the port.
+A descriptor that would start a new stream is accepted only when its first read can be issued within 5 edges of its acceptance.
+Other descriptors wait at the port, where the tagger holds them, so no accepted electron waits behind another whose samples are still to come.
+
+One read address goes to all four sectors in lockstep on every cycle in which the next sample is written in every live sector.
+Each read carries the lane flags of window A and window B (lane on, tap index).
+Expiry is tested on every cycle, on the offered descriptor and on every accepted one not yet read, and the result is kept.
+
+Sector datapath
+^^^^^^^^^^^^^^^
+
+Read data is registered directly at the macros' ``B_DOUT`` pins, with no logic ahead of that register, because the read access is 6.6 ns at the slow corner.
+Each of the 16 cells then passes a gain multiplier with truncated product and a noise threshold.
+A 16-input adder tree gives the sector sum of the sample.
+Two tap lanes multiply that sum by the tap of the sample's position in window A and in window B, and accumulate it into four accumulators (A exclusive, A shared, B exclusive, B shared).
+
+Combine and weight split
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+When B joins, the time separation and the energy-ratio code of the two expected energies are known, so the weight is read from the table while the window is still being read.
+No table access lies after the last sample.
+When a lane's window ends, the top adds the four sectors' accumulators of that lane and applies the split.
+An electron's energy depends on its own 8 samples only, so its record never waits for its partner's window.
+Both lanes can end in one cycle (time difference 0), so the combine and the split have one path per lane.
+
+Deficit and output
+^^^^^^^^^^^^^^^^^^
+
+The deficit compare writes each record into the output stage, and records leave in acceptance order through a FIFO that takes two records in one cycle.
+The arbiter issues a window only when the FIFO has room for every record in flight, so the read pipeline never stalls.
+``trig_ready`` drives only the output register's load enable and the FIFO read pointer, which fits the 2.68 ns that the 5.4 ns budget leaves.
+
+Pipeline and latency
+--------------------
+
+The stage table counts edges from the acceptance of a stream's first descriptor at edge 0.
+A record is transferred 13 edges after the read address of its window's last sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - level
+   * - 0
+     - descriptor accepted into the port register
+     - top
+   * - 1
+     - look-ahead, a partner offered now is accepted
+     - top
+   * - 2
+     - arbiter read address register
+     - top
+   * - 3
+     - partition read command register
+     - sector
+   * - 4
+     - macros sample the address
+     - sector
+   * - 5
+     - read data register at ``B_DOUT``
+     - sector
+   * - 6, 7
+     - gain multiplier, then noise threshold
+     - sector
+   * - 8
+     - 16-cell adder tree
+     - sector
+   * - 9, 10
+     - tap multiply, then accumulate into the ``sum_*`` output register
+     - sector
+   * - 11
+     - four-sector sum of the ending lane
+     - top
+   * - 12, 13
+     - split multiply
+     - top
+   * - 14
+     - deficit compare into the output stage
+     - top
+   * - 15
+     - transfer with ``trig_ready`` high
+     - top
+
+For an isolated electron the last address is at edge 9, so the record leaves at edge 22.
+
+Backlog
+^^^^^^^
+
+With every sample written long before, the latency of a record is counted from its own acceptance.
+The pair cases use a time difference of 7, which gives the longest stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - accepted at edge
+     - read addresses
+     - transfers at edge
+     - latency (cycles)
+   * - isolated A
+     - A 0
+     - 2 to 9
+     - A 22
+     - 22
+   * - merged pair A, B
+     - A 0, B 1
+     - 2 to 16
+     - A 22, B 29
+     - 22, 28
+   * - C behind the pair
+     - C 12
+     - 17 to 24
+     - C 37
+     - 25
+   * - pair C, D behind the pair
+     - C 12, D 13
+     - 17 to 31
+     - C 37, D 44
+     - 25, 31
+   * - C offered in A's look-ahead, not joining
+     - A 0, C 1
+     - A 2 to 9, C 10 to 17
+     - A 22, C 30
+     - 22, 29
+
+C behind the pair is accepted at edge 12, the earliest edge from which its first read at edge 17 lies within 5 edges.
+The worst backlog case is the second electron of a pair whose stream starts 5 edges after acceptance, at 31 cycles.
+At time difference 0 both lanes end together, A leaves at edge 22 and B at edge 23.
+
+The last row follows from ``tag_ready`` being a flip-flop.
+It is high in the look-ahead cycle whatever is offered, so a descriptor that does not join is accepted there and starts the next stream.
+That stream gets its own look-ahead cycle in the cycle before its first read, and a partner accepted there leaves at most 28 cycles after its acceptance.
+
+Live traffic
+^^^^^^^^^^^^
+
+In live traffic the descriptor waits at the port for its samples.
+We count from L, the first ``clk_core`` edge after the ``clk_fe`` edge that wrote sample t+7 in the last sector to write it.
+Sample t+9 is written two samples (six core periods) later, and the synchronized write time shows it by the third core edge after that write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - sample t+7 written
+     - L
+   * - first core edge after sample t+9 is written
+     - L+6
+   * - synchronized write time shows t+9
+     - L+8 at the latest
+   * - ``tag_ready`` register set
+     - L+9
+   * - A accepted
+     - L+10
+   * - look-ahead
+     - L+11
+   * - read addresses t to t+7
+     - L+12 to L+19
+   * - A transferred
+     - L+32
+
+By the interface note's definition the latency runs from acceptance and is 22 cycles.
+Counted from the last write, as the tagger sees it, the record leaves 32 cycles after L.
+That meets the specification's limit of 32 cycles with no edge to spare, so no stage can be added to the acceptance path, the read pipeline or the output without breaking it.
+A frequency offset between ``clk_fe`` and ``clk_core`` does not add an edge, because the third synchronizer edge already covers a write that just misses a core edge.
+
+A partner B at time difference 7 is accepted at L+11 and its last sample is written 21 core periods after L.
+The stream reads sample by sample as the writes arrive, so B's last address is at L+26 and B leaves at L+39, 18 cycles after its own last write.
+An electron whose acceptance is also held by the 5-edge rule leaves at most 25 cycles after acceptance.
+
+Throughput
+----------
+
+``GAIN_LANES`` is the number of gain multipliers in each sector.
+At 16 every word passes the gain stage in one cycle, so a stream reads one sample per cycle.
+Isolated electrons in backlog then issue back to back every 8 cycles, which is 15 M electrons/s at 120 MHz, and a merged pair costs the number of samples in its union.
+The look-ahead cycle overlaps the previous stream and costs no read cycle.
+
+At 8 lanes each word takes two cycles and an isolated electron 16.
+A 15-sample pair then needs 30 read cycles, so its second record leaves 43 cycles after acceptance and misses the limit of 32.
+``GAIN_LANES`` therefore stays at 16, and the first synthesis count corrects the planned partition size instead.
+
+Configuration
+-------------
+
+The ring is a serial path on ``clk_cfg`` through the top segment and then ``u_sector0`` to ``u_sector3``.
+Its bit order and contents are in the interface note.
+Each segment launches its output on the falling edge of ``clk_cfg``, which gives every hop between instances half a period of hold margin whatever the skew between their trees.
+
+The update toggle is synchronized into ``clk_core`` once, at the top.
+The first stream to start after the update is seen carries a load flag on its first read, and each stage of the four sectors and of the top switches to the held values when that read reaches it.
+All sectors therefore switch on the same window, and no window mixes old and new values.
+A weight-table write takes the first cycle without a table read and does not wait for a stream.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - count
+     - size (um)
+     - ports
+   * - ``u_sector*/u_ram*``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 16
+     - 685.49 x 219.77
+     - A written on ``clk_fe``, B read on ``clk_core``
+   * - ``u_weight_ram``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 1
+     - 236.8 x 118.78
+     - ``clk_core``
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in ``func``
+     - period in ``shift``
+     - source
+   * - ``clk_core``
+     - 8.333 ns
+     - 40 ns
+     - clock pad, north edge
+   * - ``clk_fe0`` to ``clk_fe3``
+     - 25 ns
+     - 40 ns
+     - front-end board of each sector, south edge
+   * - ``clk_cfg``
+     - 100 ns
+     - 40 ns
+     - slow control, west edge
+
+The clocks are asynchronous to each other in ``func``.
+In ``shift`` every clock pin is driven from one 25 MHz tester source, so the SDC defines all clocks with one waveform and times them together.
+Every crossing keeps a bound of one ``clk_core`` period (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``), and no clock groups are used.
+SDC files are written one per level and mode.
+
+Every reset is active low, asserted asynchronously and released through a synchronizer in each domain of each instance.
+``test_mode`` bypasses the synchronizers.
+What each reset clears, its minimum length and the state cleared only under two resets together are given in the interface note, section Clocks and resets.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - sinks
+     - insertion
+     - skew
+   * - ``clk_core`` in the partition
+     - about 1,800 flops (estimate) and four ``B_CLK``
+     - 2.7 ns from the partition pin
+     - 0.6 ns
+   * - ``clk_fe`` in the partition
+     - capture and write registers, four ``A_CLK``
+     - 2.7 ns from the partition pin
+     - 0.6 ns
+   * - ``clk_core`` at the top
+     - top flops and the four partition pins
+     - 5.1 ns from the block pin to every register
+     - 0.8 ns across the block
+
+* The IHP fanout limit of 8 applies to the trees as well, and sets their depth.
+* The four ``B_CLK`` pins are hung on the register tree after it is built, about 0.3 ns early. This gives the 6.6 ns read access more time and helps hold at the read address pins.
+* ``A_CLK`` is placed early by as much as the skew target allows, to help hold at the write pins.
+* The top tree reaches each partition pin about 2.4 ns after the block pin, so that the partitions' 2.7 ns lands their registers at the same 5.1 ns as the top's own.
+* Clock gates sit on the gain pipeline, the tap lanes and the configuration copies.
+
+Port budgets count from the mean arrival of the clock at our own port registers, at each corner.
+At the top this is about 5.1 ns after the block pin, and the neighbours must clock their interface registers at that arrival (see the integration notes).
+
+Floorplan
+---------
+
+Every size in this section is an estimate until the first synthesis count and placement correct it.
+
+Partition
+^^^^^^^^^
+
+The four sample macros stand in one column on the west side, unrotated so that their ``Metal4`` supply pins cross the ``Metal5`` straps.
+From south to north they are ``u_ram0`` (FS), a pin band, ``u_ram1`` (N), ``u_ram2`` (FS), a pin band and ``u_ram3`` (N), so each band is shared by two macros whose pins face it and ``u_ram1`` and ``u_ram2`` stand back to back.
+A band carries about 175 live and 510 tied macro pins, so it holds only the macros' write and read registers, their hold cells and the tie cells.
+
+East of the column a strip of about 295 um holds the logic.
+The gain lanes are placed next to the east ends of the bands, where the read data leaves them, and the adder tree, tap lanes, accumulators and ring segment fill the rest of the strip.
+The sample capture registers lie along the south edge.
+The read command and the sums use pins on the north edge over the strip, and the ring pins sit on the west and east edges near the north corners.
+
+.. list-table:: Partition size
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+   * - four macros in one column
+     - 685.5
+     - 4 x 219.77 = 879.1
+   * - two pin bands
+     -
+     - 2 x 150 = 300
+   * - halos west and east of the column
+     - 2 x 10
+     -
+   * - logic strip
+     - 295
+     -
+   * - south capture rows, halos and north rows
+     -
+     - about 100
+   * - partition
+     - about 1,000
+     - about 1,280
+
+A band is 150 um between macro edges.
+Less two 10 um halos it leaves 130 x 685 um, or about 89,000 um2 of rows, for about 150 write and read data registers, the hold cells of 86 write pins and the tie cells.
+
+Utilization is standard-cell area over the placeable area, which is the core less the macros and their halos.
+The specification's limit is 52% in each partition after routing, measured by the project's floorplan check.
+
+.. list-table:: Partition area (estimate)
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - core, 1,000 x 1,280 um
+     - 1,280,000
+   * - four macros with 10 um halos, 705.5 x 239.8 um each
+     - 676,600
+   * - placeable area
+     - 603,400
+   * - standard cells at 52%
+     - 313,800
+   * - average per cell, at about 17,000 cells
+     - 18.5
+
+Block
+^^^^^
+
+The four partitions sit in sector order, west to east, above a strip of top rows along the south edge that holds the sample port buffers.
+A band along the north edge holds the top logic, with the weight table at the centre and its pins facing south.
+The tagger, trigger, core clock and test pins are on the north edge above the band, ``ring_in`` is on the west edge and ``ring_out`` on the east edge.
+
+.. list-table:: Block size (estimate)
+   :header-rows: 1
+
+   * - item
+     - width (um)
+     - height (um)
+   * - four partitions
+     - 4 x 1,000
+     - 1,280
+   * - three channels
+     - 3 x 30
+     -
+   * - west and east margins
+     - 2 x 20
+     -
+   * - south strip
+     -
+     - 15
+   * - channel under the band
+     -
+     - 20
+   * - north band
+     -
+     - 160
+   * - block
+     - 4,130
+     - 1,475
+
+The band height is set by the weight table with its halos (118.78 + 2 x 10 = 138.8 um) plus rows for the pins.
+Less the table and its halos, the band has about 625,000 um2, so the top's own logic of about 10,500 cells fills roughly 30% of it (estimate).
+The aspect ratio is 2.8:1.
+
+Power grid and IR drop
+----------------------
+
+The specification's limit of 3% static drop per rail is shared as 2.0% inside the partition and 1.0% at the top, because the two drops add.
+
+* The partition has ``Metal1`` rails, ``Metal5`` horizontal straps (also across the macros' ``Metal4`` pins) and ``TopMetal1`` vertical straps that are the partition's supply pins. Signals use ``Metal1`` to ``Metal5``.
+* The top has ``TopMetal1`` in the band and the channels, and ``TopMetal2`` horizontal straps over the whole block joined to the partitions' ``TopMetal1`` pins. Top signals use up to ``TopMetal1``.
+* The weight table's ``Metal4`` supply pins get a ``Metal5`` macro grid joined to the band's ``TopMetal1``.
+* The grid is fed from the ``TopMetal2`` strap ends at the west and east edges.
+
+With about 130 mA (estimate) drawn evenly along straps 4.13 mm long and fed at both ends, the worst drop is at the middle and equals I x R / 8, where R is the end-to-end resistance of all straps of one net.
+``TopMetal2`` has 0.0145 ohm per square, and the block is 1,475 um high.
+
+.. list-table:: ``TopMetal2`` drop per net
+   :header-rows: 1
+
+   * - straps
+     - cover
+     - total width (um)
+     - R (ohm)
+     - drop (mV)
+     - share of 1.2 V
+   * - kit default, 2.2 um every 75.6 um
+     - 2.9%
+     - 42.9
+     - 1.40
+     - 22.7
+     - 1.89%
+   * - at the floor
+     - 6.0%
+     - 88.5
+     - 0.68
+     - 11.0
+     - 0.92%
+   * - 6.0 um every 75.6 um
+     - 7.9%
+     - 117.1
+     - 0.51
+     - 8.3
+     - 0.69%
+
+The straps must cover at least 6% of the area for each net.
+At 6% the straps alone leave only 0.08% for the ``TopMetal1`` in the band and the vias down to the partitions, so we draw about 8% and let the sign-off IR check decide.
+
+Hold budget
+-----------
+
+The specification's limit on hold buffers is 10% of standard-cell area at each level, about 31,400 um2 in a partition.
+Hold is designed out by clock placement and latches wherever possible before any buffer is added.
+
+The macro inputs are the known hard case.
+A data pin needs 1.03 to 1.09 ns of hold at the slow corner, 0.63 ns at typical and 0.40 ns at fast, against a scan flop's clock-to-output of 0.32 to 0.44 ns at slow.
+The delay cell is ``sg13g2_dlygate4sd3_1`` (16.3 um2).
+
+.. list-table:: Write pin hold (Liberty values at light load, estimate)
+   :header-rows: 1
+
+   * - corner
+     - hold + 0.05 ns uncertainty
+     - flop clock-to-output
+     - short by
+     - short with ``A_CLK`` 0.3 ns early
+     - delay cell
+   * - slow
+     - 1.14 ns
+     - 0.32 ns
+     - 0.82 ns
+     - 0.52 ns
+     - 0.54 to 0.66 ns
+   * - typical
+     - 0.68 ns
+     - about 0.2 ns
+     - 0.48 ns
+     - 0.18 ns
+     - 0.35 to 0.42 ns
+   * - fast
+     - 0.45 ns
+     - about 0.13 ns
+     - 0.32 ns
+     - 0.02 ns
+     - 0.24 to 0.29 ns
+
+One or two delay cells per write pin close every corner.
+A partition has 172 write pins (address, data and enables of four macros), which gives 2,800 to 5,600 um2, or 0.9% to 1.8% of its cell area.
+The 44 read address and enable pins need about 0.85 ns at slow and get at most one cell each with the early ``B_CLK`` (about 700 um2).
+The rest of the 10% covers the tagger inputs (0.4 ns minimum delay), the ring hops and the lockup points in shift.
+
+Scan
+----
+
+Scan flops replace every flop before the grid is built, and chains are stitched by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - top ports
+   * - partition
+     - 4
+     - ``scan_in[3:0]``, ``scan_out[3:0]`` of the partition
+   * - top, own flops
+     - 2
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+   * - top, through the partitions
+     - 4
+     - ``scan_in[2+c]`` runs chain c of ``u_sector0`` to ``u_sector3`` in series to ``scan_out[2+c]``
+
+* Chains mix ``clk_fe``, ``clk_core`` and ``clk_cfg`` flops, with a lockup latch (``sg13g2_dllrq_1``) at every change of clock.
+* Every partition chain ends in a lockup latch, so the hop to the next partition has half a period of hold margin.
+* The ring output flop of each sector, launched on the falling edge, sits at a chain end behind a lockup latch.
+* No chain ends on the first stage of a synchronizer.
+* Shift is timed at 40 ns on all clocks in mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
+
+Scan ports are timed in ``shift`` with 16 ns maximum and 0 ns minimum input and output delay, as 40% of the period like the ring.
+``scan_en`` and ``test_mode`` are constant in each mode and set by case analysis.
+
+Partition port budgets
+----------------------
+
+The partition is signed off alone, so its ``clk_core`` ports get budgets derived from the top's wires.
+They count from the mean arrival of ``clk_core`` at the partition's port registers.
+The longest route runs from a register in the top's north band to the north pins of an end partition, up to about 2 mm of buffered wire at 0.25 to 0.35 ns/mm.
+
+.. list-table:: Top side of a ``clk_core`` port path, slow corner (estimate)
+   :header-rows: 1
+
+   * - item
+     - ``rd_*``
+     - ``sum_*``
+     - ``wr_*``
+   * - launch clock-to-output
+     - 0.45 ns
+     -
+     -
+   * - 2 mm of wire at 0.35 ns/mm
+     - 0.70 ns
+     - 0.70 ns
+     - 0.70 ns
+   * - repeaters, about 5
+     - 0.75 ns
+     - 0.75 ns
+     - 0.75 ns
+   * - top logic ahead of the capture register
+     -
+     - 2.0 ns (four-sector add)
+     - 1.6 ns (written-window compare)
+   * - capture setup
+     -
+     - 0.15 ns
+     - 0.15 ns
+   * - skew across the block
+     - 0.8 ns
+     - 0.8 ns
+     - 0.8 ns
+   * - sum
+     - 2.70 ns
+     - 4.40 ns
+     - 4.00 ns
+
+.. list-table:: Partition port budgets (mode ``func``)
+   :header-rows: 1
+
+   * - ports
+     - min
+     - max
+     - left inside the partition (8.333 ns less 0.25 ns)
+   * - ``rd_*`` inputs
+     - 0.3 ns
+     - 3.0 ns
+     - 5.08 ns to the pin register
+   * - ``sum_*`` outputs
+     - 0.3 ns
+     - 4.5 ns
+     - 3.58 ns from the accumulator register
+   * - ``wr_*`` outputs
+     - 0.3 ns
+     - 4.0 ns
+     - 4.08 ns from the synchronizer's last stage
+   * - ``fe_*`` inputs
+     - 1 ns
+     - 11 ns
+     - 13.75 ns of the 25 ns period
+   * - ``ring_*``
+     - 0 ns
+     - 40 ns
+     - see below
+
+* The minimum of 0.3 ns covers a fast-corner clock-to-output and the shortest buffered route. The top pads any path that its own skew would bring below it.
+* The ``fe_*`` budgets are the block's, because the south strip adds only a buffer and 15 um of wire, which the partition's internal slack covers and which only helps hold.
+* ``ring_out`` is launched on the falling edge and must reach the pin 40 ns before the next rising edge. ``ring_in`` is constrained from the falling edge of ``clk_cfg`` (``-clock_fall``), because the upstream segment launches there. Its 0 ns minimum then still leaves half a period of hold margin.
+
+Limits
+------
+
+These are the specification's limits.
+The sign-off limit files of the two levels carry the ones that the sign-off command measures, and the project's own scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+   * - clock
+     - ``clk_core`` 8.333 ns, ``clk_fe`` 25 ns, ``clk_cfg`` 100 ns, all 40 ns in ``shift``
+   * - corners
+     - setup at slow (1.08 V, 125 C) with OCV, hold at slow, typical and fast
+   * - uncertainty
+     - 250 ps setup, 50 ps hold
+   * - crossings
+     - at most one ``clk_core`` period
+   * - tagger and trigger ports
+     - 0.4 ns min, 5.4 ns max, in and out
+   * - sample ports
+     - 1 ns min, 11 ns max
+   * - ring ports
+     - 40 ns of 100 ns
+   * - ``clk_core`` trees
+     - 2.7 ns insertion and 0.6 ns skew in a partition, 5.1 ns from the block pin and 0.8 ns across the block
+   * - ``clk_fe`` trees
+     - 2.7 ns insertion, 0.6 ns skew
+   * - utilization
+     - 52% in each partition
+   * - channels
+     - 30 um at most between partitions
+   * - static IR drop
+     - 3% per rail, 2.0% in the partition and 1.0% at the top
+   * - hold buffers
+     - under 10% of standard-cell area at each level
+   * - latency
+     - 32 ``clk_core`` cycles
+   * - throughput
+     - 8 cycles per isolated electron
