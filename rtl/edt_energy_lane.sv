@@ -1,0 +1,227 @@
+// One lane of the top datapath: four-sector sum, weight split and deficit compare.
+module edt_energy_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // JOB FROM THE ARBITER
+  input  logic        job_valid,
+  input  logic [3:0]  job_slot,
+  input  logic [11:0] job_time,
+  input  logic [11:0] job_energy,        // expected energy X_desc
+  input  logic [16:0] job_factor,        // w for lane A, 65536 - w for lane B
+  input  logic        job_merged,
+  input  logic        job_expired,
+  input  logic        job_misaligned,
+  input  logic        job_load,
+
+  // SECTOR SUMS
+  input  logic        sum_valid,
+  input  logic [67:0] sum_excl,          // sector k in bits [17k+16:17k]
+  input  logic [67:0] sum_shared,
+
+  // CONFIGURATION
+  input  logic [7:0]  scale,
+  input  logic [15:0] threshold,
+  output logic        load_scale,
+  output logic        load_threshold,
+
+  // RECORD
+  output logic        result_valid,
+  output logic [3:0]  result_slot,
+  output logic [31:0] result_record
+);
+
+  // JOB QUEUE
+  // A lane ends at most once every 8 reads and the partition answers 8 cycles after the read,
+  // so two entries are enough.
+  logic        queue_write;
+  logic        queue_read;
+  logic [3:0]  queue_slot [2];
+  logic [11:0] queue_time [2];
+  logic [11:0] queue_energy [2];
+  logic [16:0] queue_factor [2];
+  logic [1:0]  queue_merged;
+  logic [1:0]  queue_expired;
+  logic [1:0]  queue_misaligned;
+  logic [1:0]  queue_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+    end else begin
+      queue_write <= queue_write ^ job_valid;
+      queue_read <= queue_read ^ sum_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (job_valid) begin
+      queue_slot[queue_write] <= job_slot;
+      queue_time[queue_write] <= job_time;
+      queue_energy[queue_write] <= job_energy;
+      queue_factor[queue_write] <= job_factor;
+      queue_merged[queue_write] <= job_merged;
+      queue_expired[queue_write] <= job_expired;
+      queue_misaligned[queue_write] <= job_misaligned;
+      queue_load[queue_write] <= job_load;
+    end
+  end
+
+  // STAGE 11: FOUR-SECTOR SUM
+  logic        sum_clk;
+  logic        sum_stage_valid;
+  logic [18:0] excl_total;
+  logic [18:0] shared_total;
+  logic [3:0]  sum_slot;
+  logic [11:0] sum_time;
+  logic [11:0] sum_energy;
+  logic [16:0] sum_factor;
+  logic        sum_merged;
+  logic        sum_expired;
+  logic        sum_misaligned;
+  logic        sum_load;
+
+  edt_clock_gate u_sum_gate (
+    .clk        (clk),
+    .enable     (sum_valid),
+    .test_enable(scan_en),
+    .gated_clk  (sum_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_stage_valid <= 1'b0;
+    end else begin
+      sum_stage_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge sum_clk) begin
+    excl_total <= {2'b00, sum_excl[16:0]} + {2'b00, sum_excl[33:17]} + {2'b00, sum_excl[50:34]} + {2'b00, sum_excl[67:51]};
+    shared_total <= {2'b00, sum_shared[16:0]} + {2'b00, sum_shared[33:17]} + {2'b00, sum_shared[50:34]} + {2'b00, sum_shared[67:51]};
+    sum_slot <= queue_slot[queue_read];
+    sum_time <= queue_time[queue_read];
+    sum_energy <= queue_energy[queue_read];
+    sum_factor <= queue_factor[queue_read];
+    sum_merged <= queue_merged[queue_read];
+    sum_expired <= queue_expired[queue_read];
+    sum_misaligned <= queue_misaligned[queue_read];
+    sum_load <= queue_load[queue_read];
+  end
+
+  // STAGE 12: SPLIT MULTIPLY, PARTIAL PRODUCTS
+  // The scale switches as a flagged window enters this stage, and the threshold one stage later.
+  logic        product_clk;
+  logic        product_valid;
+  logic [27:0] product_low;
+  logic [26:0] product_high;
+  logic [18:0] product_excl;
+  logic [3:0]  product_slot;
+  logic [11:0] product_time;
+  logic [11:0] product_energy;
+  logic        product_merged;
+  logic        product_expired;
+  logic        product_misaligned;
+  logic        product_load;
+
+  assign load_scale = sum_stage_valid & sum_load;
+
+  edt_clock_gate u_product_gate (
+    .clk        (clk),
+    .enable     (sum_stage_valid),
+    .test_enable(scan_en),
+    .gated_clk  (product_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= sum_stage_valid;
+    end
+  end
+
+  always_ff @(posedge product_clk) begin
+    product_low <= {9'd0, shared_total} * {19'd0, sum_factor[8:0]};
+    product_high <= {8'd0, shared_total} * {19'd0, sum_factor[16:9]};
+    product_excl <= excl_total;
+    product_slot <= sum_slot;
+    product_time <= sum_time;
+    product_energy <= sum_energy;
+    product_merged <= sum_merged;
+    product_expired <= sum_expired;
+    product_misaligned <= sum_misaligned;
+    product_load <= sum_load;
+  end
+
+  // STAGE 13: SPLIT SUM AND SCALED EXPECTATION
+  logic        energy_clk;
+  logic        energy_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] product_full;             // low 16 bits truncated
+  logic [19:0] expected_full;            // low 4 bits truncated
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [20:0] energy_raw;
+  logic [15:0] energy_total;
+  logic [15:0] expected;
+  logic [3:0]  energy_slot;
+  logic [11:0] energy_time;
+  logic        energy_merged;
+  logic        energy_expired;
+  logic        energy_misaligned;
+
+  assign load_threshold = product_valid & product_load;
+  assign product_full = {8'd0, product_low} + {product_high, 9'd0};
+  assign energy_raw = {2'b00, product_excl} + {1'b0, product_full[35:16]};
+  assign expected_full = {8'd0, product_energy} * {12'd0, scale};
+
+  edt_clock_gate u_energy_gate (
+    .clk        (clk),
+    .enable     (product_valid),
+    .test_enable(scan_en),
+    .gated_clk  (energy_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_valid <= 1'b0;
+    end else begin
+      energy_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge energy_clk) begin
+    energy_total <= (energy_raw > 21'd65535) ? 16'hFFFF : energy_raw[15:0];
+    expected <= expected_full[19:4];
+    energy_slot <= product_slot;
+    energy_time <= product_time;
+    energy_merged <= product_merged;
+    energy_expired <= product_expired;
+    energy_misaligned <= product_misaligned;
+  end
+
+  // STAGE 14: DEFICIT COMPARE
+  // The record goes straight into the output stage, so this stage has no register of its own.
+  logic        deficit;
+  logic [1:0]  status;
+
+  assign deficit = ({1'b0, expected} > ({1'b0, energy_total} + {1'b0, threshold}));
+
+  always_comb begin
+    if (energy_expired) begin
+      status = 2'd1;
+    end else if (energy_misaligned) begin
+      status = 2'd2;
+    end else begin
+      status = 2'd0;
+    end
+  end
+
+  assign result_valid = energy_valid;
+  assign result_slot = energy_slot;
+  assign result_record = energy_expired ? {4'b0010, energy_time, 16'd0}
+                                        : {deficit & ~energy_misaligned, status, energy_merged, energy_time, energy_total};
+
+endmodule

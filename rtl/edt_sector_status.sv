@@ -1,0 +1,101 @@
+// Sector stream status: least advanced write time and the misaligned marks.
+module edt_sector_status (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        mark_rst_n,        // asserted only with rst_core_n and all rst_feN_n together
+
+  input  logic [47:0] sector_time,
+  input  logic [3:0]  sector_live,
+  input  logic [3:0]  sector_restart,
+
+  output logic [11:0] oldest_time,
+  output logic        sector_bad
+);
+
+  // LEAST ADVANCED WRITE TIME
+  // Write times are compared modulo 4096, a difference of 2048 or more counting as behind.
+  function automatic logic is_behind(input logic [11:0] first, input logic [11:0] second);
+    return 12'(first - second) >= 12'd2048;
+  endfunction
+
+  logic [11:0] low_time;
+  logic [11:0] high_time;
+  logic        low_live;
+  logic        high_live;
+  logic [11:0] oldest_next;
+
+  always_comb begin
+    if (sector_live[0] && (!sector_live[1] || is_behind(sector_time[11:0], sector_time[23:12]))) begin
+      low_time = sector_time[11:0];
+    end else begin
+      low_time = sector_time[23:12];
+    end
+    if (sector_live[2] && (!sector_live[3] || is_behind(sector_time[35:24], sector_time[47:36]))) begin
+      high_time = sector_time[35:24];
+    end else begin
+      high_time = sector_time[47:36];
+    end
+    low_live = sector_live[0] | sector_live[1];
+    high_live = sector_live[2] | sector_live[3];
+    if (low_live && (!high_live || is_behind(low_time, high_time))) begin
+      oldest_next = low_time;
+    end else begin
+      oldest_next = high_time;
+    end
+  end
+
+  // While no sector is live the last value is kept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_time <= '0;
+    end else if (low_live | high_live) begin
+      oldest_time <= oldest_next;
+    end
+  end
+
+  // RESTART WINDOW
+  logic [4:0] restart_count [4];
+  logic [3:0] restart_recent;
+  logic       restart_all;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        restart_count[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (sector_restart[k]) begin
+          restart_count[k] <= 5'd16;
+        end else if (restart_recent[k]) begin
+          restart_count[k] <= restart_count[k] - 5'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      restart_recent[k] = (restart_count[k] != 5'd0);
+    end
+  end
+
+  assign restart_all = (|sector_restart) & (&(sector_restart | restart_recent));
+
+  // MISALIGNED MARKS
+  // Kept through a clk_core reset alone, so a sector that restarted alone stays marked.
+  logic [3:0] mark;
+
+  always_ff @(posedge clk or negedge mark_rst_n) begin
+    if (!mark_rst_n) begin
+      mark <= '0;
+    end else if (restart_all) begin
+      mark <= '0;
+    end else begin
+      mark <= mark | sector_restart;
+    end
+  end
+
+  assign sector_bad = |(~sector_live | mark);
+
+endmodule
