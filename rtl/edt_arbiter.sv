@@ -177,11 +177,12 @@ module edt_arbiter (
   logic        look_join;
   logic        look_new;
   logic        look_drop;
+  logic        head_open;                 // the last descriptor accepted can still take a partner
 
   assign look_expired_now = look_expired | is_expired(oldest_time, look_time);
   assign next_expired_now = next_expired | is_expired(oldest_time, next_time);
   assign look_distance = look_time - next_time;
-  assign look_join = look_valid & ~look_expired_now & ~next_expired_now & (look_distance < 12'd8);
+  assign look_join = look_valid & head_open & ~look_expired_now & ~next_expired_now & (look_distance < 12'd8);
   assign look_drop = look_valid & look_expired_now;
   assign look_new = look_valid & ~look_expired_now & ~look_join;
 
@@ -274,6 +275,21 @@ module edt_arbiter (
       tag_ready <= accept_head | look_open | head_ok | expired_ok;
       ready_look <= accept_head | look_open;
       ready_head <= head_ok;
+    end
+  end
+
+  // OPEN HEAD
+  // A partner must be the very next descriptor accepted after its head. An expired
+  // descriptor accepted while a queued head waits for its look-ahead closes that head.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_open <= 1'b0;
+    end else if (accept_head) begin
+      head_open <= 1'b1;
+    end else if (accept_expired) begin
+      head_open <= 1'b0;
+    end else if (look_valid) begin
+      head_open <= look_new;
     end
   end
 
