@@ -1,0 +1,73 @@
+SECTOR_BUILD := build/edt_sector
+SECTOR_THREADS := 6
+SECTOR_CONFIG_MK := flow/edt_sector/config.mk
+SECTOR_SOURCES := $(addprefix rtl/,edt_sync.sv edt_reset_sync.sv edt_clock_gate.sv edt_sample_ram.sv \
+  edt_write_time.sv edt_sample_write.sv edt_gain_lane.sv edt_adder_tree.sv edt_tap_lane.sv \
+  edt_config_copy.sv edt_ring_segment.sv edt_sector.sv)
+SECTOR_SDC := constraints/edt_sector.func.sdc constraints/edt_sector.shift.sdc
+SECTOR_SETTINGS := flow/edt_sector/settings.tcl flow/scripts/load.tcl
+SECTOR_ORFS := $(SECTOR_BUILD)/orfs
+SECTOR_ORFS_RESULTS := $(SECTOR_ORFS)/results/ihp-sg13g2/edt_sector/base
+SECTOR_OPENROAD := openroad -exit -no_init -threads $(SECTOR_THREADS)
+SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORES=$(SECTOR_THREADS)
+
+.PHONY: synth-sector floorplan-sector scan-sector pdn-sector place-sector views-sector check-floorplan-sector
+
+# STAGE RUNNER
+# A stage runs again only when the digest of its inputs differs from the one in its stamp, so a touched but
+# unchanged file costs nothing. A stage reads the stamp of the one before it, never its database, because a
+# database written twice from the same inputs differs in its bytes.
+# $(1) stage, $(2) inputs, $(3) command
+define sector_stage
+	@mkdir -p $(SECTOR_BUILD)
+	@digest=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	stamp=$(SECTOR_BUILD)/$(1).stamp; \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
+	  echo "$(1): inputs unchanged ($$digest)"; \
+	else \
+	  rm -f $$stamp; \
+	  echo "$(1): running"; \
+	  ( $(3) ) > $(SECTOR_BUILD)/$(1).log 2>&1; status=$$?; \
+	  tail -n 25 $(SECTOR_BUILD)/$(1).log; \
+	  if [ $$status -ne 0 ]; then echo "$(1): FAILED, see $(SECTOR_BUILD)/$(1).log"; exit 1; fi; \
+	  echo "$$digest" > $$stamp; \
+	fi
+endef
+
+# SYNTHESIS
+# ORFS works under build/ only. Its date-driven make is forced by removing its results whenever our digest moves.
+synth-sector:
+	$(call sector_stage,synth,$(SECTOR_SOURCES) $(SECTOR_CONFIG_MK) constraints/edt_sector.func.sdc flow/edt_sector/sector.mk, \
+	  rm -rf $(SECTOR_ORFS) && \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(SECTOR_CONFIG_MK) WORK_HOME=$(CURDIR)/$(SECTOR_ORFS) \
+	    NUM_CORES=$(SECTOR_THREADS) synth && \
+	  cp $(SECTOR_ORFS_RESULTS)/1_2_yosys.v $(SECTOR_BUILD)/synth.v && \
+	  cp $(SECTOR_ORFS)/reports/ihp-sg13g2/edt_sector/base/synth_stat.txt $(SECTOR_BUILD)/synth_stat.txt)
+
+# LAYOUT STAGES
+# Each stage is one openroad session that reads the database of the stage before and writes its own.
+floorplan-sector: synth-sector
+	$(call sector_stage,floorplan,$(SECTOR_BUILD)/synth.stamp flow/scripts/floorplan.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/floorplan.tcl)
+
+scan-sector: floorplan-sector
+	$(call sector_stage,scan,$(SECTOR_BUILD)/floorplan.stamp flow/scripts/scan_replace.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/scan_replace.tcl)
+
+pdn-sector: scan-sector
+	$(call sector_stage,pdn,$(SECTOR_BUILD)/scan.stamp flow/scripts/pdn.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/pdn.tcl)
+
+place-sector: pdn-sector
+	$(call sector_stage,place,$(SECTOR_BUILD)/pdn.stamp flow/scripts/place.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/place.tcl)
+
+# TIMING VIEWS AND ABSTRACT
+# The top reads them through SECTOR_VIEWS.
+export SECTOR_VIEWS := $(CURDIR)/$(SECTOR_BUILD)/views
+
+views-sector: place-sector
+	$(call sector_stage,views,$(SECTOR_BUILD)/place.stamp flow/scripts/views.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  for corner in slow typ fast; do \
+	    $(SECTOR_ENV) VIEW_SOURCE=place VIEW_CORNER=$$corner $(SECTOR_OPENROAD) flow/scripts/views.tcl || exit 1; \
+	  done)

@@ -1,0 +1,66 @@
+# DESIGN
+set design_name edt_sector
+set sample_ram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sample_ram_width 685.49
+set sample_ram_height 219.77
+set sample_ram_pattern {g_ram\\?\[([0-3])\\?\]\.u_ram\.u_macro}   ;# netlist name of u_ram0 to u_ram3
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1
+  sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
+
+# FLOORPLAN
+# The first synthesis gave 12,666 cells and 205,900 um2, below the planned 17,000 cells and 313,800 um2,
+# but the macro column fixes the height and the strip keeps the logic east of it, so the planned die stays.
+set die_width 1000.0
+set die_height 1300.0
+set core_margin 10.0
+set macro_halo 10.0
+set south_strip_height 50.0         ;# capture registers under u_ram0
+set pin_band_height 150.0           ;# u_ram0/u_ram1 and u_ram2/u_ram3 face each other across it
+set back_to_back_gap 20.0           ;# u_ram1 and u_ram2, halo against halo
+set east_strip_min_width 250.0      ;# adder tree, tap lanes, accumulators, ring segment
+set utilization_limit 0.52
+
+# Slot, counted from the south, and orientation of each sample macro.
+set macro_slot(u_ram0) {0 MX}
+set macro_slot(u_ram1) {1 R0}
+set macro_slot(u_ram2) {2 MX}
+set macro_slot(u_ram3) {3 R0}
+
+# PINS
+# Each group is a side, a span along that side in um, and port patterns.
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set column_east [expr {$core_margin + 2 * $macro_halo + $sample_ram_width}]
+set ring_pin_span 200.0
+set pin_groups [list \
+  south [expr {$core_margin + $macro_halo}] [expr {$column_east - $macro_halo}] \
+    {fe_valid fe_data[*] clk_fe rst_fe_n} \
+  north $column_east [expr {$die_width - $core_margin}] \
+    {rd_* sum_* wr_* clk_core rst_core_n scan_en test_mode scan_in[*] scan_out[*]} \
+  west [expr {$die_height - $core_margin - $ring_pin_span}] [expr {$die_height - $core_margin}] \
+    {ring_in ring_shift ring_update clk_cfg rst_cfg_n} \
+  east [expr {$die_height - $core_margin - $ring_pin_span}] [expr {$die_height - $core_margin}] \
+    {ring_out}]
+
+# ROUTING
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+
+# POWER GRID
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+set metal5_strap_width 2.2
+set metal5_strap_pitch 37.8
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set macro_strap_pitch 22.68
+
+# SCAN
+set scan_chains 4
+set scan_flop_pattern {sg13g2_sdf*}
+set lockup_latch sg13g2_dllrq_1
+
+# PLACEMENT
+set place_density 0.60
+set setup_margin 0.0
+set worst_slack_floor -0.42          ;# ns, slow corner, after placement
