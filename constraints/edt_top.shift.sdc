@@ -1,0 +1,69 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+# The tester drives every clock pin from one 25 MHz source, so the six clocks share one waveform and every
+# path between them is timed as synchronous.
+foreach clock {clk_core clk_fe0 clk_fe1 clk_fe2 clk_fe3 clk_cfg} {
+  create_clock -name $clock -period 40.0 [get_ports $clock]
+}
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift holds scan_en high, so every scan flop loads its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+# Shift holds test_mode high, so the tester drives the flops' clear pins past the reset synchronizers.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# SCAN CHAINS
+# Every scan port gets 40% of the shift period, like the ring.
+set core_clock [at_mean_arrival clk_core]
+set_input_delay {*}$core_clock -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+
+# CLK_CORE: TAGGER AND TRIGGER
+set core_inputs [get_ports {tag_valid tag_desc[*] trig_ready}]
+set_input_delay {*}$core_clock -max 16.0 $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set core_outputs [get_ports {tag_ready trig_valid trig_record[*]}]
+set_output_delay {*}$core_clock -max 16.0 $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# CLK_FE0 TO CLK_FE3: SAMPLES
+foreach sector {0 1 2 3} {
+  set fe_clock [at_mean_arrival clk_fe$sector]
+  set sample_inputs [get_ports "fe${sector}_valid fe${sector}_data[*]"]
+  set_input_delay {*}$fe_clock -max 16.0 $sample_inputs
+  set_input_delay {*}$fe_clock -min 0.0 $sample_inputs
+}
+
+# CLK_CFG: RING
+set cfg_clock [at_mean_arrival clk_cfg]
+set ring_inputs [get_ports {ring_in ring_shift ring_update}]
+set_input_delay {*}$cfg_clock -max 16.0 $ring_inputs
+set_input_delay {*}$cfg_clock -min 0.0 $ring_inputs
+set_output_delay {*}$cfg_clock -max 16.0 [get_ports ring_out]
+set_output_delay {*}$cfg_clock -min 0.0 [get_ports ring_out]
+
+# RESETS
+# The resets stay asynchronous in shift, where they reach the clear pins directly, so each port keeps the
+# mission-mode bound of one clk_core period and has no hold check.
+set reset_inputs [get_ports {rst_core_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n rst_cfg_n}]
+set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
