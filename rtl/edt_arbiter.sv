@@ -10,8 +10,10 @@ module edt_arbiter (
 
   // WRITE TIMES
   input  logic [47:0] sector_time,       // synchronized write time W of sector k in bits [12k+11:12k]
+  input  logic [47:0] sector_time_q,     // the same, one cycle earlier
   input  logic [3:0]  sector_live,
-  input  logic [11:0] oldest_time,       // least advanced W of the live sectors, one cycle late
+  input  logic [3:0]  sector_live_q,     // the same, one cycle earlier
+  input  logic [11:0] oldest_time,       // least advanced W of the live sectors, two cycles late
   input  logic        sector_bad,        // some sector not live or marked misaligned
 
   // RECORD SLOTS
@@ -75,6 +77,21 @@ module edt_arbiter (
     return ok;
   endfunction
 
+  // A live sector's synchronized write time steps by at most one per cycle. A sample is therefore written
+  // now when it was written a cycle ago or W has just reached the sample after it. The late partition
+  // outputs then meet only a 12-bit equality test, and the subtraction runs on the registered copy.
+  function automatic logic is_written_now(input logic [47:0] now, input logic [47:0] past, input logic [3:0] live,
+                                          input logic [11:0] sample, input logic [11:0] sample_next);
+    logic ok;
+    ok = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (live[k] && ((past[12*k +: 12] - 12'd1 - sample) >= 12'd2048) && (now[12*k +: 12] != sample_next)) begin
+        ok = 1'b0;
+      end
+    end
+    return ok;
+  endfunction
+
   function automatic logic [3:0] lead(input logic [11:0] value);
     logic [3:0] position;
     position = 4'd0;
@@ -95,6 +112,7 @@ module edt_arbiter (
   logic        port_live;
   logic        port_expired_now;
   logic [11:0] port_guard;
+  logic [11:0] port_guard_next;
 
   logic        ready_look;                // tag_ready opens a look-ahead cycle
   logic        ready_head;                // tag_ready accepts a new stream head
@@ -104,6 +122,7 @@ module edt_arbiter (
   assign port_live = port_valid & ~tag_ready;
   assign port_expired_now = port_expired | is_expired(oldest_time, port_time);
   assign port_guard = port_time + 12'd9;
+  assign port_guard_next = port_time + 12'd10;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,6 +197,7 @@ module edt_arbiter (
   logic        look_new;
   logic        look_drop;
   logic        head_open;                 // the last descriptor accepted can still take a partner
+  logic        alloc_drop;                // an expired descriptor takes its slot at the next edge
 
   assign look_expired_now = look_expired | is_expired(oldest_time, look_time);
   assign next_expired_now = next_expired | is_expired(oldest_time, next_time);
@@ -203,7 +223,10 @@ module edt_arbiter (
 
   assign start_ready = ~stream_active & next_valid & next_look_done;
   assign issue_sample = stream_active ? stream_sample : next_time;
-  assign issue = (stream_active | start_ready) & is_written(sector_time, sector_live, issue_sample);
+  // The read issue fans out to the whole stream state, so it is decided from registered write times.
+  // A sample is then read one cycle after the write time shows it, which only the partner's last read
+  // of a live pair waits for.
+  assign issue = (stream_active | start_ready) & is_written(sector_time_q, sector_live_q, issue_sample);
   assign take = issue & ~stream_active;
 
   assign start_has_b = next_has_b | look_join;
@@ -246,6 +269,7 @@ module edt_arbiter (
   // A queued head opens its own look-ahead cycle so that its first read follows two edges later.
   logic [3:0]  stream_left;
   logic        stream_end_written;
+  logic [11:0] next_guard_next;
   logic        head_ok;
   logic        expired_ok;
   logic        look_open;
@@ -253,14 +277,15 @@ module edt_arbiter (
   logic        accept_expired;
 
   assign stream_left = stream_last - stream_index;
-  assign stream_end_written = is_written(sector_time, sector_live, stream_end);
+  assign stream_end_written = is_written(sector_time_q, sector_live_q, stream_end);
+  assign next_guard_next = next_guard + 12'd1;
 
   assign head_ok = port_live & ~port_expired_now & ~next_valid & (slot_free >= 5'd2)
-                 & is_written(sector_time, sector_live, port_guard)
+                 & is_written_now(sector_time, sector_time_q, sector_live, port_guard, port_guard_next)
                  & (~stream_active | ((stream_left <= 4'd5) & stream_end_written));
   assign expired_ok = port_live & port_expired_now & (slot_free >= 5'd1);
-  assign look_open = next_valid & ~next_look_done & ~tag_ready & ~look_valid & (slot_free >= 5'd1)
-                   & is_written(sector_time, sector_live, next_guard)
+  assign look_open = next_valid & ~next_look_done & ~tag_ready & ~look_valid & ~alloc_drop & (slot_free >= 5'd1)
+                   & is_written_now(sector_time, sector_time_q, sector_live, next_guard, next_guard_next)
                    & (~stream_active | ((stream_left <= 4'd1) & stream_end_written));
 
   assign accept_head = accept & ready_head & ~port_expired_now;
@@ -294,32 +319,59 @@ module edt_arbiter (
   end
 
   // SLOT ALLOCATION
-  // A descriptor taken in a look-ahead cycle gets its slot one edge later, when nothing else is accepted.
-  assign alloc_valid = accept_head | accept_expired | look_valid;
-  assign alloc_expired = accept_expired | look_drop;
+  // Every descriptor takes its slot one edge after its acceptance, which keeps tag_valid off the FIFO.
+  // Only a head and its look-ahead partner are accepted on adjacent edges, so slots still follow
+  // acceptance order. The port register still holds an expired descriptor in that cycle.
+  logic alloc_head;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alloc_head <= 1'b0;
+      alloc_drop <= 1'b0;
+    end else begin
+      alloc_head <= accept_head;
+      alloc_drop <= accept_expired;
+    end
+  end
+
+  assign alloc_valid = alloc_head | alloc_drop | look_valid;
+  assign alloc_expired = alloc_drop | look_drop;
   assign alloc_time = look_valid ? look_time : port_time;
 
   // LOOK-AHEAD REGISTER
+  // The descriptor fields load in every offered look-ahead cycle, so tag_valid reaches only the valid bit.
+  logic look_offer;
+
+  assign look_offer = tag_ready & ready_look;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_valid <= 1'b0;
+    end else begin
+      look_valid <= accept & ready_look;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       look_time <= '0;
       look_energy <= '0;
       look_expired <= 1'b0;
-    end else begin
-      look_valid <= accept & ready_look;
-      if (accept & ready_look) begin
-        look_time <= tag_desc[11:0];
-        look_energy <= tag_desc[23:12];
-        look_expired <= port_valid & port_expired_now;
-      end
+    end else if (look_offer) begin
+      look_time <= tag_desc[11:0];
+      look_energy <= tag_desc[23:12];
+      look_expired <= port_valid & port_expired_now;
     end
   end
 
   // NEXT STREAM
+  // The next stream is empty whenever the port is offered to a new head, so its fields load on the
+  // offer itself and only next_valid waits for tag_valid.
+  logic        head_offer;
   logic        next_fill;
   logic        queued_move;
 
+  assign head_offer = tag_ready & ready_head;
   assign queued_move = take & queued_valid;
   assign next_fill = accept_head | queued_move | (take & look_new);
 
@@ -327,61 +379,69 @@ module edt_arbiter (
     if (!rst_n) begin
       next_valid <= 1'b0;
       next_look_done <= 1'b0;
+      next_has_b <= 1'b0;
+    end else if (next_fill) begin
+      next_valid <= 1'b1;
+      next_look_done <= 1'b0;
+      next_has_b <= 1'b0;
+    end else if (take) begin
+      next_valid <= 1'b0;
+      next_has_b <= 1'b0;
+    end else begin
+      if (look_offer) begin
+        next_look_done <= 1'b1;
+      end
+      if (look_join) begin
+        next_has_b <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_time <= '0;
       next_guard <= '0;
       next_energy <= '0;
       next_slot <= '0;
       next_expired <= 1'b0;
-      next_has_b <= 1'b0;
+    end else if (head_offer) begin
+      next_time <= port_time;
+      next_guard <= port_guard;
+      next_energy <= port_energy;
+      next_slot <= slot_next;
+      next_expired <= 1'b0;
+    end else if (queued_move) begin
+      next_time <= queued_time;
+      next_guard <= queued_guard;
+      next_energy <= queued_energy;
+      next_slot <= queued_slot;
+      next_expired <= queued_expired | is_expired(oldest_time, queued_time);
+    end else if (take & look_new) begin
+      next_time <= look_time;
+      next_guard <= look_time + 12'd9;
+      next_energy <= look_energy;
+      next_slot <= slot_next;
+      next_expired <= 1'b0;
+    end else if (next_valid) begin
+      next_expired <= next_expired_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       next_dt <= '0;
       next_time_b <= '0;
       next_energy_b <= '0;
       next_slot_b <= '0;
       next_expired_b <= 1'b0;
-    end else if (next_fill) begin
-      next_valid <= 1'b1;
-      next_look_done <= 1'b0;
-      next_has_b <= 1'b0;
+    end else if (look_join & ~take) begin
+      next_dt <= look_distance[2:0];
+      next_time_b <= look_time;
+      next_energy_b <= look_energy;
+      next_slot_b <= slot_next;
       next_expired_b <= 1'b0;
-      if (accept_head) begin
-        next_time <= port_time;
-        next_guard <= port_guard;
-        next_energy <= port_energy;
-        next_slot <= slot_next;
-        next_expired <= 1'b0;
-      end else if (queued_move) begin
-        next_time <= queued_time;
-        next_guard <= queued_guard;
-        next_energy <= queued_energy;
-        next_slot <= queued_slot;
-        next_expired <= queued_expired | is_expired(oldest_time, queued_time);
-      end else begin
-        next_time <= look_time;
-        next_guard <= look_time + 12'd9;
-        next_energy <= look_energy;
-        next_slot <= slot_next;
-        next_expired <= 1'b0;
-      end
-    end else if (take) begin
-      next_valid <= 1'b0;
-      next_has_b <= 1'b0;
-    end else begin
-      if (tag_ready & ready_look) begin
-        next_look_done <= 1'b1;
-      end
-      if (next_valid) begin
-        next_expired <= next_expired_now;
-      end
-      if (look_join) begin
-        next_has_b <= 1'b1;
-        next_dt <= look_distance[2:0];
-        next_time_b <= look_time;
-        next_energy_b <= look_energy;
-        next_slot_b <= slot_next;
-        next_expired_b <= 1'b0;
-      end else if (next_has_b) begin
-        next_expired_b <= next_expired_b | is_expired(oldest_time, next_time_b);
-      end
+    end else if (next_has_b) begin
+      next_expired_b <= next_expired_b | is_expired(oldest_time, next_time_b);
     end
   end
 

@@ -70,10 +70,32 @@ module edt_energy_lane (
   end
 
   // STAGE 11: FOUR-SECTOR SUM
+  // Only a carry-save reduction follows the partition outputs, because they arrive late in the cycle.
+  // The carry-propagate add opens the next stage, ahead of the split multiply.
+  function automatic logic [37:0] carry_save(input logic [67:0] value);
+    logic [18:0] first;
+    logic [18:0] second;
+    logic [18:0] third;
+    logic [18:0] fourth;
+    logic [18:0] partial_sum;
+    logic [18:0] partial_carry;
+    logic [18:0] total_sum;
+    logic [18:0] total_carry;
+    first = {2'b00, value[16:0]};
+    second = {2'b00, value[33:17]};
+    third = {2'b00, value[50:34]};
+    fourth = {2'b00, value[67:51]};
+    partial_sum = first ^ second ^ third;
+    partial_carry = ((first & second) | (first & third) | (second & third)) << 1;
+    total_sum = partial_sum ^ partial_carry ^ fourth;
+    total_carry = ((partial_sum & partial_carry) | (partial_sum & fourth) | (partial_carry & fourth)) << 1;
+    return {total_carry, total_sum};
+  endfunction
+
   logic        sum_clk;
   logic        sum_stage_valid;
-  logic [18:0] excl_total;
-  logic [18:0] shared_total;
+  logic [37:0] excl_saved;               // carry and sum vectors
+  logic [37:0] shared_saved;
   logic [3:0]  sum_slot;
   logic [11:0] sum_time;
   logic [11:0] sum_energy;
@@ -99,8 +121,8 @@ module edt_energy_lane (
   end
 
   always_ff @(posedge sum_clk) begin
-    excl_total <= {2'b00, sum_excl[16:0]} + {2'b00, sum_excl[33:17]} + {2'b00, sum_excl[50:34]} + {2'b00, sum_excl[67:51]};
-    shared_total <= {2'b00, sum_shared[16:0]} + {2'b00, sum_shared[33:17]} + {2'b00, sum_shared[50:34]} + {2'b00, sum_shared[67:51]};
+    excl_saved <= carry_save(sum_excl);
+    shared_saved <= carry_save(sum_shared);
     sum_slot <= queue_slot[queue_read];
     sum_time <= queue_time[queue_read];
     sum_energy <= queue_energy[queue_read];
@@ -113,6 +135,8 @@ module edt_energy_lane (
 
   // STAGE 12: SPLIT MULTIPLY, PARTIAL PRODUCTS
   // The scale switches as a flagged window enters this stage, and the threshold one stage later.
+  logic [18:0] excl_total;
+  logic [18:0] shared_total;
   logic        product_clk;
   logic        product_valid;
   logic [27:0] product_low;
@@ -126,6 +150,8 @@ module edt_energy_lane (
   logic        product_misaligned;
   logic        product_load;
 
+  assign excl_total = excl_saved[18:0] + excl_saved[37:19];
+  assign shared_total = shared_saved[18:0] + shared_saved[37:19];
   assign load_scale = sum_stage_valid & sum_load;
 
   edt_clock_gate u_product_gate (

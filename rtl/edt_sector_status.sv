@@ -4,8 +4,9 @@ module edt_sector_status (
   input  logic        rst_n,
   input  logic        mark_rst_n,        // asserted only with rst_core_n and all rst_feN_n together
 
-  input  logic [47:0] sector_time,
+  input  logic [47:0] sector_time,       // registered copy of the partition outputs
   input  logic [3:0]  sector_live,
+  input  logic [3:0]  sector_live_q,     // registered copy, as the read issue and this status see it
   input  logic [3:0]  sector_restart,
 
   output logic [11:0] oldest_time,
@@ -25,18 +26,18 @@ module edt_sector_status (
   logic [11:0] oldest_next;
 
   always_comb begin
-    if (sector_live[0] && (!sector_live[1] || is_behind(sector_time[11:0], sector_time[23:12]))) begin
+    if (sector_live_q[0] && (!sector_live_q[1] || is_behind(sector_time[11:0], sector_time[23:12]))) begin
       low_time = sector_time[11:0];
     end else begin
       low_time = sector_time[23:12];
     end
-    if (sector_live[2] && (!sector_live[3] || is_behind(sector_time[35:24], sector_time[47:36]))) begin
+    if (sector_live_q[2] && (!sector_live_q[3] || is_behind(sector_time[35:24], sector_time[47:36]))) begin
       high_time = sector_time[35:24];
     end else begin
       high_time = sector_time[47:36];
     end
-    low_live = sector_live[0] | sector_live[1];
-    high_live = sector_live[2] | sector_live[3];
+    low_live = sector_live_q[0] | sector_live_q[1];
+    high_live = sector_live_q[2] | sector_live_q[3];
     if (low_live && (!high_live || is_behind(low_time, high_time))) begin
       oldest_next = low_time;
     end else begin
@@ -44,7 +45,8 @@ module edt_sector_status (
     end
   end
 
-  // While no sector is live the last value is kept.
+  // While no sector is live the last value is kept. The registered write times and live flags
+  // keep the late partition outputs out of this compare tree.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_time <= '0;
@@ -96,6 +98,8 @@ module edt_sector_status (
     end
   end
 
-  assign sector_bad = |(~sector_live | mark);
+  // A sector counts as bad until both copies of its live flag agree, because the read issue waits
+  // only for sectors that were live a cycle earlier.
+  assign sector_bad = |(~sector_live | ~sector_live_q | mark);
 
 endmodule

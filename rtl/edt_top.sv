@@ -270,6 +270,17 @@ module edt_top (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // WRITE TIMES
+  // The registered copy carries the full written and age tests, so the partition outputs
+  // themselves only meet an equality test before the acceptance and read registers.
+  logic [47:0] sector_time_q;
+  logic [3:0]  sector_live_q;
+
+  always_ff @(posedge clk_core) begin
+    sector_time_q <= sector_time;
+    sector_live_q <= sector_live;
+  end
+
   // STREAM STATUS
   logic [11:0] oldest_time;
   logic        sector_bad;
@@ -278,8 +289,9 @@ module edt_top (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .mark_rst_n    (mark_rst_n),
-    .sector_time   (sector_time),
+    .sector_time   (sector_time_q),
     .sector_live   (sector_live),
+    .sector_live_q (sector_live_q),
     .sector_restart(sector_restart),
     .oldest_time   (oldest_time),
     .sector_bad    (sector_bad)
@@ -320,6 +332,8 @@ module edt_top (
     .tag_ready       (tag_ready),
     .tag_desc        (tag_desc),
     .sector_time     (sector_time),
+    .sector_time_q   (sector_time_q),
+    .sector_live_q   (sector_live_q),
     .sector_live     (sector_live),
     .oldest_time     (oldest_time),
     .sector_bad      (sector_bad),
