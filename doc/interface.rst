@@ -397,6 +397,7 @@ Expiry
 ^^^^^^
 
 An electron is expired when the age of its first sample, (W - t) modulo 4096, is over 496 samples (512 less a guard of 16), with W the least advanced write time of the live sectors.
+Only a written sample has an age, so a descriptor offered ahead of its samples is not expired. An electron is therefore expired when (W - 1 - t) modulo 4096 is below 2048 and (W - t) modulo 4096 is over 496, which is an age from 497 to 2048.
 While no sector is live, W keeps its last value.
 The test runs on every cycle on the descriptor offered at the port and on every accepted descriptor that is not yet read, and its result is kept until the descriptor's record is made.
 An offered descriptor that expires while ``tag_ready`` is low therefore stays expired however long it waits.
