@@ -31,7 +31,7 @@ if {![info exists ::sector_views] || !$::sector_views} {
 }
 set_load 0.010 [all_outputs]
 
-# CLK_CORE: READ COMMAND, WINDOW SUMS AND WRITE TIME
+# CLK_CORE: READ COMMAND, WINDOW SUMS, WRITE TIME AND SCAN PORTS
 set core_clock [at_mean_arrival clk_core]
 set read_inputs [get_ports {rd_valid rd_addr[*] rd_a_valid rd_a_tap[*] rd_b_valid rd_b_tap[*] rd_load}]
 set_input_delay {*}$core_clock -max 3.0 $read_inputs
@@ -44,6 +44,20 @@ set_output_delay {*}$core_clock -min 0.3 $sum_outputs
 set write_outputs [get_ports {wr_time[*] wr_live wr_restart}]
 set_output_delay {*}$core_clock -max 4.0 $write_outputs
 set_output_delay {*}$core_clock -min 0.3 $write_outputs
+
+# The chain ports run on the clk_core wires of the top, so they take the budgets of the read command (in) and
+# of the write time (out).
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_clock -max 3.0 $scan_inputs
+set_input_delay {*}$core_clock -min 0.3 $scan_inputs
+set_output_delay {*}$core_clock -max 4.0 $scan_outputs
+set_output_delay {*}$core_clock -min 0.3 $scan_outputs
+# The scan_en case analysis holds every scan mux on its functional input, so nothing on a chain port is
+# captured in mission mode and only its hold check is kept. The Liberty checks at SCD carry no condition on
+# SCE, so the timer would otherwise time these ports against a half-period lockup latch.
+set_false_path -setup -from $scan_inputs
+set_false_path -setup -to $scan_outputs
 
 # CLK_FE: SAMPLES
 set fe_clock [at_mean_arrival clk_fe]
@@ -80,3 +94,8 @@ set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 # no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+
+# Scan chains pass from clk_core flops to clk_cfg flops through a lockup latch, a path that scan_en holds
+# unused in mission mode. It is bounded to one clk_core period and has no hold check, like every crossing.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

@@ -9,7 +9,7 @@ SECTOR_SETTINGS := flow/edt_sector/settings.tcl flow/scripts/load.tcl
 SECTOR_ORFS := $(SECTOR_BUILD)/orfs
 SECTOR_ORFS_RESULTS := $(SECTOR_ORFS)/results/ihp-sg13g2/edt_sector/base
 SECTOR_OPENROAD := openroad -exit -no_init -threads $(SECTOR_THREADS)
-SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORES=$(SECTOR_THREADS)
+SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORES=$(SECTOR_THREADS) QT_QPA_PLATFORM=offscreen
 
 .PHONY: synth-sector floorplan-sector scan-sector pdn-sector place-sector views-sector check-floorplan-sector
 
@@ -71,3 +71,19 @@ views-sector: place-sector
 	  for corner in slow typ fast; do \
 	    $(SECTOR_ENV) VIEW_SOURCE=place VIEW_CORNER=$$corner $(SECTOR_OPENROAD) flow/scripts/views.tcl || exit 1; \
 	  done)
+
+# FLOORPLAN CHECK
+# The placed database must pass, and each bad settings case in tests/cases must fail with a verdict.
+check-floorplan-sector: place-sector
+	@$(SECTOR_ENV) CHECK_STAGE=place $(SECTOR_OPENROAD) scripts/check_floorplan.tcl > $(SECTOR_BUILD)/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|OPEN|FLOORPLAN)' $(SECTOR_BUILD)/check_floorplan.log; \
+	if [ $$status -ne 0 ]; then echo "check-floorplan-sector: the placed database fails"; exit 1; fi
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  log=$(SECTOR_BUILD)/check_$$(basename $$case .tcl).log; \
+	  $(SECTOR_ENV) CHECK_STAGE=place SECTOR_SETTINGS_OVERRIDE=$(CURDIR)/$$case $(SECTOR_OPENROAD) \
+	    scripts/check_floorplan.tcl > $$log 2>&1; \
+	  if [ $$? -eq 0 ] || ! grep -q '^FLOORPLAN CHECK FAIL' $$log; then \
+	    echo "check-floorplan-sector: $$case was not caught"; exit 1; \
+	  fi; \
+	  echo "check-floorplan-sector: $$case fails as it must"; grep '^FAIL' $$log; \
+	done
