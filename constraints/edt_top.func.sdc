@@ -67,9 +67,15 @@ set_output_delay {*}$core_clock -max 3.3 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
 
 # RESETS
-# Every reset is asserted asynchronously and released through a synchronizer in each domain that uses it, so the
-# port gets a bound of one clk_core period to the clear pins instead of an input delay, and no hold check.
+# Every reset is asserted asynchronously and released through a synchronizer in each domain that uses it. Each
+# port is launched from its own clock only so that the clear pins of the partitions count as timed, and the
+# bound of one clk_core period below replaces that clock's check, with no hold check.
 set reset_inputs [get_ports {rst_core_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n rst_cfg_n}]
+set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
+foreach sector {0 1 2 3} {
+  set_input_delay {*}[at_mean_arrival clk_fe$sector] 0.0 [get_ports rst_fe${sector}_n]
+}
+set_input_delay {*}$cfg_clock 0.0 [get_ports rst_cfg_n]
 set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -11,15 +11,27 @@ proc read_constraints {sdc} {
   }
 }
 
+# The partition abstract carries no arcs on scan_out until its chains are stitched, so the top's chain outputs
+# through the partitions may stay untimed, and so may the scan data and enable pins of the top's own scan flops,
+# which are stitched only after placement and timed in shift. Any other endpoint stops the stage.
+set unstitched_outputs {scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
+set scan_pins {/(SCD|SCE)$}
+
 proc check_endpoints {} {
   utl::teeStringBegin
   check_setup -verbose -unconstrained_endpoints -no_clock
   set messages [utl::teeStringEnd]
-  if {[regexp {There are (\d+) unconstrained endpoints} $messages -> count]} {
-    error "$count unconstrained endpoints"
+  set listed {}
+  set section ""
+  foreach line [split $messages \n] {
+    if {[regexp {There are \d+ (unconstrained endpoints|unclocked register)} $line -> section]} continue
+    if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name] && $name ni $::unstitched_outputs &&
+        ![regexp $::scan_pins $name]} {
+      lappend listed "$section: $name"
+    }
   }
-  if {[regexp {There are (\d+) unclocked register} $messages -> count]} {
-    error "$count registers without a clock"
+  if {[llength $listed]} {
+    error "[llength $listed] endpoints untimed, first: [join [lrange $listed 0 9] {, }]"
   }
 }
 

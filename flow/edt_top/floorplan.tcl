@@ -97,15 +97,9 @@ check_macros {edt_sector R0 RM_IHPSG13_1P_256x16_c2_bm_bist R0} $channel
 cut_rows -halo_width_x 2 -halo_width_y 0
 
 # The weight table keeps 10 um clear for its pin escape and its Metal5 grid.
-set halo_box [list [expr {$ram_x - $ram_halo}] [expr {$ram_y - $ram_halo}] \
-  [expr {$ram_x + $ram_width + $ram_halo}] [expr {$ram_y + $ram_height + $ram_halo}]]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] > round([lindex $halo_box 0] * $dbu) && [$box xMin] < round([lindex $halo_box 2] * $dbu) &&
-      [$box yMax] > round([lindex $halo_box 1] * $dbu) && [$box yMin] < round([lindex $halo_box 3] * $dbu)} {
-    odb::dbRow_destroy $row
-  }
-}
+odb::dbBlockage_create $block \
+  [expr {round(($ram_x - $ram_halo) * $dbu)}] [expr {round(($ram_y - $ram_halo) * $dbu)}] \
+  [expr {round(($ram_x + $ram_width + $ram_halo) * $dbu)}] [expr {round(($ram_y + $ram_height + $ram_halo) * $dbu)}]
 
 # Rows west and east of the outer partitions would hold only loose rail stubs.
 set band_bottom [expr {$sector_y + $sector_height}]

@@ -51,7 +51,8 @@ set tm2_offset 14.0
 
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing -pitch $tm1_pitch -offset $tm1_offset
+add_pdn_stripe -grid top -layer TopMetal1 -width $tm1_width -spacing $tm1_spacing -pitch $tm1_pitch -offset $tm1_offset \
+  -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal2 -width $tm2_width -spacing $tm2_spacing -pitch $tm2_pitch -offset $tm2_offset \
   -extend_to_boundary
 # The south strip has no TopMetal1 of its own under the partitions, so a narrow pair of its own lies over it
@@ -62,8 +63,9 @@ add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # PARTITION SUPPLY PINS
-# A partition's supply pins are its TopMetal1 straps, joined here to the TopMetal2 straps above.
-define_pdn_grid -macro -name partitions -instances [lmap inst $sectors {$inst getName}] -halo {2.0 6.0 2.0 2.0}
+# A partition's supply pins are its TopMetal1 straps, joined here to the TopMetal2 straps above. The 10 um halo
+# under a partition leaves the strip's TopMetal1 stubs long enough to reach both the rails and the narrow pair.
+define_pdn_grid -macro -name partitions -instances [lmap inst $sectors {$inst getName}] -halo {2.0 10.0 2.0 2.0}
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # WEIGHT TABLE

@@ -21,7 +21,7 @@ TOP_ENV := FLOW_DIR=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) NUM_C
   TOP_SDC=$(CURDIR)/constraints/edt_top.func.sdc
 TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/top.mk $(TOP_VIEWS) $(TOP_SDC)
 
-.PHONY: synth-top floorplan-top place-top
+.PHONY: synth-top floorplan-top place-top check-top-cases
 
 # STAGE RUNNER
 # A stage runs again only when the digest of its inputs differs from the one in its stamp. A stage lists the
@@ -76,3 +76,22 @@ floorplan-top: synth-top
 place-top: floorplan-top
 	$(call top_stage,place,$(TOP_BUILD)/grid.stamp $(TOP_FLOW)/place.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl)
+
+# STAGE CHECKS ON BAD INPUTS
+# Each case in tests/cases must stop with its own message: a constraint that matches nothing, an untimed
+# endpoint, an illegal macro and an unconnected supply pin.
+TOP_CASES := unmatched:match.nothing unconstrained:endpoints.untimed macro_overlap:overlaps supply_open:supply.pins.unconnected
+
+check-top-cases: floorplan-top
+	@failed=0; \
+	for entry in $(TOP_CASES); do \
+	  case=$${entry%%:*}; pattern=$${entry#*:}; log=$(TOP_BUILD)/case_$$case.log; \
+	  if $(TOP_ENV) $(TOP_OPENROAD) tests/cases/edt_top_$$case.tcl > $$log 2>&1; then \
+	    echo "case $$case: passed, but it must fail"; failed=1; \
+	  elif grep -Eq "$$pattern" $$log; then \
+	    echo "case $$case: stopped as expected: $$(grep -Eo "$$pattern.*" $$log | head -n 1)"; \
+	  else \
+	    echo "case $$case: stopped for another reason, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

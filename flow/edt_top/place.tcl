@@ -1,0 +1,84 @@
+source $::env(FLOW_DIR)/load.tcl
+load_stage grid {slow fast}
+check_endpoints
+
+set block [ord::get_db_block]
+set reports $top_build/reports
+file mkdir $reports
+
+# LAYERS AND CELLS
+# Top signals may use TopMetal1, which the band and the channels share with the grid.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
+
+# PORT BUFFERS
+# Every switching port gets its own buffer, placed next to the pin.
+buffer_ports -inputs -outputs
+
+# GLOBAL PLACEMENT
+# The logic needs about a third of the band, so a moderate target density keeps it close to the pins and the
+# partition edges instead of spreading it over the whole block.
+global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# REPAIR
+# Both corners stay loaded, so each repair sees the worse of slow and fast.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Port and repair buffers arrive without supply connections.
+global_connect
+
+# CHECKS
+check_macros {edt_sector R0 RM_IHPSG13_1P_256x16_c2_bm_bist R0} 30.0
+check_supplies
+check_endpoints
+
+# REPORTS
+# Ideal clocks until the tree is built, so hold is reported only as a figure.
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set area [expr {$area / double($dbu) / $dbu}]
+set placeable 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set placeable [expr {$placeable + [$box dx] / double($dbu) * [$box dy] / double($dbu)}]
+}
+set summary [open $reports/place_summary.txt w]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.0f" $area]
+puts $summary [format "row_area_um2 %.0f" $placeable]
+puts $summary [format "utilization_pct %.1f" [expr {100.0 * $area / $placeable}]]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "wns_%s_ns %.3f" $corner [expr {1e9 * [sta::worst_slack_scene $scene max]}]]
+  puts $summary [format "tns_%s_ns %.3f" $corner [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+  puts $summary [format "hold_%s_ns %.3f" $corner [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+}
+close $summary
+
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+    > $reports/place_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 3 > $reports/place_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+# ROUTING ESTIMATE
+# A trial global route gives the congestion, and its wires are dropped again.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
+
+write_db $top_build/place.odb
