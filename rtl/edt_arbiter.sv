@@ -59,11 +59,11 @@ module edt_arbiter (
 );
 
   // TESTS ON SAMPLE TIMES
-  // Ages of 2048 and more belong to samples still to come, so they never count as expired.
+  // Only a written sample can expire. Ages above 2048 belong to samples still to come, as in the written test.
   function automatic logic is_expired(input logic [11:0] now, input logic [11:0] sample);
     logic [11:0] age;
     age = now - sample;
-    return (age > 12'd496) && !age[11];
+    return (age > 12'd496) && (age <= 12'd2048);
   endfunction
 
   function automatic logic is_written(input logic [47:0] now, input logic [3:0] live, input logic [11:0] sample);
