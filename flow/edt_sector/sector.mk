@@ -11,7 +11,8 @@ SECTOR_ORFS_RESULTS := $(SECTOR_ORFS)/results/ihp-sg13g2/edt_sector/base
 SECTOR_OPENROAD := openroad -exit -no_init -threads $(SECTOR_THREADS)
 SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORES=$(SECTOR_THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: synth-sector floorplan-sector scan-sector pdn-sector place-sector views-sector check-floorplan-sector
+.PHONY: synth-sector floorplan-sector scan-sector pdn-sector place-sector views-sector check-floorplan-sector \
+  check-flow-sector
 
 # STAGE RUNNER
 # A stage runs again only when the digest of its inputs differs from the one in its stamp, so a touched but
@@ -37,7 +38,7 @@ endef
 # SYNTHESIS
 # ORFS works under build/ only. Its date-driven make is forced by removing its results whenever our digest moves.
 synth-sector:
-	$(call sector_stage,synth,$(SECTOR_SOURCES) $(SECTOR_CONFIG_MK) constraints/edt_sector.func.sdc flow/edt_sector/sector.mk, \
+	$(call sector_stage,synth,$(SECTOR_SOURCES) $(SECTOR_CONFIG_MK) constraints/edt_sector.func.sdc, \
 	  rm -rf $(SECTOR_ORFS) && \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(SECTOR_CONFIG_MK) WORK_HOME=$(CURDIR)/$(SECTOR_ORFS) \
 	    NUM_CORES=$(SECTOR_THREADS) synth && \
@@ -59,7 +60,8 @@ pdn-sector: scan-sector
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/pdn.tcl)
 
 place-sector: pdn-sector
-	$(call sector_stage,place,$(SECTOR_BUILD)/pdn.stamp flow/scripts/place.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	$(call sector_stage,place,$(SECTOR_BUILD)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
+	  flow/scripts/place_checks.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/place.tcl)
 
 # TIMING VIEWS AND ABSTRACT
@@ -86,4 +88,19 @@ check-floorplan-sector: place-sector
 	    echo "check-floorplan-sector: $$case was not caught"; exit 1; \
 	  fi; \
 	  echo "check-floorplan-sector: $$case fails as it must"; grep '^FAIL' $$log; \
+	done
+
+# FLOW CHECKS
+# The place stage's own checks pass on the committed constraints and must stop on each bad case.
+check-flow-sector: place-sector
+	@$(SECTOR_ENV) CHECK_STAGE=place CHECK_SDC=$(CURDIR)/constraints/edt_sector.func.sdc $(SECTOR_OPENROAD) \
+	  flow/scripts/check_stage.tcl > $(SECTOR_BUILD)/check_flow.log 2>&1 || \
+	  { tail -n 20 $(SECTOR_BUILD)/check_flow.log; echo "check-flow-sector: the placed database fails"; exit 1; }
+	@for case in tests/cases/sector_*.sdc; do \
+	  log=$(SECTOR_BUILD)/check_$$(basename $$case .sdc).log; \
+	  if $(SECTOR_ENV) CHECK_STAGE=place CHECK_SDC=$(CURDIR)/$$case $(SECTOR_OPENROAD) \
+	    flow/scripts/check_stage.tcl > $$log 2>&1; then \
+	    echo "check-flow-sector: $$case was not caught"; exit 1; \
+	  fi; \
+	  echo "check-flow-sector: $$case stops the stage"; grep -h '^Error' $$log; \
 	done

@@ -57,7 +57,7 @@ proc read_constraints {{sdc ""}} {
   if {$failed} {
     error "reading $sdc failed: $message"
   }
-  set unmatched [regexp -all -inline -line {^.*(not found|matches nothing|no objects).*$} $text]
+  set unmatched [regexp -all -inline -line {^.*(?:not found|matches nothing|no objects).*$} $text]
   if {[llength $unmatched]} {
     error "constraints in $sdc name objects that do not exist:\n[join $unmatched \n]"
   }
