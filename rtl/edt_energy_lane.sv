@@ -186,10 +186,9 @@ module edt_energy_lane (
   logic        energy_clk;
   logic        energy_valid;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [35:0] product_full;             // low 16 bits truncated
+  logic [36:0] energy_full;              // low 16 bits truncated
   logic [19:0] expected_full;            // low 4 bits truncated
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [20:0] energy_raw;
   logic [15:0] energy_total;
   logic [15:0] expected;
   logic [3:0]  energy_slot;
@@ -199,8 +198,10 @@ module edt_energy_lane (
   logic        energy_misaligned;
 
   assign load_threshold = product_valid & product_load;
-  assign product_full = {8'd0, product_low} + {product_high, 9'd0};
-  assign energy_raw = {2'b00, product_excl} + {1'b0, product_full[35:16]};
+
+  // The exclusive sum joins the two partial products in one three-operand add. It sits above the 16
+  // truncated bits, so the result equals the truncated product added to it afterwards.
+  assign energy_full = {9'd0, product_low} + {1'b0, product_high, 9'd0} + {2'b00, product_excl, 16'd0};
   assign expected_full = {8'd0, product_energy} * {12'd0, scale};
 
   edt_clock_gate u_energy_gate (
@@ -219,7 +220,7 @@ module edt_energy_lane (
   end
 
   always_ff @(posedge energy_clk) begin
-    energy_total <= (energy_raw > 21'd65535) ? 16'hFFFF : energy_raw[15:0];
+    energy_total <= (energy_full[36:32] != 5'd0) ? 16'hFFFF : energy_full[31:16];
     expected <= expected_full[19:4];
     energy_slot <= product_slot;
     energy_time <= product_time;
