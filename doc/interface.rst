@@ -321,6 +321,9 @@ Macro k (``u_ram0`` to ``u_ram3``) holds cells 4k to 4k+3, cell 4k+j in bits [8j
 
 The front-end boards begin valid frames on a common crossing, which is also sample time 0 for the tagger.
 
+A frame on the ``fe*_`` pins at ``clk_fe`` edge P is captured at edge P, moved to the macro write registers at edge P+1 and written into the macros at edge P+2.
+Edge P+2 is the edge that wrote the sample, and the Gray write time changes on that edge too.
+
 The write time W of a sector is the number of samples written, modulo 4096 (the next sample time to be written).
 Sample t is written when (W - 1 - t) modulo 4096 is below 2048.
 W is Gray coded in ``clk_fe`` and passed through a two-stage synchronizer in ``clk_core`` inside the partition.
