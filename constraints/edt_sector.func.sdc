@@ -53,10 +53,9 @@ set_input_delay {*}$core_clock -max 3.0 $scan_inputs
 set_input_delay {*}$core_clock -min 0.3 $scan_inputs
 set_output_delay {*}$core_clock -max 4.0 $scan_outputs
 set_output_delay {*}$core_clock -min 0.3 $scan_outputs
-# The scan_en case analysis holds every scan mux on its functional input, so nothing on a chain port is
-# captured in mission mode and only its hold check is kept. The Liberty checks at SCD carry no condition on
-# SCE, so the timer would otherwise time these ports against a half-period lockup latch.
-set_false_path -setup -from $scan_inputs
+# The scan_en case analysis holds every scan mux on its functional input, so nothing on scan_out is read in
+# mission mode and only its hold check is kept. The Liberty checks at SCD carry no condition on SCE, so the
+# timer would otherwise time each chain's end lockup latch at half a period against this budget.
 set_false_path -setup -to $scan_outputs
 
 # CLK_FE: SAMPLES
@@ -95,7 +94,10 @@ set_false_path -hold -from [get_clocks clk_fe] -to [get_clocks clk_core]
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
-# Scan chains pass from clk_core flops to clk_cfg flops through a lockup latch, a path that scan_en holds
-# unused in mission mode. It is bounded to one clk_core period and has no hold check, like every crossing.
+# Scan chains pass from clk_core flops to clk_cfg flops through a lockup latch, and the chain ports, timed on
+# clk_core, enter clk_fe and clk_cfg flops. scan_en holds these paths unused in mission mode. Each is bounded
+# to one clk_core period and has no hold check, like every crossing.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fe]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fe]

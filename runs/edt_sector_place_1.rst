@@ -32,9 +32,9 @@ The first placement stopped on its own check, as intended::
     check_setup found unconstrained or unclocked logic
 
 The chain ports had no delays in mode ``func``.
-They now take the read command and write time budgets, and only their hold check is kept, because ``scan_en`` holds every scan mux on its functional input.
+They now take the read command and write time budgets. ``scan_out`` keeps only its hold check, because ``scan_en`` holds every scan mux on its functional input.
 The Liberty setup check at ``SCD`` has no condition on ``SCE``, so without that the timer timed ``scan_in[3]`` into a ``clk_cfg`` flop and the end lockup latches at half a period (``u_ring.held[36]$_DFF_PN0_/SCD`` at -4.366 ns).
-The chain hop from ``clk_core`` to ``clk_cfg`` got the same one-period bound as the other crossings.
+The chain hops from ``clk_core`` into ``clk_cfg`` and ``clk_fe`` flops got the same one-period bound as the other crossings.
 
 The next run met setup but left ``scan_en`` unbuffered (38.8 ns slew at 2,256 pins), because ``buffer_ports`` and ``repair_design`` skip a net held constant by case analysis.
 The place stage now lifts the case analysis on ``scan_en`` and ``test_mode`` while it buffers and repairs.
@@ -114,4 +114,5 @@ Not done or not checked
 * Clock tree, routing, fill and GDS were not run, so the timing views are written from the placed database with ideal clocks and are estimates.
 * ``place_macro`` aligned only 3 of 372 pins of each macro to the track grid (``MPL-0002``), which must be watched at detailed routing.
 * Static IR drop of the grid was not measured.
-* ``signoff run --early`` was not run on this database.
+* ``signoff run --early`` on the placed database first failed ``constrained``, because the setup false path on ``scan_in`` removed the crossing bound into ``clk_fe`` and ``clk_cfg`` flops (``clk_core to clk_fe: no bound on the paths to u_write.wr_data[4]$_SDFF_PN0_/SCD``). We dropped that false path and bounded ``clk_core`` to ``clk_fe`` like the other crossings, and ``constrained`` and ``exceptions`` now pass.
+* ``sdc`` still fails in that run because the partition's sign-off configuration has no ``[[timing.port]]`` entry for the drivers and loads, for ``scan_in`` in ``func`` or for any port in ``shift``.
