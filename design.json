@@ -122,8 +122,7 @@
   "flow": {
     "config": "flow/edt_top/config.mk",
     "sdc": [
-      "constraints/edt_top.func.sdc",
-      "constraints/edt_top.shift.sdc"
+      "constraints/edt_top.func.sdc"
     ]
   },
   "goal": {

@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/edt_sector/config.mk",
     "sdc": [
-      "constraints/edt_sector.func.sdc",
-      "constraints/edt_sector.shift.sdc"
+      "constraints/edt_sector.func.sdc"
     ]
   },
   "goal": {

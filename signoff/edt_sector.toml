@@ -45,6 +45,29 @@ modes = ["func"]
 input_ns = [0.0, 40.0]
 output_ns = [0.0, 40.0]
 
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.3, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.3, 4.0]
+
+# SHIFT MODE AND ELECTRICAL
+# In shift every port is timed at 40% of the 40 ns scan period; drive and load follow the specification's port table.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

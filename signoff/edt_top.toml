@@ -27,7 +27,26 @@ sdc = ["constraints/edt_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/edt_top.shift.sdc"]
 
-# SCAN
+# SCAN, SHIFT MODE AND ELECTRICAL
+# In func the chain ports carry no function and take the budget the top's constraints give them.
+# In shift every port is timed at 40% of the 40 ns scan period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
