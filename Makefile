@@ -1,0 +1,54 @@
+# Pornic-EDT build, test and sign-off targets. Every result under build/ is remade from committed files.
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SECTOR_CONFIG := signoff/edt_sector.toml
+TOP_CONFIG := signoff/edt_top.toml
+
+include flow/edt_sector/sector.mk
+include flow/edt_top/top.mk
+
+.PHONY: all ci function-sector function-top mutants-sector mutants-top early-sector early-top clean
+
+all: place-sector place-top
+
+# FUNCTION
+# The sector bench is the top bench with the partition named as its instance, so both levels run the same twelve runs.
+function-sector:
+	signoff run $(SECTOR_CONFIG) --only lock,design,bench --out build/signoff/function_sector
+
+function-top:
+	signoff run $(TOP_CONFIG) --only lock,design,bench --out build/signoff/function_top
+
+mutants-sector:
+	signoff run $(SECTOR_CONFIG) --only mutants --out build/signoff/mutants_sector
+
+mutants-top:
+	signoff run $(TOP_CONFIG) --only mutants --out build/signoff/mutants_top
+
+# EARLY CONSTRAINT CHECKS
+early-sector: place-sector
+	signoff run $(SECTOR_CONFIG) --early build/edt_sector/place.odb --out build/signoff/early_sector
+
+early-top: synth-top
+	signoff run $(TOP_CONFIG) --early build/edt_top/synth.v --out build/signoff/early_top
+
+# CI
+CI_STEPS := function-sector function-top synth-sector place-sector check-floorplan-sector check-flow-sector early-sector synth-top early-top
+
+ci:
+	@mkdir -p build
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step > build/ci_$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); tail -n 3 build/ci_$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; tail -n 30 build/ci_$$step.log; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf build/*
