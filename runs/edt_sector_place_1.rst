@@ -11,7 +11,7 @@ Synthesis count and floorplan
 -----------------------------
 
 The first synthesis gave 12,666 cells (4 macros, 2,243 flops, 12 clock gates) and 205,917 um2 of standard cells, against the planned 17,000 cells and 313,800 um2.
-After placement there are 15,588 standard cells and the 4 macros. With scan flops, ties, port buffers and repair the cells take 260,176 um2, which is 45.2% of the 575,057 um2 placeable area.
+After placement there are 15,564 standard cells and the 4 macros. With scan flops, ties, port buffers and repair the cells take 260,083 um2, which is 45.2% of the 575,057 um2 placeable area.
 The macro column fixes the height, so we kept the planned die of 1,000 x 1,300 um and let the lower count show as margin under the 52% limit.
 
 The first grid run stopped with ``[ERROR PDN-0179] Unable to repair all channels``.
@@ -75,6 +75,12 @@ Results
      - 0
      - 0
      - 0
+   * - scan_in setup kept, chain hops bounded
+     - none
+     - 0.828
+     - 0
+     - 0
+     - 0
 
 Final figures of the place stage:
 
@@ -85,26 +91,25 @@ Final figures of the place stage:
      - slow
      - fast
    * - setup WNS
-     - 0.665 ns
-     - 3.268 ns
+     - 0.828 ns
+     - 3.233 ns
    * - setup TNS
      - 0
      - 0
    * - hold WNS, ideal clocks
-     - -0.644 ns
+     - -0.643 ns
      - -0.261 ns
 
-The worst setup path runs inside a gain lane, from ``g_gain[8].u_gain.high_part[1]`` to ``g_gain[8].u_gain.calibrated[0]`` (0.665 ns).
-Next come the read data registers behind ``B_DOUT`` (``rd_data_q[79]``, 0.840 ns), which carry the 6.6 ns read access.
+The worst setup paths end at the read data registers behind ``B_DOUT`` (``rd_data_q[93]``, 0.828 ns), which carry the 6.6 ns read access.
+In the run before, a gain lane path from ``g_gain[8].u_gain.high_part[1]`` to ``g_gain[8].u_gain.calibrated[0]`` was worst at 0.665 ns, so the lanes have little more margin than the read path.
 The worst hold endpoints are the write data pins (``g_ram[3].u_ram.u_macro/A_DIN[16]``, -0.644 ns) and a few read address pins (-0.083 ns), as the hold budget expects before the clock tree and the delay cells.
 
 Global routing of the placed database found no overflow::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
-    Metal2          125228         43083           34.40%             0 /  0 /  0
-    Metal3          143937         57375           39.86%             0 /  0 /  0
-    Metal4          126446         12219            9.66%             0 /  0 /  0
-    Metal5          156123         15068            9.65%             0 /  0 /  0
+    Metal2          125228         42611           34.03%             0 /  0 /  0
+    Metal3          143937         54695           38.00%             0 /  0 /  0
+    Total           551734        120985           21.93%             0 /  0 /  0
 
 The floorplan check passes on the placed database (four chains of 560 and 561 flops, seven lockup latches) and fails on both settings cases in tests/cases.
 

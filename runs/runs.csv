@@ -1,2 +1,2 @@
 run,level,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS slow (ns),overflow,DRC,cell area (um2),cells,record
-edt_sector_place_1,edt_sector,global placement,0.665,0,-0.644 (ideal clocks),0,not run,260176,15588 and 4 macros,edt_sector_place_1.rst
+edt_sector_place_1,edt_sector,global placement,0.828,0,-0.643 (ideal clocks),0,not run,260083,15564 and 4 macros,edt_sector_place_1.rst
