@@ -453,7 +453,8 @@ Power grid and IR drop
 
 The specification's limit of 3% static drop per rail is shared as 2.0% inside the partition and 1.0% at the top, because the two drops add.
 
-* The partition has ``Metal1`` rails, ``Metal5`` horizontal straps (also across the macros' ``Metal4`` pins) and ``TopMetal1`` vertical straps that are the partition's supply pins. Signals use ``Metal1`` to ``Metal5``.
+* The partition has ``Metal1`` rails, ``Metal5`` horizontal straps over the sample macros only (crossing their ``Metal4`` pins) and ``TopMetal1`` vertical straps that are the partition's supply pins. Signals use ``Metal1`` to ``Metal5``.
+  ``Metal5`` straps across the standard-cell rows run parallel to the ``Metal1`` rails and block every rail-to-``TopMetal1`` via stack (``PDN-0179``), so the rails join ``TopMetal1`` directly.
 * The top has ``TopMetal1`` in the band and the channels, and ``TopMetal2`` horizontal straps over the whole block joined to the partitions' ``TopMetal1`` pins. Top signals use up to ``TopMetal1``.
 * The weight table's ``Metal4`` supply pins get a ``Metal5`` macro grid joined to the band's ``TopMetal1``.
 * The grid is fed from the ``TopMetal2`` strap ends at the west and east edges.
