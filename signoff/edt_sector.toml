@@ -9,6 +9,10 @@ gds = "build/edt_sector/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The weight table stands in the top-level files of the partition's bench.
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/edt_sector.func.sdc"]
