@@ -35,3 +35,28 @@ reset-sim-netlist:
 reset-sim-bad:
 	$(call expect_failure,wr_live is,scripts/reset_sim.sh $(CHECKS_BUILD)/reset_sim_bad \
 	  $(RESET_TOP_NETLIST) tests/cases/reset_x_sector.v)
+
+# HOLD-BUFFER AREA
+CHECKS_OPENROAD := openroad -exit -no_init -threads $(CHECKS_THREADS)
+HOLD_SECTOR_ODB ?= $(CHECKS_SECTOR)/final.odb
+HOLD_TOP_ODB ?= $(CHECKS_TOP)/final.odb
+HOLD_BAD_BASE ?= $(CHECKS_SECTOR)/floorplan.odb
+
+.PHONY: hold-area hold-area-sector hold-area-top hold-area-bad
+
+hold-area: hold-area-sector hold-area-top
+
+hold-area-sector:
+	HOLD_ODB=$(HOLD_SECTOR_ODB) $(CHECKS_OPENROAD) scripts/hold_area.tcl
+
+hold-area-top:
+	HOLD_ODB=$(HOLD_TOP_ODB) $(CHECKS_OPENROAD) scripts/hold_area.tcl
+
+# The bad input is the partition floorplan with delay cells added, named as hold repair names them, up to 11%.
+hold-area-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	HOLD_BAD_BASE=$(HOLD_BAD_BASE) HOLD_BAD_ODB=$(CHECKS_BUILD)/hold_area_bad.odb \
+	  $(CHECKS_OPENROAD) tests/cases/hold_area_bad.tcl > $(CHECKS_BUILD)/hold_area_bad_make.log 2>&1 || \
+	  { cat $(CHECKS_BUILD)/hold_area_bad_make.log; exit 1; }
+	$(call expect_failure,HOLD-AREA FAIL: hold buffers exceed,\
+	  env HOLD_ODB=$(CHECKS_BUILD)/hold_area_bad.odb $(CHECKS_OPENROAD) scripts/hold_area.tcl)
