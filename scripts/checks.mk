@@ -60,3 +60,38 @@ hold-area-bad:
 	  { cat $(CHECKS_BUILD)/hold_area_bad_make.log; exit 1; }
 	$(call expect_failure,HOLD-AREA FAIL: hold buffers exceed,\
 	  env HOLD_ODB=$(CHECKS_BUILD)/hold_area_bad.odb $(CHECKS_OPENROAD) scripts/hold_area.tcl)
+
+# CLOCK INSERTION AND SKEW
+# The top's figure adds the partition's own insertion behind each partition pin, so the partition runs first and
+# its figures are kept even when it fails.
+CLOCK_SECTOR_ODB ?= $(CHECKS_SECTOR)/final.odb
+CLOCK_TOP_ODB ?= $(CHECKS_TOP)/final.odb
+CLOCK_SECTOR_SPEF ?=
+CLOCK_TOP_SPEF ?=
+CLOCK_BAD_ODB ?= $(CHECKS_SECTOR)/place.odb
+CLOCK_SECTOR_RUN = env CLOCK_LEVEL=sector CLOCK_ODB=$(CLOCK_SECTOR_ODB) CLOCK_SPEF=$(CLOCK_SECTOR_SPEF) \
+  CLOCK_SDC=constraints/edt_sector.func.sdc CLOCK_OUT=$(CHECKS_BUILD)/clock \
+  $(CHECKS_OPENROAD) scripts/clock_report.tcl
+CLOCK_TOP_RUN = env CLOCK_LEVEL=top CLOCK_ODB=$(CLOCK_TOP_ODB) CLOCK_SPEF=$(CLOCK_TOP_SPEF) \
+  CLOCK_SDC=constraints/edt_top.func.sdc CLOCK_OUT=$(CHECKS_BUILD)/clock \
+  CLOCK_PARTITION=$(CHECKS_BUILD)/clock/clock_sector.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl
+
+.PHONY: clock-report clock-report-sector clock-report-top clock-report-bad
+
+clock-report:
+	@status=0; \
+	$(CLOCK_SECTOR_RUN) || status=1; \
+	$(CLOCK_TOP_RUN) || status=1; \
+	exit $$status
+
+clock-report-sector:
+	$(CLOCK_SECTOR_RUN)
+
+clock-report-top:
+	$(CLOCK_TOP_RUN)
+
+# The bad input is the placed partition, whose clocks have no tree yet.
+clock-report-bad:
+	$(call expect_failure,CLOCK-REPORT FAIL: clk_core: skew,\
+	  env CLOCK_LEVEL=sector CLOCK_ODB=$(CLOCK_BAD_ODB) CLOCK_SDC=constraints/edt_sector.func.sdc \
+	  CLOCK_OUT=$(CHECKS_BUILD)/clock_bad $(CHECKS_OPENROAD) scripts/clock_report.tcl)
