@@ -142,6 +142,9 @@ module edt_tb;
   bit cap_pending [4];
   longint cap_time [4];
   logic [127:0] cap_word [4];
+  bit write_pending [4];
+  longint write_time [4];
+  logic [127:0] write_word [4];
   bit sector_running [4];
   longint w_abs [4];
   logic [127:0] store [4][4096];
@@ -368,7 +371,8 @@ module edt_tb;
 
   function automatic real next_fe_posedge(input int k, input real after);
     real cycles;
-    cycles = $floor((after - fe_phase[k]) / fe_period[k]) + 1.0;
+    // An edge within a picosecond of the given time counts as that time, whatever the rounding of the clock.
+    cycles = $floor((after - fe_phase[k]) / fe_period[k] + 0.0001) + 1.0;
     return fe_phase[k] + cycles * fe_period[k];
   endfunction
 
@@ -401,19 +405,23 @@ module edt_tb;
       end
     end
 
-    // The frame captured at one edge is written at the next, as the sector does.
+    // The frame captured at the pins goes to the write register on the next edge and into the macro on the one
+    // after, as the specification places capture registers at the south edge and write registers at the macros.
     always @(posedge clk_fe[k]) begin
       int slot;
       real phase;
-      if (cap_pending[k]) begin
-        slot = int'(cap_time[k] & 4095);
-        store[k][slot] = cap_word[k];
-        store_tag[k][slot] = tag_of(board_epoch[k], cap_time[k]);
+      if (write_pending[k]) begin
+        slot = int'(write_time[k] & 4095);
+        store[k][slot] = write_word[k];
+        store_tag[k][slot] = tag_of(board_epoch[k], write_time[k]);
         wr_edge[k][slot] = core_edge + 1;
         phase = ($realtime - core_edge_time) / core_period;
         wr_bin[k][slot] = (phase >= 1.0) ? 7 : int'($floor(phase * 8.0));
-        w_abs[k] = cap_time[k] + 1;
+        w_abs[k] = write_time[k] + 1;
       end
+      write_pending[k] = cap_pending[k] && rst_fe_n[k];
+      write_time[k] = cap_time[k];
+      write_word[k] = cap_word[k];
       cap_pending[k] = presented[k] && rst_fe_n[k];
       if (cap_pending[k]) begin
         cap_time[k] = presented_time[k];
@@ -527,7 +535,9 @@ module edt_tb;
     e.cfg_floor = cfg_floor;
     e.all_aligned = all_aligned();
     last = accepted_q.size() > 0 ? accepted_q[accepted_q.size() - 1] : null;
-    may_join = last != null && last.accept_edge == at_edge - 1 && can_join(last.desc.time_, e.desc.time_);
+    may_join = 0;
+    if (last != null)
+      may_join = last.accept_edge == at_edge - 1 && can_join(last.desc.time_, e.desc.time_);
 
     // a head waits for samples t to t+9 in every live sector
     if (!may_join && good && !event_between(at_edge - SETTLE, at_edge) && e.epoch == tag_epoch &&
@@ -536,8 +546,9 @@ module edt_tb;
         if (w_abs[k] < e.t_abs + 10)
           fail($sformatf("descriptor t=%0d accepted with sector %0d written only to %0d", e.desc.time_, k, w_abs[k]));
 
-    // the bench must hold a partner by the time its head is accepted
-    if (offer_q.size() == 0 && plan_q.size() > 0) begin
+    // A head accepted with its window written must find its partner held. One accepted in the look-ahead cycle of
+    // the stream before it gets its own look-ahead later.
+    if (offer_q.size() == 0 && plan_q.size() > 0 && written_min() >= e.t_abs + 10) begin
       next = plan_q[0];
       if (!hold_due(next) && next.epoch == e.epoch && can_join(e.desc.time_, next.desc.time_))
         fail($sformatf("bench held partner t=%0d too late for head t=%0d", next.desc.time_, e.desc.time_));
@@ -585,7 +596,7 @@ module edt_tb;
     record_t got;
     entry_c e, next, head;
     descriptor_t other;
-    bit expired, joined, merged;
+    bit expired, joined, merged, may_join;
     int cls;
     got = raw;
     if (accepted_q.size() == 0) begin
@@ -610,8 +621,11 @@ module edt_tb;
     // stream membership from sample times alone
     next = following(e);
     merged = joined;
-    if (!expired && !joined && next != null && !next.chain_break && next.epoch == e.epoch &&
-        can_join(e.desc.time_, next.desc.time_)) begin
+    may_join = 0;
+    if (next != null)
+      may_join = !expired && !joined && !next.chain_break && next.epoch == e.epoch &&
+                 can_join(e.desc.time_, next.desc.time_);
+    if (may_join) begin
       cls = expiry_class(next, e.accept_edge + 1);
       merged = (cls == EXP_NO) || (cls == EXP_MAYBE && got.merged);
       next.join_pred = merged;
@@ -746,10 +760,20 @@ module edt_tb;
             weight_min[index] = choices[c];
         end
       end
-    if (!matched)
-      fail($sformatf("t=%0d accepted at edge %0d, expected %s (configuration %0d..%0d%s), got %s", e.desc.time_,
+    if (!matched) begin
+      string other_match;
+      other_match = "";
+      for (int v = 0; v < cfg_image.size(); v++)
+        foreach (choices[c]) begin
+          weight = choices[c] >= 0 ? wh_value[choices[c]] : 16'h0;
+          predictor.stream_records(frames, cfg_image[v], weight, head.desc, other, merged, record_a, record_b);
+          if ((joined ? record_b : record_a) == got)
+            other_match = $sformatf(", which configuration %0d gives", v);
+        end
+      fail($sformatf("t=%0d accepted at edge %0d, expected %s (configuration %0d..%0d%s), got %s%s", e.desc.time_,
                      e.accept_edge, record_text(want), lo, hi, merged ? $sformatf(", weight entry %0d", index) : "",
-                     record_text(got)));
+                     record_text(got), other_match));
+    end
     else if (merged)
       merged_by_dt[dt]++;
   endfunction
@@ -778,8 +802,8 @@ module edt_tb;
     if (bin >= 0)
       live_bins[bin]++;
     if (latency > LATENCY_BOUND)
-      fail($sformatf("t=%0d latency %0d cycles (accepted at edge %0d, record at edge %0d)", e.desc.time_, latency,
-                     e.accept_edge, at_edge));
+      fail($sformatf("t=%0d latency %0d cycles (accepted at edge %0d, last sample written before edge %0d, record at edge %0d, merged %0d)",
+                     e.desc.time_, latency, e.accept_edge, start, at_edge, got.merged));
     if (e.burst_id >= 0) begin
       if (burst_count[e.burst_id] == 0)
         burst_first[e.burst_id] = at_edge;
@@ -831,6 +855,7 @@ module edt_tb;
     board_start_req[k] = 0;
     presented[k] = 0;
     cap_pending[k] = 0;
+    write_pending[k] = 0;
     sector_running[k] = 0;
     w_abs[k] = 0;
     sector_event();
@@ -986,7 +1011,7 @@ module edt_tb;
         image.sector[k].tap[j] = 9'(urange(32, 511));
     end
     image.top.deficit = 16'(urange(0, 3000));
-    image.top.scale = 8'(urange(24, 96));
+    image.top.scale = 8'(urange(48, 255));
     image.top.weight_write = 0;
     image.top.weight_addr = 8'(next_random());
     image.top.weight_data = 16'(next_random());
@@ -1578,7 +1603,7 @@ module edt_tb;
     top.weight_addr = 8'(6 * 32 + 14);
     top.weight_data = 16'(next_random());
     top.deficit = 16'(urange(0, 3000));
-    top.scale = 8'(urange(24, 96));
+    top.scale = 8'(urange(48, 255));
     load_top(top);
     loaded_index.push_back(6 * 32 + 14);
     live_traffic(written_max() + 8, written_max() + 400, 10, 40);
@@ -1620,7 +1645,7 @@ module edt_tb;
     @(posedge clk_cfg);
     top = cfg_image[cfg_image.size() - 1].top;
     top.deficit = 16'(urange(0, 3000));
-    top.scale = 8'(urange(24, 96));
+    top.scale = 8'(urange(48, 255));
     load_top(top);
     wait_idle();
     live_traffic(written_max() + 8, written_max() + 150, 8, 30);
@@ -1676,7 +1701,7 @@ module edt_tb;
     // clk_cfg reset in each cycle of the same crossing
     for (int offset = 0; offset < 5; offset++) begin
       top = cfg_image[cfg_image.size() - 1].top;
-      top.scale = 8'(urange(24, 96));
+      top.scale = 8'(urange(48, 255));
       ring_send(RING_BITS'(top), TOP_BITS);
       @(negedge clk_cfg);
       ring_update = 1;
@@ -1947,6 +1972,9 @@ module edt_tb;
       cap_pending[k] = 0;
       cap_time[k] = 0;
       cap_word[k] = '0;
+      write_pending[k] = 0;
+      write_time[k] = 0;
+      write_word[k] = '0;
       sector_running[k] = 0;
       w_abs[k] = 0;
       for (int slot = 0; slot < 4096; slot++) begin
