@@ -95,3 +95,30 @@ clock-report-bad:
 	$(call expect_failure,CLOCK-REPORT FAIL: clk_core: skew,\
 	  env CLOCK_LEVEL=sector CLOCK_ODB=$(CLOCK_BAD_ODB) CLOCK_SDC=constraints/edt_sector.func.sdc \
 	  CLOCK_OUT=$(CHECKS_BUILD)/clock_bad $(CHECKS_OPENROAD) scripts/clock_report.tcl)
+
+# TYPICAL-CORNER HOLD
+TYP_SECTOR_ODB ?= $(CHECKS_SECTOR)/final.odb
+TYP_TOP_ODB ?= $(CHECKS_TOP)/final.odb
+TYP_SECTOR_SPEF ?=
+TYP_TOP_SPEF ?=
+TYP_BAD_ODB ?= $(CHECKS_SECTOR)/place.odb
+TYP_RUN = $(CHECKS_OPENROAD) scripts/typ_hold.tcl
+
+.PHONY: typ-hold typ-hold-bad
+
+typ-hold:
+	@status=0; \
+	for mode in func shift; do \
+	  env TYP_LEVEL=sector TYP_MODE=$$mode TYP_ODB=$(TYP_SECTOR_ODB) TYP_SPEF=$(TYP_SECTOR_SPEF) \
+	    TYP_OUT=$(CHECKS_BUILD)/typ_hold $(TYP_RUN) || status=1; \
+	  env TYP_LEVEL=top TYP_MODE=$$mode TYP_ODB=$(TYP_TOP_ODB) TYP_SPEF=$(TYP_TOP_SPEF) \
+	    TYP_OUT=$(CHECKS_BUILD)/typ_hold $(TYP_RUN) || status=1; \
+	done; \
+	exit $$status
+
+# The bad input is a constraint that asks for 3 ns of hold margin, read after the committed SDC. It runs on the
+# placed partition with ideal clocks, which only this twin allows.
+typ-hold-bad:
+	$(call expect_failure,TYP-HOLD sector func FAIL: negative hold slack,\
+	  env TYP_LEVEL=sector TYP_MODE=func TYP_ODB=$(TYP_BAD_ODB) TYP_ALLOW_IDEAL=1 \
+	  TYP_EXTRA_SDC=tests/cases/typ_hold_bad.sdc TYP_OUT=$(CHECKS_BUILD)/typ_hold_bad $(TYP_RUN))
