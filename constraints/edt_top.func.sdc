@@ -59,12 +59,22 @@ set_output_delay {*}$cfg_clock -max 40.0 [get_ports ring_out]
 set_output_delay {*}$cfg_clock -min 0.0 [get_ports ring_out]
 
 # SCAN PORTS
-# No receiver reads the chains in mission mode, but the ports keep the rule of the shift budget, 40% of the
-# period of clk_core, so that every endpoint stays timed without an exception.
-set_input_delay {*}$core_clock -max 3.3 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 3.3 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# No receiver reads the chains in mission mode, but every scan port keeps 40% of the period of the clock of the
+# chain flop behind it, the rule of the shift budget, so that each endpoint stays timed without an exception.
+# Partition chain c starts on clk_fe, clk_core, clk_core and clk_cfg and ends on clk_core, clk_core, clk_cfg and
+# clk_cfg for c = 0 to 3. The top's own two chains run on clk_core.
+set scan_clocks [list $core_clock $core_clock [at_mean_arrival clk_fe0] $core_clock $core_clock $cfg_clock]
+set scan_budgets {3.3 3.3 10.0 3.3 3.3 40.0}
+foreach bit {0 1 2 3 4 5} clock $scan_clocks budget $scan_budgets {
+  set_input_delay {*}$clock -max $budget [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$bit\]"]
+}
+set scan_clocks [list $core_clock $core_clock $core_clock $core_clock $cfg_clock $cfg_clock]
+set scan_budgets {3.3 3.3 3.3 3.3 40.0 40.0}
+foreach bit {0 1 2 3 4 5} clock $scan_clocks budget $scan_budgets {
+  set_output_delay {*}$clock -max $budget [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$bit\]"]
+}
 
 # RESETS
 # Every reset is asserted asynchronously and released through a synchronizer in each domain that uses it. Each
@@ -85,3 +95,9 @@ set_false_path -hold -from $reset_inputs
 # to one clk_core period and has no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+
+# The scan hop from one partition to the next crosses from clk_core into the next sector's clk_fe on chain 0.
+# Mission mode moves no data along a chain and shift times the hop, so it keeps a bound of one clk_core period
+# and no hold check.
+set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks {clk_fe1 clk_fe2 clk_fe3}]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_fe1 clk_fe2 clk_fe3}]

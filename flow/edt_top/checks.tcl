@@ -5,16 +5,14 @@ proc read_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
   set messages [utl::teeStringEnd]
-  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(not found|no valid objects).*$} $messages]
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*(?:not found|no valid objects).*$} $messages]
   if {[llength $unmatched]} {
     error "[llength $unmatched] constraints in $sdc match nothing:\n[join $unmatched \n]"
   }
 }
 
-# The partition abstract carries no arcs on scan_out until its chains are stitched, so the top's chain outputs
-# through the partitions may stay untimed, and so may the scan data and enable pins of the top's own scan flops,
-# which are stitched only after placement and timed in shift. Any other endpoint stops the stage.
-set unstitched_outputs {scan_out[2] scan_out[3] scan_out[4] scan_out[5]}
+# The scan data and enable pins of the top's own scan flops may stay untimed, because their chains are stitched
+# only after placement and timed in shift. Any other endpoint stops the stage.
 set scan_pins {/(SCD|SCE)$}
 
 proc check_endpoints {} {
@@ -25,8 +23,7 @@ proc check_endpoints {} {
   set section ""
   foreach line [split $messages \n] {
     if {[regexp {There are \d+ (unconstrained endpoints|unclocked register)} $line -> section]} continue
-    if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name] && $name ni $::unstitched_outputs &&
-        ![regexp $::scan_pins $name]} {
+    if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name] && ![regexp $::scan_pins $name]} {
       lappend listed "$section: $name"
     }
   }

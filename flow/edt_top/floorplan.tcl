@@ -14,7 +14,9 @@ remove_buffers
 
 # DIE AND CORE
 # The partitions stand in sector order along the south edge above a strip of rows for the sample port buffers.
-# The north band holds the top logic and the weight table. Sizes follow the partition abstract.
+# The north band holds the top logic and the weight table. Sizes follow the partition abstract. The band over
+# the partitions is 200 um, not the estimated 180, because every sum passes the centre under the weight table,
+# and a passage of 40 um there overflowed in the trial global route.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sector_master [[ord::get_db] findMaster edt_sector]
@@ -28,7 +30,7 @@ set core_inset_x 10.08
 set core_inset_y 3.78
 set channel 30.0                 ;# at most, between partitions
 set strip_rows 3                 ;# sample port buffers, under the partitions
-set band_height 180.0            ;# 20 um channel and the 160 um band
+set band_height 200.0            ;# channel and band over the partitions
 
 set pitch [expr {floor(($sector_width + $channel) / $site_width + 1e-6) * $site_width}]
 set die_width [expr {ceil((2 * $margin_x + 3 * $pitch + $sector_width) / $site_width - 1e-6) * $site_width}]

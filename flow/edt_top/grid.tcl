@@ -69,10 +69,11 @@ define_pdn_grid -macro -name partitions -instances [lmap inst $sectors {$inst ge
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # WEIGHT TABLE
-# Metal5 straps cross the table's upright Metal4 supply pins and join the band's TopMetal1.
+# Metal5 straps cross the table's upright Metal4 supply pins and join the band's TopMetal1. At a 20 um pitch
+# they leave four fifths of Metal5 over the table to the signals that pass the centre of the band.
 define_pdn_grid -macro -name weight_table -instances [lmap inst $weight_table {$inst getName}] -halo 10.0 \
   -grid_over_boundary
-add_pdn_stripe -grid weight_table -layer Metal5 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid weight_table -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid weight_table -layers {Metal4 Metal5}
 add_pdn_connect -grid weight_table -layers {Metal5 TopMetal1}
 

@@ -15,6 +15,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # Every switching port gets its own buffer, placed next to the pin.
 buffer_ports -inputs -outputs
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block (1,309 loads on the high one), so every load
+# gets its own.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
 # GLOBAL PLACEMENT
 # The logic needs about a third of the band, so a moderate target density keeps it close to the pins and the
 # partition edges instead of spreading it over the whole block.
@@ -25,6 +31,25 @@ estimate_parasitics -placement
 # Both corners stay loaded, so each repair sees the worse of slow and fast.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+
+# REBUFFER CHAINS
+# Setup repair strings single-load buffers into chains of dozens on a side path and then fails on that path.
+# The chain links go, and a second pass repairs by sizing, swapping and cloning only.
+set links {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [llength [[$output getNet] getBTerms]] == 0} {
+    lappend links [$inst getName]
+  }
+}
+puts "rebuffer chain links removed: [llength $links]"
+if {[llength $links]} {
+  remove_buffers {*}$links
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -75,10 +100,11 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
 
 # ROUTING ESTIMATE
-# A trial global route gives the congestion, and its wires are dropped again.
+# A short trial global route gives the congestion. Its wires are not kept, and the overflow that its few rip-up
+# rounds leave is an upper bound.
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/place_congestion.rpt -verbose
 
 write_db $top_build/place.odb
