@@ -91,8 +91,9 @@ set_false_path -hold -from $reset_inputs
 
 # CROSSINGS
 # The update toggle reaches clk_core only through a two-stage synchronizer, and the held ring registers are
-# copied only after the synchronized toggle is seen, when they have long been stable. The crossing is bounded
-# to one clk_core period and has no hold check.
+# copied only after the synchronized toggle is seen, when they have long been stable. The scan hop of chain 2
+# from one partition into the next also crosses here, and mission mode moves no data along it. The crossing is
+# bounded to one clk_core period and has no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 
