@@ -122,3 +122,28 @@ typ-hold-bad:
 	$(call expect_failure,TYP-HOLD sector func FAIL: negative hold slack,\
 	  env TYP_LEVEL=sector TYP_MODE=func TYP_ODB=$(TYP_BAD_ODB) TYP_ALLOW_IDEAL=1 \
 	  TYP_EXTRA_SDC=tests/cases/typ_hold_bad.sdc TYP_OUT=$(CHECKS_BUILD)/typ_hold_bad $(TYP_RUN))
+
+# SCAN SHIFT SIMULATION
+# Chains are traced in each database and shifted in its netlist, the partition alone and then the top with the
+# partition netlist in every partition instance.
+SCAN_SECTOR_ODB ?= $(CHECKS_SECTOR)/final.odb
+SCAN_TOP_ODB ?= $(CHECKS_TOP)/final.odb
+SCAN_UNSTITCHED_ODB ?= $(CHECKS_SECTOR)/scan.odb
+SCAN_BAD_BASE ?= $(CHECKS_SECTOR)/place.odb
+
+.PHONY: scan-sim scan-sim-bad
+
+scan-sim:
+	CHECKS_THREADS=$(CHECKS_THREADS) scripts/scan_sim.sh $(CHECKS_BUILD)/scan $(SCAN_SECTOR_ODB) $(SCAN_TOP_ODB)
+
+# Two bad inputs: the partition before stitching, and the placed partition with the scan enable of one flop in
+# mid-chain tied low, which traces whole but cannot shift.
+scan-sim-bad:
+	$(call expect_failure,the chains are not stitched,\
+	  scripts/scan_sim.sh $(CHECKS_BUILD)/scan_unstitched $(SCAN_UNSTITCHED_ODB))
+	@mkdir -p $(CHECKS_BUILD)/scan_bad
+	SCAN_BAD_BASE=$(SCAN_BAD_BASE) SCAN_BAD_ODB=$(CHECKS_BUILD)/scan_bad/enable_lost.odb \
+	  $(CHECKS_OPENROAD) tests/cases/scan_sim_bad.tcl > $(CHECKS_BUILD)/scan_bad/make.log 2>&1 || \
+	  { cat $(CHECKS_BUILD)/scan_bad/make.log; exit 1; }
+	$(call expect_failure,SCAN-SIM sector FAIL: [0-9]* mismatches,\
+	  scripts/scan_sim.sh $(CHECKS_BUILD)/scan_bad $(CHECKS_BUILD)/scan_bad/enable_lost.odb)
