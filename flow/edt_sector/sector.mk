@@ -1,5 +1,5 @@
 SECTOR_BUILD := build/edt_sector
-SECTOR_THREADS := 6
+SECTOR_THREADS := 8
 SECTOR_CONFIG_MK := flow/edt_sector/config.mk
 SECTOR_SOURCES := $(addprefix rtl/,edt_sync.sv edt_reset_sync.sv edt_clock_gate.sv edt_sample_ram.sv \
   edt_write_time.sv edt_sample_write.sv edt_gain_lane.sv edt_adder_tree.sv edt_tap_lane.sv \
@@ -11,14 +11,17 @@ SECTOR_ORFS_RESULTS := $(SECTOR_ORFS)/results/ihp-sg13g2/edt_sector/base
 SECTOR_OPENROAD := openroad -exit -no_init -threads $(SECTOR_THREADS)
 SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORES=$(SECTOR_THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: synth-sector floorplan-sector scan-sector pdn-sector place-sector views-sector check-floorplan-sector \
-  check-flow-sector
+.PHONY: synth-sector floorplan-sector scan-sector pdn-sector place-sector cts-sector route-sector final-sector \
+  views-sector check-floorplan-sector check-flow-sector
 
 # STAGE RUNNER
 # A stage runs again only when the digest of its inputs differs from the one in its stamp, so a touched but
 # unchanged file costs nothing. A stage reads the stamp of the one before it, never its database, because a
 # database written twice from the same inputs differs in its bytes.
+# A stage that runs again drops the stamps of every stage after it, so no later stamp outlives its database.
 # $(1) stage, $(2) inputs, $(3) command
+SECTOR_STAGES := synth floorplan scan pdn place cts route final
+
 define sector_stage
 	@mkdir -p $(SECTOR_BUILD)
 	@digest=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
@@ -26,6 +29,11 @@ define sector_stage
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
 	  echo "$(1): inputs unchanged ($$digest)"; \
 	else \
+	  later=0; \
+	  for stage in $(SECTOR_STAGES); do \
+	    if [ $$later = 1 ]; then rm -f $(SECTOR_BUILD)/$$stage.stamp; fi; \
+	    if [ $$stage = $(1) ]; then later=1; fi; \
+	  done; \
 	  rm -f $$stamp; \
 	  echo "$(1): running"; \
 	  ( $(3) ) > $(SECTOR_BUILD)/$(1).log 2>&1; status=$$?; \
@@ -64,14 +72,41 @@ place-sector: pdn-sector
 	  flow/scripts/place_checks.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/place.tcl)
 
+cts-sector: place-sector
+	$(call sector_stage,cts,$(SECTOR_BUILD)/place.stamp flow/scripts/cts.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/cts.tcl)
+
+route-sector: cts-sector
+	$(call sector_stage,route,$(SECTOR_BUILD)/cts.stamp flow/scripts/route.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/route.tcl)
+
+# FINAL DATABASE, NETLIST AND GDS
+# The GDS is streamed by ORFS's KLayout merge from the DEF in its results folder, because its layer map puts
+# the pins on the datatype that the decks read and its .lyt finds the LEFs relative to that DEF.
+SECTOR_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+final-sector: route-sector
+	$(call sector_stage,final,$(SECTOR_BUILD)/route.stamp flow/scripts/final.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/final.tcl && \
+	  mkdir -p $(SECTOR_ORFS_RESULTS) && \
+	  cp $(SECTOR_BUILD)/final.def $(SECTOR_ORFS_RESULTS)/6_final.def && \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(SECTOR_CONFIG_MK) WORK_HOME=$(CURDIR)/$(SECTOR_ORFS) \
+	    ADDITIONAL_GDS=$(SECTOR_GDS) do-gds && \
+	  cp $(SECTOR_ORFS_RESULTS)/6_final.gds $(SECTOR_BUILD)/final.gds)
+
 # TIMING VIEWS AND ABSTRACT
-# The top reads them through SECTOR_VIEWS.
+# The top reads them through SECTOR_VIEWS. They are written from the newest stage that has finished, so the top
+# can start from a placed partition and move to the routed one.
 export SECTOR_VIEWS := $(CURDIR)/$(SECTOR_BUILD)/views
+SECTOR_VIEW_SOURCE = $(firstword $(foreach stage,final route cts place, \
+  $(if $(wildcard $(SECTOR_BUILD)/$(stage).stamp),$(stage))) place)
 
 views-sector: place-sector
-	$(call sector_stage,views,$(SECTOR_BUILD)/place.stamp flow/scripts/views.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	$(call sector_stage,views,$(SECTOR_BUILD)/$(SECTOR_VIEW_SOURCE).stamp flow/scripts/views.tcl $(SECTOR_SETTINGS) \
+	  $(SECTOR_SDC), \
 	  for corner in slow typ fast; do \
-	    $(SECTOR_ENV) VIEW_SOURCE=place VIEW_CORNER=$$corner $(SECTOR_OPENROAD) flow/scripts/views.tcl || exit 1; \
+	    $(SECTOR_ENV) VIEW_SOURCE=$(SECTOR_VIEW_SOURCE) VIEW_CORNER=$$corner $(SECTOR_OPENROAD) \
+	      flow/scripts/views.tcl || exit 1; \
 	  done)
 
 # FLOORPLAN CHECK

@@ -64,3 +64,23 @@ set lockup_latch sg13g2_dllrq_1
 set place_density 0.60
 set setup_margin 0.0
 set worst_slack_floor -0.42          ;# ns, slow corner, after placement
+
+# CLOCK TREES
+# IHP's Liberty limits every net to a fanout of 8, clock nets too, so leaf clusters hold 8 sinks at most.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 150
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set macro_clock_buffer sg13g2_buf_8
+set read_clock_lead 0.30             ;# ns, B_CLK ahead of the mean clk_core register arrival
+set write_clock_window 0.50          ;# ns, A_CLK no earlier than this before the latest clk_fe register
+set clock_insertion_limit 2.7
+set clock_skew_limit 0.6
+set hold_margin 0.08
+set hold_cell sg13g2_dlygate4sd3_1
+
+# ROUTING
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -63,12 +63,14 @@ proc read_constraints {{sdc ""}} {
   }
 }
 
+# A stage after the clock tree sets ::clock_tree_built first, so the SDC propagates the clocks and counts the
+# port budgets from the mean register arrival.
 proc read_stage {name {corners {slow fast}}} {
   global build_dir platform_dir
   read_corners $corners
   read_db $build_dir/$name.odb
-  read_constraints
   source $platform_dir/setRC.tcl
+  read_constraints
   set_flow_dont_use
 }
 

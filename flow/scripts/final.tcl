@@ -1,0 +1,27 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+set ::clock_tree_built 1
+read_stage route
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# DATABASE, DEF AND NETLIST
+# Written before any extraction, which would drop the router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [concat $fill_cells $antenna_cell] $build_dir/final.v
+
+# CHECKS AND PICTURE
+report_design_area
+check_antennas -report_file $report_dir/final_antennas.rpt
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+  puts [format "routed %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [sta::time_sta_ui $setup] \
+    [sta::time_sta_ui $hold]]
+}
+save_image -width 700 $report_dir/final.png

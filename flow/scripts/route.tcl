@@ -1,0 +1,82 @@
+source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+set ::clock_tree_built 1
+read_stage cts
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+foreach {layer adjustment} $layer_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# INPUT DIODES
+# The abstract that the top reads has no antenna values, so the top's wires into our pins are not counted
+# against our gates. Every input net gets a diode beside the first gate it drives.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+  set net [$bterm getNet]
+  set load [lindex [$net getITerms] 0]
+  if {$load eq ""} continue
+  set diode [odb::dbInst_create $block $diode_master "input_diode_$diodes"]
+  lassign [[$load getInst] getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+puts "input diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+# The stage stops on overflow, after writing the congestion report and picture.
+set congestion_report $report_dir/route_congestion.rpt
+set routed [catch {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose} message]
+if {$routed} {
+  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
+  save_image -width 800 -display_option {Heat Maps/Routing Congestion} $report_dir/route_congestion.png
+  error "global route left overflow: $message"
+}
+save_image -width 800 -display_option {Heat Maps/Routing Congestion} $report_dir/route_congestion.png
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+  puts [format "global route %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [sta::time_sta_ui $setup] \
+    [sta::time_sta_ui $hold]]
+}
+
+# Wire parasitics move hold at the macro pins, so hold is repaired again before the wires are drawn.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# ANTENNAS
+repair_antennas $antenna_cell -iterations $antenna_iterations
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1 \
+  -drc_report_iter_step 10
+set rounds 0
+while {[check_antennas -report_file $report_dir/route_antennas.rpt] && $rounds < 2} {
+  repair_antennas $antenna_cell -iterations $antenna_iterations
+  detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1
+  incr rounds
+}
+
+# FILL
+# Plain fill only: the kit's decap cells break Metal1 spacing next to some cells.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_stage route
