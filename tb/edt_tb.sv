@@ -75,6 +75,7 @@ module edt_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int HISTORY = 65536;
+  localparam int STORE = 16384;
   localparam int SETTLE = 24;          // core cycles for a sector state change to reach the records
   localparam int AGE_MARGIN = 3;       // samples of write-time crossing uncertainty in an age
   localparam int WATCHDOG = 6000;      // core cycles without progress while records are owed
@@ -99,6 +100,7 @@ module edt_tb;
     int cfg_version;
     int weight_choice;
     int burst_id;
+    bit offered;
 
     function new();
       accept_edge = -1;
@@ -147,10 +149,10 @@ module edt_tb;
   logic [127:0] write_word [4];
   bit sector_running [4];
   longint w_abs [4];
-  logic [127:0] store [4][4096];
-  longint store_tag [4][4096];
-  longint wr_edge [4][4096];
-  int wr_bin [4][4096];
+  logic [127:0] store [4][STORE];     // four turns of the sample time, for windows read before a long stall
+  longint store_tag [4][STORE];
+  longint wr_edge [4][STORE];
+  int wr_bin [4][STORE];
   int tag_epoch;
   int private_epoch;
   bit good;
@@ -198,6 +200,7 @@ module edt_tb;
   int records_flagged;
   int records_saturated;
   int records_lost;
+  int records_dropped;
   int latency_worst;
   int latency_count;
   int merged_by_dt [8];
@@ -411,7 +414,7 @@ module edt_tb;
       int slot;
       real phase;
       if (write_pending[k]) begin
-        slot = int'(write_time[k] & 4095);
+        slot = int'(write_time[k] % STORE);
         store[k][slot] = write_word[k];
         store_tag[k][slot] = tag_of(board_epoch[k], write_time[k]);
         wr_edge[k][slot] = core_edge + 1;
@@ -497,7 +500,15 @@ module edt_tb;
     // tagger
     while (plan_q.size() > 0 && hold_due(plan_q[0]))
       offer_q.push_back(plan_q.pop_front());
+
+    // The tagger offers nothing older than its contract allows. One kept back by a long busy trigger is dropped
+    // before an age of 2048, past which the age modulo 4096 cannot tell it from a future one.
+    while (offer_q.size() > 0 && !offer_q[0].offered && written_min() - offer_q[0].t_abs > 1500) begin
+      void'(offer_q.pop_front());
+      records_dropped++;
+    end
     if (offer_q.size() > 0) begin
+      offer_q[0].offered = 1;
       tag_valid = 1;
       tag_desc = offer_q[0].desc;
     end else begin
@@ -573,6 +584,17 @@ module edt_tb;
     return EXP_MAYBE;
   endfunction
 
+  // An accepted head can wait for the output FIFO before its read and expire there, so its age counts until its
+  // record leaves.
+  function automatic int expiry_span(input entry_c e, input longint from, input longint upto);
+    int first, last;
+    first = expiry_class(e, from);
+    last = expiry_class(e, upto);
+    if (first == EXP_YES || (first == EXP_NO && last == EXP_NO))
+      return first;
+    return EXP_MAYBE;
+  endfunction
+
   function automatic int status_class(input entry_c e, input longint at_edge);
     longint from;
     from = e.accept_edge - SETTLE;
@@ -607,12 +629,12 @@ module edt_tb;
     records_checked++;
     progress_edge = at_edge;
 
-    // expiry, either forced by the partner decision or from the age
+    // expiry, from the age unless the electron joined a partner
     joined = e.join_pred == 1;
     if (e.forced_expired >= 0)
       expired = e.forced_expired == 1;
     else begin
-      cls = expiry_class(e, e.accept_edge);
+      cls = expiry_span(e, e.accept_edge, at_edge);
       expired = cls == EXP_YES || (cls == EXP_MAYBE && got.status == STATUS_EXPIRED);
     end
     if (joined)
@@ -629,7 +651,7 @@ module edt_tb;
       cls = expiry_class(next, e.accept_edge + 1);
       merged = (cls == EXP_NO) || (cls == EXP_MAYBE && got.merged);
       next.join_pred = merged;
-      next.forced_expired = merged ? 0 : 1;
+      next.forced_expired = merged ? 0 : -1;
       if (merged)
         next.partner = e;
     end else if (next != null)
@@ -679,7 +701,7 @@ module edt_tb;
     for (int k = 0; k < SECTORS; k++)
       for (int j = first; j <= last; j++) begin
         sample = head.t_abs + j;
-        slot = int'(sample & 4095);
+        slot = int'(sample % STORE);
         if (store_tag[k][slot] != tag_of(head.epoch, sample)) begin
           missing = $sformatf("sample %0d of sector %0d was not written", sample & 4095, k);
           return 0;
@@ -708,8 +730,10 @@ module edt_tb;
 
     // configuration versions that the stream may use
     lo = cfg_min > head.cfg_floor ? cfg_min : head.cfg_floor;
+    // A queued head can read long after its acceptance, so the newest version allowed is the last one updated
+    // before its first read could have been issued.
     hi = cfg_image.size() - 1;
-    while (hi > lo && cfg_edge[hi] + 1 > head.accept_edge + 6)
+    while (hi > lo && cfg_edge[hi] + 1 > at_edge - 13 - (merged ? dt + 7 : 7))
       hi--;
     while (lo < hi && cfg_edge[lo + 1] + 6 < head.accept_edge)
       lo++;
@@ -787,7 +811,7 @@ module edt_tb;
     start = e.accept_edge;
     bin = -1;
     last = e.t_abs + 7;
-    slot = int'(last & 4095);
+    slot = int'(last % STORE);
     for (int k = 0; k < SECTORS; k++)
       if (store_tag[k][slot] == tag_of(e.epoch, last) && wr_edge[k][slot] > start) begin
         start = wr_edge[k][slot];
@@ -921,6 +945,8 @@ module edt_tb;
   // Every reset asserted together, as at power-up.
   task automatic all_resets(input bit minimum);
     real length;
+    plan_q.delete();
+    offer_q.delete();
     rst_cfg_n = 0;
     shadow = '0;
     core_reset_assert();
@@ -1150,8 +1176,8 @@ module edt_tb;
   endfunction
 
   // Electrons that arrive as their samples do, held up to 40 samples ahead of them. A pair is placed across every
-  // wrap of the sample time. An electron planned alone is followed 8 samples later at the earliest, because a
-  // closer one would join it on an unwritten weight entry.
+  // wrap of the sample time. Streams are 8 samples apart at least, because a closer electron would join one that
+  // the arbiter left open on an unwritten weight entry.
   function automatic void plan_live(input longint from, input longint upto, input int spacing, input int pair_pct);
     longint t;
     int index;
@@ -1161,11 +1187,11 @@ module edt_tb;
         t = ((t + 8) & ~longint'(4095)) - 3;
         index = loaded_for_dt(5);
         plan_pair(t, index, 1, t - urange(0, 40), t + 5 - urange(0, 40));
-        t += 5 + urange(spacing / 2, spacing + spacing / 2);
+        t += 5 + urange(spacing / 2 > 8 ? spacing / 2 : 8, spacing + spacing / 2);
       end else if (urange(0, 99) < pair_pct && loaded_index.size() > 0) begin
         index = any_loaded();
         plan_pair(t, index, 1, t - urange(0, 40), t + index / 32 - urange(0, 40));
-        t += index / 32 + urange(spacing / 2, spacing + spacing / 2);
+        t += index / 32 + urange(spacing / 2 > 8 ? spacing / 2 : 8, spacing + spacing / 2);
       end else begin
         plan_alone(t, 1, t - urange(0, 40), -1);
         t += urange(spacing / 2 > 8 ? spacing / 2 : 8, spacing + spacing / 2);
@@ -1184,7 +1210,7 @@ module edt_tb;
       if (urange(0, 99) < pair_pct && loaded_index.size() > 0) begin
         index = any_loaded();
         plan_pair(t, index, 0, core_edge, core_edge);
-        t += index / 32 + urange(0, 12);
+        t += index / 32 + urange(8, 16);
       end else begin
         plan_alone(t, 0, core_edge, burst);
         t += urange(8, 16);
@@ -1740,8 +1766,6 @@ module edt_tb;
     live_traffic(written_max() + 8, written_max() + 300, 8, 30);
     wait_samples(120);
     all_resets(1);
-    plan_q.delete();
-    offer_q.delete();
     live_traffic(8, 120, 10, 0);
     wait_idle();
     configure(1, 0);
@@ -1844,8 +1868,8 @@ module edt_tb;
     live_traffic(written_max() + 8, written_max() + 200, 10, 30);
     wait_idle();
     ready_mode = READY_LOW;
-    for (int n = 0; n < 12; n++)
-      add_alone(written_max() - 60 + 3 * n, 0, core_edge, -1);
+    for (int n = 0; n < 24; n++)
+      add_alone(written_max() - 60 + 8 * n, 0, core_edge, -1);
     wait_samples(700);
     ready_mode = READY_HIGH;
     wait_idle();
@@ -1954,6 +1978,7 @@ module edt_tb;
     records_flagged = 0;
     records_saturated = 0;
     records_lost = 0;
+    records_dropped = 0;
     latency_worst = 0;
     latency_count = 0;
     hot_per_256 = 4;
@@ -1977,7 +2002,7 @@ module edt_tb;
       write_word[k] = '0;
       sector_running[k] = 0;
       w_abs[k] = 0;
-      for (int slot = 0; slot < 4096; slot++) begin
+      for (int slot = 0; slot < STORE; slot++) begin
         store[k][slot] = '0;
         store_tag[k][slot] = -1;
         wr_edge[k][slot] = 0;
@@ -2008,8 +2033,8 @@ module edt_tb;
     $display("records %0d: ok %0d, misaligned %0d, expired %0d, merged %0d, flagged %0d, saturated %0d, lost in resets %0d",
              records_checked, records_ok, records_misaligned, records_expired, records_merged, records_flagged,
              records_saturated, records_lost);
-    $display("configuration updates %0d, weight writes %0d, latency measured on %0d records", cfg_image.size() - 1,
-             wh_index.size(), latency_count);
+    $display("configuration updates %0d, weight writes %0d, latency measured on %0d records, %0d descriptors too old to offer",
+             cfg_image.size() - 1, wh_index.size(), latency_count, records_dropped);
     if (records_ok == 0)
       fail("no record was checked exactly");
     $display("FIGURE latency_cycles %0d", latency_worst);
