@@ -147,3 +147,37 @@ scan-sim-bad:
 	  { cat $(CHECKS_BUILD)/scan_bad/make.log; exit 1; }
 	$(call expect_failure,SCAN-SIM sector FAIL: [0-9]* mismatches,\
 	  scripts/scan_sim.sh $(CHECKS_BUILD)/scan_bad $(CHECKS_BUILD)/scan_bad/enable_lost.odb)
+
+# FLAT TIMING
+# The sign-off output folders of both levels: OUT/layout/final.v and OUT/parasitics/CORNER.spef.
+FLAT_SECTOR_OUT ?= build/signoff/edt_sector
+FLAT_TOP_OUT ?= build/signoff/edt_top
+FLAT_CORNERS ?= slow typical fast
+FLAT_BAD_OUT := $(CHECKS_BUILD)/flat_bad
+FLAT_RUN = sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-bad
+
+flat-timing:
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in func shift; do \
+	    env FLAT_SECTOR_OUT=$(FLAT_SECTOR_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	      FLAT_OUT=$(CHECKS_BUILD)/flat $(FLAT_RUN) > $(CHECKS_BUILD)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
+	    grep -e '^flat ' -e '^FLAT-TIMING' $(CHECKS_BUILD)/flat_$${corner}_$$mode.log || \
+	      { echo "FLAT-TIMING $$corner $$mode FAIL: no result, see $(CHECKS_BUILD)/flat_$${corner}_$$mode.log"; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# The bad input is both levels' placed databases, without clock trees, written out as sign-off folders.
+flat-timing-bad:
+	@mkdir -p $(FLAT_BAD_OUT)
+	for level in sector top; do \
+	  env FLAT_BAD_LEVEL=$$level FLAT_BAD_ODB=build/edt_$$level/place.odb FLAT_BAD_OUT=$(FLAT_BAD_OUT)/$$level \
+	    $(CHECKS_OPENROAD) tests/cases/flat_timing_bad.tcl > $(FLAT_BAD_OUT)/make_$$level.log 2>&1 || \
+	    { tail -n 20 $(FLAT_BAD_OUT)/make_$$level.log; exit 1; }; \
+	done
+	$(call expect_failure,FLAT-TIMING slow func FAIL: negative setup slack,\
+	  env FLAT_SECTOR_OUT=$(FLAT_BAD_OUT)/sector FLAT_TOP_OUT=$(FLAT_BAD_OUT)/top FLAT_CORNER=slow FLAT_MODE=func \
+	  FLAT_OUT=$(FLAT_BAD_OUT)/report $(FLAT_RUN))
