@@ -15,10 +15,10 @@ all: place-sector place-top
 # FUNCTION
 # The sector bench is the top bench with the partition named as its instance, so both levels run the same twelve runs.
 function-sector:
-	signoff run $(SECTOR_CONFIG) --only lock,design,bench --out build/signoff/function_sector
+	signoff run $(SECTOR_CONFIG) --only lock,design,bench,coverage --out build/signoff/function_sector
 
 function-top:
-	signoff run $(TOP_CONFIG) --only lock,design,bench --out build/signoff/function_top
+	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage --out build/signoff/function_top
 
 mutants-sector:
 	signoff run $(SECTOR_CONFIG) --only mutants --out build/signoff/mutants_sector

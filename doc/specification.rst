@@ -448,6 +448,11 @@ The band height is set by the weight table with its halos (118.78 + 2 x 10 = 138
 Less the table and its halos, the band has about 625,000 um2, so the top's own logic of about 10,500 cells fills roughly 30% of it (estimate).
 The aspect ratio is 2.8:1.
 
+The first placements corrected these estimates (runs edt_sector_place_1 and edt_top_place_1).
+Synthesis gave 12,666 partition cells and 16,115 top cells, of which about 1,100 are buffers that the floorplan removes.
+The partition die is 1,000 x 1,300 um, and its cells take 45% of the placeable area.
+The block die is 4,129.44 x 1,515.78 um, because the partition is 1,300 um high and the band grew from 160 to 200 um after the trial route overflowed under the weight table.
+
 Power grid and IR drop
 ----------------------
 
