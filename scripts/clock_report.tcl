@@ -77,11 +77,15 @@ dict for {clock pair} $limits {
   set root_loads [llength [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms]]
 
   set arrivals {}
+  set register_arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} continue
     if {[get_full_name $pin] in $partition_pins} continue
     set arrival [get_property $pin arrival_max_rise]
     lappend arrivals [list [get_full_name $pin] $arrival $arrival]
+    if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
+      lappend register_arrivals $arrival
+    }
   }
   foreach name $partition_pins {
     set arrival [get_property [get_pins $name] arrival_max_rise]
@@ -102,6 +106,12 @@ dict for {clock pair} $limits {
     $clock [llength $arrivals] $late $insertion_limit $skew $skew_limit]
   puts [format "  earliest %s at %.3f ns" [lindex $earliest 0] $early]
   puts [format "  latest %s at %.3f ns" [lindex $latest 0] $late]
+  if {[llength $register_arrivals]} {
+    set register_early [tcl::mathfunc::min {*}$register_arrivals]
+    set register_late [tcl::mathfunc::max {*}$register_arrivals]
+    puts [format "  flops and latches alone: %.3f to %.3f ns, skew %.3f ns" $register_early $register_late \
+      [expr {$register_late - $register_early}]]
+  }
   lappend summary "$clock $early $late"
 
   # The kit's fanout limit of 8 binds the trees, so a port that drives more pins has no tree yet.
