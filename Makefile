@@ -7,6 +7,7 @@ TOP_CONFIG := signoff/edt_top.toml
 
 include flow/edt_sector/sector.mk
 include flow/edt_top/top.mk
+include scripts/checks.mk
 
 .PHONY: all ci function-sector function-top mutants-sector mutants-top early-sector early-top clean
 
@@ -34,7 +35,7 @@ early-top: synth-top
 	signoff run $(TOP_CONFIG) --early build/edt_top/synth.v --out build/signoff/early_top
 
 # CI
-CI_STEPS := function-sector function-top synth-sector place-sector check-floorplan-sector check-flow-sector early-sector synth-top early-top
+CI_STEPS := function-sector function-top reset-sim reset-sim-bad synth-sector place-sector check-floorplan-sector check-flow-sector early-sector synth-top early-top
 
 ci:
 	@mkdir -p build
