@@ -3,7 +3,37 @@ CHECKS_THREADS := 2
 CHECKS_SECTOR := build/edt_sector
 CHECKS_TOP := build/edt_top
 
-.PHONY: reset-sim reset-sim-netlist reset-sim-bad
+.PHONY: checks checks-bad reset-sim reset-sim-netlist reset-sim-bad
+
+# ALL CHECKS
+# Every check runs even when one before it fails, and the closing line counts them.
+CHECKS := reset-sim reset-sim-netlist hold-area clock-report typ-hold scan-sim flat-timing
+CHECKS_BAD := $(addsuffix -bad,reset-sim hold-area clock-report typ-hold scan-sim flat-timing)
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# $(1) targets
+define run_all
+	@mkdir -p $(CHECKS_BUILD)
+	@passed=0; failed=0; failures=""; \
+	for target in $(1); do \
+	  echo "$@: $$target"; \
+	  if $(CHECKS_MAKE) $$target > $(CHECKS_BUILD)/run_$$target.log 2>&1; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$target"; \
+	  fi; \
+	  grep -e 'PASS' -e 'FAIL' -e 'PARTIAL' -e 'bad input' $(CHECKS_BUILD)/run_$$target.log | \
+	    grep -v -e '^make' -e 'echo' | tail -n 12; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
+	[ $$failed -eq 0 ]
+endef
+
+checks:
+	$(call run_all,$(CHECKS))
+
+checks-bad:
+	$(call run_all,$(CHECKS_BAD))
 
 # BAD-INPUT TWINS
 # A twin succeeds only when its check fails on the bad input and prints the expected reason, so a check that
