@@ -62,9 +62,9 @@ reset-sim:
 reset-sim-netlist:
 	scripts/reset_sim.sh $(CHECKS_BUILD)/reset_sim_netlist $(RESET_TOP_NETLIST) $(RESET_SECTOR_NETLIST)
 
+# The bad input is a partition netlist whose wr_live comes from a flop that no reset reaches, under the top's RTL.
 reset-sim-bad:
-	$(call expect_failure,wr_live is,scripts/reset_sim.sh $(CHECKS_BUILD)/reset_sim_bad \
-	  $(RESET_TOP_NETLIST) tests/cases/reset_x_sector.v)
+	$(call expect_failure,wr_live is,scripts/reset_sim.sh $(CHECKS_BUILD)/reset_sim_bad rtl tests/cases/reset_x_sector.v)
 
 # HOLD-BUFFER AREA
 CHECKS_OPENROAD := openroad -exit -no_init -threads $(CHECKS_THREADS)

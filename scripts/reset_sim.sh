@@ -2,7 +2,7 @@
 set -u -o pipefail
 
 if [ $# -ne 1 ] && [ $# -ne 3 ]; then
-  echo "usage: $0 OUT_DIR [TOP_NETLIST SECTOR_NETLIST]" >&2
+  echo "usage: $0 OUT_DIR [TOP_NETLIST|rtl SECTOR_NETLIST]" >&2
   exit 2
 fi
 out_dir=$1
@@ -17,16 +17,26 @@ sram_models=(
 )
 
 # DESIGN FILES
+# With "rtl" in place of the top netlist, the top's RTL runs around the given partition netlist.
+mapfile -t rtl < <("${PYTHON_EXE:-python3}" -c \
+  'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+if [ ${#rtl[@]} -eq 0 ]; then
+  echo "RESET-SIM FAIL: no RTL files in design.json"
+  exit 1
+fi
 if [ $# -eq 1 ]; then
-  mapfile -t design < <("${PYTHON_EXE:-python3}" -c \
-    'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-  if [ ${#design[@]} -eq 0 ]; then
-    echo "RESET-SIM FAIL: no RTL files in design.json"
-    exit 1
-  fi
+  design=("${rtl[@]}")
   cell_models=("$cells/sg13g2_stdcell.v")
 else
-  design=("$2" "$3")
+  if [ "$2" = rtl ]; then
+    design=()
+    for file in "${rtl[@]}"; do
+      [ "$(basename "$file")" = edt_sector.sv ] || design+=("$file")
+    done
+    design+=("$3")
+  else
+    design=("$2" "$3")
+  fi
 
   # Every flop and latch of the kit's models gets 0.1 ns from clock to Q, so that a clock that reaches one flop
   # a few zero-delay steps after another, behind a clock gate or a tree, cannot make it take the new value.
