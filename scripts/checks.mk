@@ -22,8 +22,8 @@ define run_all
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$target"; \
 	  fi; \
-	  grep -e 'PASS' -e 'FAIL' -e 'PARTIAL' -e 'bad input' $(CHECKS_BUILD)/run_$$target.log | \
-	    grep -v -e '^make' -e 'echo' | tail -n 12; \
+	  grep -e 'PASS' -e 'FAIL' -e 'PARTIAL' -e 'bad input' -e 'share' -e 'sinks, insertion' -e 'worst hold' \
+	    -e '^flat ' $(CHECKS_BUILD)/run_$$target.log | grep -v -e '^make' -e 'echo' | tail -n 16; \
 	done; \
 	echo "$@: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
 	[ $$failed -eq 0 ]
