@@ -730,10 +730,11 @@ module edt_tb;
 
     // configuration versions that the stream may use
     lo = cfg_min > head.cfg_floor ? cfg_min : head.cfg_floor;
-    // A queued head can read long after its acceptance, so the newest version allowed is the last one updated
-    // before its first read could have been issued.
+    // A queued head can read long after its acceptance. Each stage takes the held values when the load flag
+    // reaches it, up to 12 edges after the first read, so the newest version allowed is the last one updated by
+    // then.
     hi = cfg_image.size() - 1;
-    while (hi > lo && cfg_edge[hi] + 1 > at_edge - 13 - (merged ? dt + 7 : 7))
+    while (hi > lo && cfg_edge[hi] + 1 > at_edge - 1 - (merged ? dt + 7 : 7))
       hi--;
     while (lo < hi && cfg_edge[lo + 1] + 6 < head.accept_edge)
       lo++;
@@ -813,7 +814,7 @@ module edt_tb;
     last = e.t_abs + 7;
     slot = int'(last % STORE);
     for (int k = 0; k < SECTORS; k++)
-      if (store_tag[k][slot] == tag_of(e.epoch, last) && wr_edge[k][slot] > start) begin
+      if (store_tag[k][slot] == tag_of(e.epoch, last) && wr_edge[k][slot] >= start) begin
         start = wr_edge[k][slot];
         bin = wr_bin[k][slot];
       end
@@ -1812,6 +1813,7 @@ module edt_tb;
       ring_send({RING_BITS{1'b1}}, 1);
       ring_strobe();
     end
+    live_traffic(written_max() + 8, written_max() + 100, 6, 50);
     wait_idle();
     if (cfg_min != cfg_image.size() - 1)
       fail($sformatf("records ended on configuration %0d of %0d", cfg_min, cfg_image.size() - 1));
@@ -1926,9 +1928,15 @@ module edt_tb;
       rng_state = 1;
     cfg_phase = 2.0 + 10.0 * ureal();
     for (int k = 0; k < SECTORS; k++) begin
-      fe_period[k] = (test_name == "live") ? 25.02 : 25.0;
+      fe_period[k] = (test_name == "live") ? 25.1 : 25.0;
       fe_phase[k] = 1.0 + 24.0 * ureal();
     end
+
+    // The live run keeps the four boards within 1 ns, so that the last sector to write sweeps every phase
+    // against clk_core as the clocks drift.
+    if (test_name == "live")
+      for (int k = 1; k < SECTORS; k++)
+        fe_phase[k] = fe_phase[0] + ureal();
     time_limit_us = 3000.0;
   endtask
 
