@@ -73,8 +73,10 @@ place-sector: pdn-sector
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/place.tcl)
 
 cts-sector: place-sector
-	$(call sector_stage,cts,$(SECTOR_BUILD)/place.stamp flow/scripts/cts.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
-	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/cts.tcl)
+	$(call sector_stage,cts,$(SECTOR_BUILD)/place.stamp flow/scripts/cts.tcl flow/scripts/hold_shift.tcl \
+	  $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/cts.tcl && \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/hold_shift.tcl)
 
 route-sector: cts-sector
 	$(call sector_stage,route,$(SECTOR_BUILD)/cts.stamp flow/scripts/route.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
@@ -88,7 +90,7 @@ SECTOR_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x
 final-sector: route-sector
 	$(call sector_stage,final,$(SECTOR_BUILD)/route.stamp flow/scripts/final.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/final.tcl && \
-	  mkdir -p $(SECTOR_ORFS_RESULTS) && \
+	  mkdir -p $(SECTOR_ORFS_RESULTS) $(SECTOR_ORFS)/logs/ihp-sg13g2/edt_sector/base && \
 	  cp $(SECTOR_BUILD)/final.def $(SECTOR_ORFS_RESULTS)/6_final.def && \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(SECTOR_CONFIG_MK) WORK_HOME=$(CURDIR)/$(SECTOR_ORFS) \
 	    ADDITIONAL_GDS=$(SECTOR_GDS) do-gds && \

@@ -25,3 +25,20 @@ foreach corner {slow fast} {
     [sta::time_sta_ui $hold]]
 }
 save_image -width 700 $report_dir/final.png
+
+# HOLD CELL AREA
+# Hold repair names its cells hold*, and fill and diodes are left out of the standard-cell area.
+set micron [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] in [concat $fill_cells $antenna_cell]} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "hold cells: %.0f of %.0f um2 of standard cells, %.2f%%" $hold_area $cell_area \
+  [expr {100.0 * $hold_area / $cell_area}]]

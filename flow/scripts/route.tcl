@@ -38,10 +38,10 @@ set congestion_report $report_dir/route_congestion.rpt
 set routed [catch {global_route -congestion_iterations 30 -congestion_report_file $congestion_report -verbose} message]
 if {$routed} {
   global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion_report -verbose
-  save_image -width 800 -display_option {Heat Maps/Routing Congestion} $report_dir/route_congestion.png
+  save_image -width 800 -display_option {{Heat Maps/Routing Congestion} true} $report_dir/route_congestion.png
   error "global route left overflow: $message"
 }
-save_image -width 800 -display_option {Heat Maps/Routing Congestion} $report_dir/route_congestion.png
+save_image -width 800 -display_option {{Heat Maps/Routing Congestion} true} $report_dir/route_congestion.png
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
