@@ -467,6 +467,11 @@ A window therefore never mixes old and new values, all four sectors switch on th
 A window already in flight keeps the old ones.
 After a reset of ``clk_core`` alone the load flag is set again, so the first window reloads the held values.
 
+Each stage takes the held values at the moment the load read reaches it, from its first read until the last stage 12 ``clk_core`` cycles later.
+A second update that changes the held values inside that interval gives a window whose stages may hold values of either update, and a copy can catch a held bit while it changes.
+The slow control must therefore not update while a stream may be starting after the previous update, for example by stopping the tagger's traffic around a second update that follows within 2 us.
+The block does not detect a breach of this rule.
+
 If the weight table write flag is set, the table is written once with the held address and data, in the first cycle after the update is seen in which the arbiter makes no weight read.
 A weight read in the cycle that the update is seen goes first and returns the old entry; every weight read after the write returns the new one.
 So that one table entry can be written for each update, the write does not wait for a stream.
