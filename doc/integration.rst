@@ -97,6 +97,7 @@ The ring is 1,489 bits long, made of the top segment (49 bits) and the four sect
 
 While the new values are shifted in, the old shift contents appear on ``ring_out`` in the same order, which can be used to check the ring.
 An update takes effect on the first stream that starts after the core sees it, in all sectors at once.
+Until that stream has passed its first 12 cycles, the held values must not change again (interface note, section Applying an update). With traffic running this is met within a microsecond; with sparse traffic the slow control should pause the tagger around an update that closely follows another.
 
 The weight table is written through the same ring, one entry per update.
 Each update copies every field, so gains, thresholds, taps and the deficit settings must be shifted with their intended values every time.
