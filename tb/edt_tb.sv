@@ -170,6 +170,8 @@ module edt_tb;
   bit chain_broken;
   int ready_mode;
   int ready_high_pct;
+  bit record_offered;                  // trig_valid was high and trig_ready low at the last edge
+  logic [31:0] offered_record;
   longint last_ready_low;
   longint progress_edge;
   edt_predictor predictor;
@@ -518,12 +520,25 @@ module edt_tb;
     if (tag_valid && tag_ready === 1'b1 && !core_in_reset)
       accept(at_edge);
 
+    // trigger outputs, every cycle once reset has acted
+    if (!core_in_reset && core_edge > core_reset_edge + 4) begin
+      if (trig_valid !== 1'b0 && trig_valid !== 1'b1)
+        fail($sformatf("trig_valid is %b", trig_valid));
+      if (tag_ready !== 1'b0 && tag_ready !== 1'b1)
+        fail($sformatf("tag_ready is %b", tag_ready));
+      if (record_offered && (trig_valid !== 1'b1 || trig_record !== offered_record))
+        fail($sformatf("record %s withdrawn or changed before it was taken (trig_valid %b, trig_record %h)",
+                       record_text(offered_record), trig_valid, trig_record));
+    end
+
     // trigger
     trig_ready = ready_now();
     if (!trig_ready)
       last_ready_low = at_edge;
     if (trig_ready && trig_valid === 1'b1 && !core_in_reset)
       check_record(trig_record, at_edge);
+    record_offered = !trig_ready && trig_valid === 1'b1 && !core_in_reset;
+    offered_record = trig_record;
 
     // watchdog
     if (!trig_ready || (offer_q.size() == 0 && accepted_q.size() == 0))
@@ -840,6 +855,7 @@ module edt_tb;
   // RESETS
   function automatic void core_reset_assert();
     rst_core_n = 0;
+    record_offered = 0;
     core_in_reset = 1;
     core_reset_edge = core_edge;
     records_lost += accepted_q.size();
@@ -1971,6 +1987,8 @@ module edt_tb;
     ready_mode = READY_HIGH;
     ready_high_pct = 100;
     last_ready_low = 0;
+    record_offered = 0;
+    offered_record = '0;
     progress_edge = 0;
     shadow = '0;
     ring_known = 0;
