@@ -47,8 +47,10 @@ module edt_sector_status (
 
   // While no sector is live the last value is kept. The registered write times and live flags
   // keep the late partition outputs out of this compare tree.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A clk_core reset alone keeps the value as well, because the write times survive it and the live flags
+  // return only a few cycles later. A cleared value would expire every descriptor offered in between.
+  always_ff @(posedge clk or negedge mark_rst_n) begin
+    if (!mark_rst_n) begin
       oldest_time <= '0;
     end else if (low_live | high_live) begin
       oldest_time <= oldest_next;
