@@ -62,30 +62,35 @@ set_output_delay {*}$cfg_clock -min 0.0 [get_ports ring_out]
 # No receiver reads the chains in mission mode, but every scan port keeps 40% of the period of the clock of the
 # chain flop behind it, the rule of the shift budget, so that each endpoint stays timed without an exception.
 # Partition chain c starts on clk_fe, clk_core, clk_core and clk_cfg and ends on clk_core, clk_core, clk_cfg and
-# clk_cfg for c = 0 to 3. The top's own two chains run on clk_core.
+# clk_cfg for c = 0 to 3. The top's own chains start on clk_core, and chain 1 ends on the falling-edge clk_cfg
+# flop of the ring segment.
 set scan_clocks [list $core_clock $core_clock [at_mean_arrival clk_fe0] $core_clock $core_clock $cfg_clock]
 set scan_budgets {3.3 3.3 10.0 3.3 3.3 40.0}
 foreach bit {0 1 2 3 4 5} clock $scan_clocks budget $scan_budgets {
   set_input_delay {*}$clock -max $budget [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$bit\]"]
 }
-set scan_clocks [list $core_clock $core_clock $core_clock $core_clock $cfg_clock $cfg_clock]
-set scan_budgets {3.3 3.3 3.3 3.3 40.0 40.0}
-foreach bit {0 1 2 3 4 5} clock $scan_clocks budget $scan_budgets {
-  set_output_delay {*}$clock -max $budget [get_ports "scan_out\[$bit\]"]
-  set_output_delay {*}$clock -min 0.0 [get_ports "scan_out\[$bit\]"]
+# Every partition chain ends in a lockup latch that opens on the falling edge, so the ports of the chains through
+# the partitions are timed from that edge.
+set scan_clocks [list $core_clock $cfg_clock $core_clock $core_clock $cfg_clock $cfg_clock]
+set scan_budgets {3.3 40.0 3.3 3.3 40.0 40.0}
+set scan_edges {{} {} -clock_fall -clock_fall -clock_fall -clock_fall}
+foreach bit {0 1 2 3 4 5} clock $scan_clocks budget $scan_budgets edge $scan_edges {
+  set_output_delay {*}$clock {*}$edge -max $budget [get_ports "scan_out\[$bit\]"]
+  set_output_delay {*}$clock {*}$edge -min 0.0 [get_ports "scan_out\[$bit\]"]
 }
 
 # RESETS
 # Every reset is asserted asynchronously and released through a synchronizer in each domain that uses it. Each
 # port is launched from its own clock only so that the clear pins of the partitions count as timed, and the
-# bound of one clk_core period below replaces that clock's check, with no hold check.
+# bound of one clk_core period below replaces that clock's check, with no hold check. The launch is the ideal
+# edge, not the mean register arrival, because the bound ignores clock latency at both ends.
 set reset_inputs [get_ports {rst_core_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n rst_cfg_n}]
-set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 foreach sector {0 1 2 3} {
-  set_input_delay {*}[at_mean_arrival clk_fe$sector] 0.0 [get_ports rst_fe${sector}_n]
+  set_input_delay -clock clk_fe$sector 0.0 [get_ports rst_fe${sector}_n]
 }
-set_input_delay {*}$cfg_clock 0.0 [get_ports rst_cfg_n]
+set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -64,12 +64,12 @@ set_output_delay {*}$cfg_clock -min 0.0 [get_ports ring_out]
 # RESETS
 # The resets stay asynchronous in shift, where they reach the clear pins directly. Each port is launched from its
 # own clock only so that the clear pins of the partitions count as timed, and it keeps the mission-mode bound of
-# one clk_core period, with no hold check.
+# one clk_core period, with no hold check. The launch is the ideal edge, because the bound ignores clock latency.
 set reset_inputs [get_ports {rst_core_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n rst_cfg_n}]
-set_input_delay {*}$core_clock 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
 foreach sector {0 1 2 3} {
-  set_input_delay {*}[at_mean_arrival clk_fe$sector] 0.0 [get_ports rst_fe${sector}_n]
+  set_input_delay -clock clk_fe$sector 0.0 [get_ports rst_fe${sector}_n]
 }
-set_input_delay {*}$cfg_clock 0.0 [get_ports rst_cfg_n]
+set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
 set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -29,10 +29,22 @@ proc read_lefs {} {
   read_lef $views/edt_sector.lef
 }
 
-proc load_stage {stage corners} {
-  global top_build platform
+# The clock gates and the lockup latch are placed on purpose only.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1
+  sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
+
+# A stage after the clock tree sets ::clock_tree_built first, so the SDC propagates the clocks and counts the
+# port budgets from the mean register arrival.
+proc load_stage {stage corners {sdc ""}} {
+  global top_build platform dont_use_cells
+  if {$sdc eq ""} {
+    set sdc $::env(TOP_SDC)
+  }
   read_corners $corners
   read_db $top_build/$stage.odb
   source $platform/setRC.tcl
-  read_constraints $::env(TOP_SDC)
+  read_constraints $sdc
+  foreach pattern $dont_use_cells {
+    set_dont_use [get_lib_cells -quiet $pattern]
+  }
 }

@@ -9,7 +9,6 @@ file mkdir $reports
 # LAYERS AND CELLS
 # Top signals may use TopMetal1, which the band and the channels share with the grid.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
 
 # PORT BUFFERS
 # Every switching port gets its own buffer, placed next to the pin.

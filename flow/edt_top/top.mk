@@ -15,26 +15,38 @@ TOP_ORFS_REPORTS := $(TOP_ORFS)/reports/ihp-sg13g2/edt_top/base
 SECTOR_VIEWS ?= build/edt_sector/views
 TOP_VIEWS := $(SECTOR_VIEWS)/edt_sector.lef $(addprefix $(SECTOR_VIEWS)/edt_sector_,slow.lib fast.lib)
 
+# Hold is repaired to this margin in ns, at every corner and in both modes.
+TOP_HOLD_MARGIN := 0.08
+
 TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
 TOP_ENV := FLOW_DIR=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
   SECTOR_VIEWS=$(abspath $(SECTOR_VIEWS)) TOP_NETLIST=$(CURDIR)/$(TOP_BUILD)/synth.v \
-  TOP_SDC=$(CURDIR)/constraints/edt_top.func.sdc
-TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_FLOW)/top.mk $(TOP_VIEWS) $(TOP_SDC)
+  TOP_SDC=$(CURDIR)/constraints/edt_top.func.sdc TOP_SHIFT_SDC=$(CURDIR)/constraints/edt_top.shift.sdc \
+  TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) QT_QPA_PLATFORM=offscreen
+TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_VIEWS) $(TOP_SDC)
 
-.PHONY: synth-top floorplan-top place-top check-top-cases
+.PHONY: synth-top floorplan-top place-top stitch-top cts-top groute-top route-top check-top-cases
 
 # STAGE RUNNER
-# A stage runs again only when the digest of its inputs differs from the one in its stamp. A stage lists the
-# stamp of the stage before it among its inputs, never that stage's database, whose bytes change on every write.
+# A stage runs again only when the digest of its inputs and of its own command differs from the one in its
+# stamp. A stage lists the stamp of the stage before it among its inputs, never that stage's database, whose
+# bytes change on every write, and a stage that runs again drops the stamps of every stage after it.
 # $(1) stage, $(2) inputs, $(3) command
+TOP_STAGES := synth floorplan pins scan grid place stitch cts groute route final gds
+
 define top_stage
 	@mkdir -p $(TOP_BUILD)
 	@for input in $(2); do [ -f $$input ] || { echo "$(1): missing input $$input"; exit 1; }; done; \
-	digest=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	digest=$$( { sha256sum $(2); echo '$(subst ','"'"',$(3))'; } | sha256sum | cut -d' ' -f1); \
 	stamp=$(TOP_BUILD)/$(1).stamp; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
 	  echo "$(1): inputs unchanged ($$digest)"; \
 	else \
+	  later=0; \
+	  for stage in $(TOP_STAGES); do \
+	    if [ $$later = 1 ]; then rm -f $(TOP_BUILD)/$$stage.stamp; fi; \
+	    if [ $$stage = $(1) ]; then later=1; fi; \
+	  done; \
 	  rm -f $$stamp; \
 	  echo "$(1): running"; \
 	  ( $(3) ) > $(TOP_BUILD)/$(1).log 2>&1; status=$$?; \
@@ -45,11 +57,12 @@ define top_stage
 endef
 
 # SYNTHESIS
+# The netlist does not depend on the constraints, because ABC's clock period is set in the configuration.
 # ORFS works under build/ only. Its date-driven make is forced by removing its results whenever our digest moves.
 # The black box keeps the parameters and loop names of its RTL, which the netlist readers refuse, so they are
 # stripped from the four partition instances. The hardened abstract has no parameters.
 synth-top:
-	$(call top_stage,synth,$(TOP_SOURCES) $(TOP_CONFIG_MK) constraints/edt_top.func.sdc $(TOP_FLOW)/top.mk, \
+	$(call top_stage,synth,$(TOP_SOURCES) $(TOP_CONFIG_MK), \
 	  rm -rf $(TOP_ORFS) && \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG_MK) WORK_HOME=$(CURDIR)/$(TOP_ORFS) \
 	    NUM_CORES=$(TOP_THREADS) $(CURDIR)/$(TOP_ORFS_RESULTS)/1_2_yosys.v && \
@@ -77,12 +90,54 @@ place-top: floorplan-top
 	$(call top_stage,place,$(TOP_BUILD)/grid.stamp $(TOP_FLOW)/place.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl)
 
+# SCAN CHAINS
+# The top's own two chains are stitched by location, then every endpoint is checked under the shift constraints.
+stitch-top: place-top
+	$(call top_stage,stitch,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/shift.tcl $(TOP_COMMON), \
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/stitch.tcl && \
+	  $(TOP_ENV) TOP_STAGE=stitch $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
+
+# CLOCK TREES AND REPAIR
+# The partitions' timing views give the insertion that the tree allows for, so they are inputs here too.
+# Hold is repaired in mission mode and then once more in shift.
+cts-top: stitch-top
+	$(call top_stage,cts,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl $(TOP_COMMON), \
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
+	  $(TOP_ENV) TOP_STAGE=cts $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
+
+# ROUTING AND GDS
+# The GDS is streamed by ORFS's KLayout merge from the DEF in its results folder, like the partition's, with the
+# partition's own routed GDS and the weight table's in place of their abstracts. The GDS stage fails on a
+# missing partition GDS.
+TOP_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SECTOR_GDS ?= build/edt_sector/final.gds
+TOP_GDS := $(TOP_SRAM_DIR)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds $(TOP_SECTOR_GDS)
+TOP_MACRO_LEFS := $(TOP_SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $(abspath $(SECTOR_VIEWS))/edt_sector.lef
+
+# Global route is a stage of its own, so that congestion and timing are judged before the detailed route.
+groute-top: cts-top
+	$(call top_stage,groute,$(TOP_BUILD)/cts.stamp $(TOP_FLOW)/groute.tcl $(TOP_COMMON), \
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/groute.tcl)
+
+route-top: groute-top
+	$(call top_stage,route,$(TOP_BUILD)/groute.stamp $(TOP_FLOW)/route.tcl $(TOP_COMMON), \
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
+	$(call top_stage,final,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
+	$(call top_stage,gds,$(TOP_BUILD)/final.stamp $(TOP_GDS), \
+	  rm -rf $(TOP_ORFS_RESULTS)/6_* && mkdir -p $(TOP_ORFS_RESULTS) $(TOP_ORFS)/logs/ihp-sg13g2/edt_top/base && \
+	  cp $(TOP_BUILD)/final.def $(TOP_ORFS_RESULTS)/6_final.def && \
+	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG_MK) WORK_HOME=$(CURDIR)/$(TOP_ORFS) \
+	    ADDITIONAL_LEFS="$(TOP_MACRO_LEFS)" ADDITIONAL_GDS="$(abspath $(TOP_GDS))" do-gds && \
+	  cp $(TOP_ORFS_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds)
+
 # STAGE CHECKS ON BAD INPUTS
 # Each case in tests/cases must stop with its own message: a constraint that matches nothing, an untimed
-# endpoint, an illegal macro and an unconnected supply pin.
-TOP_CASES := unmatched:match.nothing unconstrained:endpoints.untimed macro_overlap:overlaps supply_open:supply.pins.unconnected
+# endpoint, an illegal macro, an unconnected supply pin, and a chain not yet stitched under shift.
+TOP_CASES := unmatched:match.nothing unconstrained:endpoints.untimed macro_overlap:overlaps supply_open:supply.pins.unconnected \
+  unstitched:endpoints.untimed
 
-check-top-cases: floorplan-top
+check-top-cases: place-top
 	@failed=0; \
 	for entry in $(TOP_CASES); do \
 	  case=$${entry%%:*}; pattern=$${entry#*:}; log=$(TOP_BUILD)/case_$$case.log; \

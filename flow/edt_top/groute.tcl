@@ -1,0 +1,104 @@
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+load_stage cts {slow fast}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $top_build/reports
+file mkdir $reports
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+# LAYERS
+# Signals and clocks up to TopMetal1, supplies on TopMetal2. Metal2 and Metal3 carry the pin access of every
+# row, so they keep most of their tracks back from the global router, which shortens the detailed route.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# PARTITION DIODES
+# The partition abstract carries no antenna values, so our wires into its pins and from its pins to our gates
+# are not counted against the gates on the far side. Every net that enters a partition gets a diode beside the
+# partition pin, and every gate that a partition drives gets one beside it.
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+  incr diodes
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "edt_sector"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      add_diode $net $x [expr {$y + 5 * $dbu}]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "partition diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+# The stage stops on overflow, after writing the congestion report and picture.
+set congestion_report $reports/groute_congestion.rpt
+set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]
+if {$failed} {
+  global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_report -verbose
+  save_image -width 1200 -display_option {Heat Maps/Routing Congestion} $reports/groute_congestion.png
+  write_db $top_build/groute_failed.odb
+  error "global route left overflow: $message"
+}
+save_image -width 1200 -display_option {Heat Maps/Routing Congestion} $reports/groute_congestion.png
+
+# TIMING AT GLOBAL ROUTE
+proc report_timing_summary {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+estimate_parasitics -global_routing
+report_timing_summary "global route"
+
+# The wire parasitics move both setup and hold, so both are repaired once more before the wires are drawn.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,buffer"
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_timing_summary "repaired"
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5
+global_connect
+check_placement -verbose
+
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 10 -format end -digits 3 > $reports/groute_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay max -group_path_count 1 -digits 3 -fields {fanout cap slew} \
+    >> $reports/groute_setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 10 -format end -digits 3 > $reports/groute_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+check_supplies
+write_db $top_build/groute.odb

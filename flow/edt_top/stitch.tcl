@@ -1,0 +1,169 @@
+source $::env(FLOW_DIR)/load.tcl
+load_stage place {slow fast}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set latch_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+set port_buffer [$db findMaster sg13g2_buf_4]
+set strip_width [expr {round(60.0 * $dbu)}]   ;# serpentine column
+
+proc net_of {inst pin} {
+  global block
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The band is 4 mm wide and 200 um high, so flops are taken column by column, up one column and down the next.
+proc serpentine {insts} {
+  global strip_width
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set strip [expr {$x / $strip_width}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$y : $y}] $inst]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# DOMAINS
+# The one falling-edge clk_cfg flop ends chain 1. Its rising-edge neighbour launches half a period away from
+# it, so that step needs no latch, and the output port is timed from the falling edge.
+set domain_of [dict create]
+set members [dict create]
+foreach domain {{clk_core rise} {clk_cfg rise} {clk_cfg fall}} {
+  lassign $domain clock edge
+  dict set members $domain {}
+  foreach cell [all_registers -${edge}_clock $clock -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    dict lappend members $domain $inst
+    dict set domain_of [$inst getName] $clock
+  }
+}
+set flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_sdf*]]
+if {[dict size $domain_of] != $flops} {
+  error "scan stitch: [dict size $domain_of] of $flops scan flops belong to a known clock domain"
+}
+
+# CHAIN ORDER
+# Chain 0 takes the western clk_core flops and chain 1 the rest, run back west towards the clk_cfg flops of
+# the ring segment, so that the two chains differ in length by one flop at most.
+set core [serpentine [dict get $members {clk_core rise}]]
+set cfg [concat [serpentine [dict get $members {clk_cfg rise}]] [dict get $members {clk_cfg fall}]]
+set first_length [expr {($flops + 1) / 2}]
+set chains [list [lrange $core 0 $first_length-1] \
+  [concat [lreverse [lrange $core $first_length end]] $cfg]]
+
+# A synchronizer's first stage never ends a chain.
+set index 0
+foreach members $chains {
+  set names [lmap inst $members {$inst getName}]
+  if {[string match *stage1_q* [lindex $names end]]} {
+    set moved [lindex [lsearch -all -not -glob $names *stage1_q*] end]
+    lset chains $index [linsert [lreplace $members $moved $moved] end [lindex $members $moved]]
+  }
+  incr index
+}
+
+# LOCKUP LATCH
+# The latch is open while the clock of the flop before it is low, and its reset is tied inactive.
+set latch_count 0
+proc add_lockup {from_inst} {
+  global block latch_master tie_master latch_count
+  set name "scan_lockup_$latch_count"
+  incr latch_count
+  set latch [odb::dbInst_create $block $latch_master $name]
+  set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+  lassign [$from_inst getLocation] x y
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set tie_net [odb::dbNet_create $block "${name}_reset_n"]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect [net_of $from_inst Q]
+  [$latch findITerm GATE_N] connect [[$from_inst findITerm CLK] getNet]
+  return [net_of $latch Q]
+}
+
+# Each scan port gets its own buffer beside its pin.
+proc add_port_buffer {port_name in_net out_net} {
+  global block port_buffer
+  set name "scan_port_buffer_[regsub -all {\W} $port_name {}]"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set height [[$port_buffer getSite] getHeight]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - 2 * $height}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $in_net
+  [$buffer findITerm X] connect $out_net
+}
+
+# CHAINS
+set scan_enable [[$block findBTerm scan_en] getNet]
+foreach chain {0 1} members $chains {
+  set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  add_port_buffer "scan_in\[$chain\]" $in_net $previous_net
+
+  set previous_inst ""
+  foreach inst $members {
+    if {$previous_inst ne "" && [dict get $domain_of [$previous_inst getName]] ne [dict get $domain_of [$inst getName]]} {
+      set previous_net [add_lockup $previous_inst]
+    }
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous_net
+    set previous_net [net_of $inst Q]
+    set previous_inst $inst
+  }
+
+  # The RTL ties scan_out low, so the tie cell gives way to the chain's port buffer.
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$out_net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if {[[$driver getMaster] getName] eq "sg13g2_tielo"} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  add_port_buffer "scan_out\[$chain\]" $previous_net $out_net
+  puts "scan chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]"
+}
+puts "scan stitch: $flops flops in 2 chains, $latch_count lockup latches"
+
+# SCAN ENABLE AND CHAIN WIRES
+# The test controls are constants under the mission-mode case analysis, and repair_design skips constant nets,
+# so the case analysis is lifted while the scan enable gets its buffer tree and the chain hops their repeaters.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_connect
+detailed_placement
+check_placement -verbose
+
+# CHECKS
+# Mission mode may leave only the scan data pins untimed, because scan_en = 0 turns their checks off. The
+# shift session after this one allows no untimed endpoint.
+set ::scan_pins {/SCD$}
+check_endpoints
+check_supplies
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "stitched %s: setup WNS %.3f ns, TNS %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+}
+
+write_db $top_build/stitch.odb
