@@ -47,8 +47,64 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# The one lockup latch of the top's own chains sits where chain 1 changes from clk_core to clk_cfg flops, and holds
+# the clk_core flop's value through the high phase of its clock.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch (sg13g2_dllrq_1, reset tied inactive) at the change of clock in the top's scan chain 1"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the grid and the chains are stitched after placement"
+
+# POWER
+# The grid is fed only from the ends of its TopMetal2 straps at the west and east edges, as the specification's
+# power grid section plans, so the drop is judged along the whole 4.13 mm of each strap.
+[power]
+sources.VDD = [
+  ["TopMetal2", 3.0, 55.58], ["TopMetal2", 4126.44, 55.58],
+  ["TopMetal2", 3.0, 131.18], ["TopMetal2", 4126.44, 131.18],
+  ["TopMetal2", 3.0, 206.78], ["TopMetal2", 4126.44, 206.78],
+  ["TopMetal2", 3.0, 282.38], ["TopMetal2", 4126.44, 282.38],
+  ["TopMetal2", 3.0, 357.98], ["TopMetal2", 4126.44, 357.98],
+  ["TopMetal2", 3.0, 433.58], ["TopMetal2", 4126.44, 433.58],
+  ["TopMetal2", 3.0, 509.18], ["TopMetal2", 4126.44, 509.18],
+  ["TopMetal2", 3.0, 584.78], ["TopMetal2", 4126.44, 584.78],
+  ["TopMetal2", 3.0, 660.38], ["TopMetal2", 4126.44, 660.38],
+  ["TopMetal2", 3.0, 735.98], ["TopMetal2", 4126.44, 735.98],
+  ["TopMetal2", 3.0, 811.58], ["TopMetal2", 4126.44, 811.58],
+  ["TopMetal2", 3.0, 887.18], ["TopMetal2", 4126.44, 887.18],
+  ["TopMetal2", 3.0, 962.78], ["TopMetal2", 4126.44, 962.78],
+  ["TopMetal2", 3.0, 1038.38], ["TopMetal2", 4126.44, 1038.38],
+  ["TopMetal2", 3.0, 1113.98], ["TopMetal2", 4126.44, 1113.98],
+  ["TopMetal2", 3.0, 1189.58], ["TopMetal2", 4126.44, 1189.58],
+  ["TopMetal2", 3.0, 1265.18], ["TopMetal2", 4126.44, 1265.18],
+  ["TopMetal2", 3.0, 1340.78], ["TopMetal2", 4126.44, 1340.78],
+  ["TopMetal2", 3.0, 1416.38], ["TopMetal2", 4126.44, 1416.38],
+  ["TopMetal2", 3.0, 1491.98], ["TopMetal2", 4126.44, 1491.98],
+]
+sources.VSS = [
+  ["TopMetal2", 3.0, 17.78], ["TopMetal2", 4126.44, 17.78],
+  ["TopMetal2", 3.0, 93.38], ["TopMetal2", 4126.44, 93.38],
+  ["TopMetal2", 3.0, 168.98], ["TopMetal2", 4126.44, 168.98],
+  ["TopMetal2", 3.0, 244.58], ["TopMetal2", 4126.44, 244.58],
+  ["TopMetal2", 3.0, 320.18], ["TopMetal2", 4126.44, 320.18],
+  ["TopMetal2", 3.0, 395.78], ["TopMetal2", 4126.44, 395.78],
+  ["TopMetal2", 3.0, 471.38], ["TopMetal2", 4126.44, 471.38],
+  ["TopMetal2", 3.0, 546.98], ["TopMetal2", 4126.44, 546.98],
+  ["TopMetal2", 3.0, 622.58], ["TopMetal2", 4126.44, 622.58],
+  ["TopMetal2", 3.0, 698.18], ["TopMetal2", 4126.44, 698.18],
+  ["TopMetal2", 3.0, 773.78], ["TopMetal2", 4126.44, 773.78],
+  ["TopMetal2", 3.0, 849.38], ["TopMetal2", 4126.44, 849.38],
+  ["TopMetal2", 3.0, 924.98], ["TopMetal2", 4126.44, 924.98],
+  ["TopMetal2", 3.0, 1000.58], ["TopMetal2", 4126.44, 1000.58],
+  ["TopMetal2", 3.0, 1076.18], ["TopMetal2", 4126.44, 1076.18],
+  ["TopMetal2", 3.0, 1151.78], ["TopMetal2", 4126.44, 1151.78],
+  ["TopMetal2", 3.0, 1227.38], ["TopMetal2", 4126.44, 1227.38],
+  ["TopMetal2", 3.0, 1302.98], ["TopMetal2", 4126.44, 1302.98],
+  ["TopMetal2", 3.0, 1378.58], ["TopMetal2", 4126.44, 1378.58],
+  ["TopMetal2", 3.0, 1454.18], ["TopMetal2", 4126.44, 1454.18],
+]
