@@ -52,12 +52,37 @@ foreach corner {slow fast} {
     [sta::time_sta_ui $hold]]
 }
 
-# Wire parasitics move hold at the macro pins, so hold is repaired again before the wires are drawn.
+# ELECTRICAL AND TIMING REPAIR AT GLOBAL ROUTE
+# Nets between the south capture rows and the upper pin band must route around the macro column, about twice
+# their placed length, which only the global route shows. Slew and capacitance are repaired on its wires with
+# a margin for extraction, then timing, since the new buffers move hold at the macro pins.
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
+
+# The delay cells drive the macro pins slower than the fast corner's 0.38 ns limit allows, so slew is repaired
+# once more behind them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical.rpt
+foreach corner {slow fast} {
+  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
+  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+  puts [format "global route %s after repair: setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+}
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations $antenna_iterations
@@ -68,7 +93,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/rou
   -drc_report_iter_step 10
 set rounds 0
 while {[check_antennas -report_file $report_dir/route_antennas.rpt] && $rounds < 2} {
-  repair_antennas $antenna_cell -iterations $antenna_iterations
+  repair_antennas $antenna_cell -iterations 1
   detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1
   incr rounds
 }
