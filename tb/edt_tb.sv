@@ -546,7 +546,9 @@ module edt_tb;
     else if (at_edge - progress_edge > WATCHDOG) begin
       fail($sformatf("watchdog: no descriptor or record moved for %0d cycles (%0d offered, %0d owed)", WATCHDOG,
                      offer_q.size(), accepted_q.size()));
-      progress_edge = at_edge;
+      $display("FIGURE latency_cycles %0d", latency_worst);
+      $display("BENCH FAIL %0d errors", errors);
+      $finish;
     end
   endfunction
 
@@ -1582,12 +1584,14 @@ module edt_tb;
     live_traffic(written_max() + 8, written_max() + 300, 10, 30);
     wait_idle();
 
-    // trigger busy for more than 4096 samples while descriptors keep coming
-    ready_mode = READY_LOW;
-    live_traffic(written_max() + 8, written_max() + 4200, 40, 30);
-    wait_samples(4250);
-    ready_mode = READY_HIGH;
-    wait_idle();
+    // trigger busy for more than 4096 samples while descriptors keep coming, with stalls of three lengths
+    for (int round = 0; round < 3; round++) begin
+      ready_mode = READY_LOW;
+      live_traffic(written_max() + 8, written_max() + 4200, 40 - 6 * round, 30);
+      wait_samples(4250 - 700 * round);
+      ready_mode = READY_HIGH;
+      wait_idle();
+    end
 
     // windows offered already expired, between fresh ones
     for (int round = 0; round < 6; round++) begin
@@ -1595,7 +1599,7 @@ module edt_tb;
       add_alone(t, 0, core_edge, -1);
       t = written_max() - urange(40, 200);
       add_alone(t, 0, core_edge, -1);
-      add_alone(t + urange(0, 7), 0, core_edge, -1);
+      add_pair(t + 8, any_loaded(), 0, core_edge, core_edge);
       wait_idle();
     end
     live_traffic(written_max() + 8, written_max() + 300, 10, 30);
