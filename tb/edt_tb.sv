@@ -410,8 +410,8 @@ module edt_tb;
       end
     end
 
-    // The frame captured at the pins goes to the write register on the next edge and into the macro on the one
-    // after, as the specification places capture registers at the south edge and write registers at the macros.
+    // The frame captured at the pins moves to the write register on the next edge and into the macro on the one
+    // after, so the latency of a window counts from that second edge.
     always @(posedge clk_fe[k]) begin
       int slot;
       real phase;
@@ -1380,7 +1380,7 @@ module edt_tb;
   endtask
 
   // MODEL SELF-CHECK
-  // Figures worked by hand from the arithmetic of the interface specification.
+  // Figures worked by hand.
   task automatic model_self_check();
     sector_cfg_t sector;
     lane_sums_t lanes;

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tb/run.sh [cases] [+seed=N]
 set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
