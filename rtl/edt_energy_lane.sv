@@ -133,14 +133,76 @@ module edt_energy_lane (
     sum_load <= queue_load[queue_read];
   end
 
-  // STAGE 12: SPLIT MULTIPLY, PARTIAL PRODUCTS
+  // STAGE 12: SPLIT MULTIPLY, CARRY-SAVE PRODUCT
   // The scale switches as a flagged window enters this stage, and the threshold one stage later.
+  // The shared sum is not added here. Both of its carry-save vectors enter one tree of 3:2 compressors with the
+  // factor's rows, and the product leaves as two vectors, so no carry chain runs in this stage. Products are kept
+  // modulo 2^37, above the largest energy sum, so the add of the next stage is exact. Of the 16 bits that the
+  // split truncates only their carry into bit 16 is kept, found by a carry-lookahead tree.
+  function automatic logic [73:0] split_product(input logic [18:0] sum_part, input logic [18:0] carry_part,
+                                                input logic [16:0] factor);
+    logic [36:0] rows [34];
+    logic [36:0] next_rows [34];
+    int count;
+    int next_count;
+    for (int i = 0; i < 34; i++) begin
+      next_rows[i] = '0;
+    end
+    for (int i = 0; i < 17; i++) begin
+      rows[2 * i] = factor[i] ? ({18'd0, sum_part} << i) : 37'd0;
+      rows[2 * i + 1] = factor[i] ? ({18'd0, carry_part} << i) : 37'd0;
+    end
+    count = 34;
+    for (int level = 0; level < 8; level++) begin
+      next_count = 0;
+      for (int i = 0; i < 34; i++) begin
+        if ((i % 3 == 0) && (i + 2 < count)) begin
+          next_rows[next_count] = rows[i] ^ rows[i + 1] ^ rows[i + 2];
+          next_rows[next_count + 1] = ((rows[i] & rows[i + 1]) | (rows[i] & rows[i + 2]) | (rows[i + 1] & rows[i + 2])) << 1;
+          next_count = next_count + 2;
+        end else if ((i >= count - count % 3) && (i < count)) begin
+          next_rows[next_count] = rows[i];
+          next_count = next_count + 1;
+        end
+      end
+      for (int i = 0; i < 34; i++) begin
+        rows[i] = next_rows[i];
+      end
+      count = next_count;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  function automatic logic low_carry(input logic [15:0] first, input logic [15:0] second);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] generate_next;
+    logic [15:0] propagate_next;
+    generate_bits = first & second;
+    propagate_bits = first ^ second;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i++) begin
+        if (i >= span) begin
+          generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+          propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+        end else begin
+          generate_next[i] = generate_bits[i];
+          propagate_next[i] = propagate_bits[i];
+        end
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return generate_bits[15];
+  endfunction
+
   logic [18:0] excl_total;
-  logic [18:0] shared_total;
+  logic [73:0] product_next;
   logic        product_clk;
   logic        product_valid;
-  logic [27:0] product_low;
-  logic [26:0] product_high;
+  logic [20:0] product_sum;              // bits 36:16 of the two product vectors
+  logic [20:0] product_carry;
+  logic        product_low_carry;        // carry of their bits 15:0 into bit 16
   logic [18:0] product_excl;
   logic [3:0]  product_slot;
   logic [11:0] product_time;
@@ -151,7 +213,7 @@ module edt_energy_lane (
   logic        product_load;
 
   assign excl_total = excl_saved[18:0] + excl_saved[37:19];
-  assign shared_total = shared_saved[18:0] + shared_saved[37:19];
+  assign product_next = split_product(shared_saved[18:0], shared_saved[37:19], sum_factor);
   assign load_scale = sum_stage_valid & sum_load;
 
   edt_clock_gate u_product_gate (
@@ -170,8 +232,9 @@ module edt_energy_lane (
   end
 
   always_ff @(posedge product_clk) begin
-    product_low <= {9'd0, shared_total} * {19'd0, sum_factor[8:0]};
-    product_high <= {8'd0, shared_total} * {19'd0, sum_factor[16:9]};
+    product_sum <= product_next[36:16];
+    product_carry <= product_next[73:53];
+    product_low_carry <= low_carry(product_next[15:0], product_next[52:37]);
     product_excl <= excl_total;
     product_slot <= sum_slot;
     product_time <= sum_time;
@@ -185,8 +248,8 @@ module edt_energy_lane (
   // STAGE 13: SPLIT SUM AND SCALED EXPECTATION
   logic        energy_clk;
   logic        energy_valid;
+  logic [20:0] energy_full;              // bits 36:16 of the split sum
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [36:0] energy_full;              // low 16 bits truncated
   logic [19:0] expected_full;            // low 4 bits truncated
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] energy_total;
@@ -199,9 +262,9 @@ module edt_energy_lane (
 
   assign load_threshold = product_valid & product_load;
 
-  // The exclusive sum joins the two partial products in one three-operand add. It sits above the 16
+  // The exclusive sum joins the two product vectors in one three-operand add. It sits above the 16
   // truncated bits, so the result equals the truncated product added to it afterwards.
-  assign energy_full = {9'd0, product_low} + {1'b0, product_high, 9'd0} + {2'b00, product_excl, 16'd0};
+  assign energy_full = product_sum + product_carry + {2'b00, product_excl} + {20'd0, product_low_carry};
   assign expected_full = {8'd0, product_energy} * {12'd0, scale};
 
   edt_clock_gate u_energy_gate (
@@ -220,7 +283,7 @@ module edt_energy_lane (
   end
 
   always_ff @(posedge energy_clk) begin
-    energy_total <= (energy_full[36:32] != 5'd0) ? 16'hFFFF : energy_full[31:16];
+    energy_total <= (energy_full[20:16] != 5'd0) ? 16'hFFFF : energy_full[15:0];
     expected <= expected_full[19:4];
     energy_slot <= product_slot;
     energy_time <= product_time;
