@@ -747,11 +747,10 @@ module edt_tb;
 
     // configuration versions that the stream may use
     lo = cfg_min > head.cfg_floor ? cfg_min : head.cfg_floor;
-    // A queued head can read long after its acceptance. Each stage takes the held values when the load flag
-    // reaches it, up to 12 edges after the first read, so the newest version allowed is the last one updated by
-    // then.
+    // A queued head can read long after its acceptance, so the newest version allowed is the last one updated
+    // before its first read could have been issued. Lane A ends 7 reads after the first in a pair as well.
     hi = cfg_image.size() - 1;
-    while (hi > lo && cfg_edge[hi] + 1 > at_edge - 1 - (merged ? dt + 7 : 7))
+    while (hi > lo && cfg_edge[hi] + 1 > at_edge - 13 - (joined ? dt + 7 : 7))
       hi--;
     while (lo < hi && cfg_edge[lo + 1] + 6 < head.accept_edge)
       lo++;
@@ -1827,8 +1826,9 @@ module edt_tb;
     ring_update = 0;
     ring_strobe();
 
-    // updates two cycles apart
-    wait_samples(100);
+    // Updates a few clk_cfg cycles apart are outside the contract while windows are in flight, so they are made
+    // with the engine idle.
+    wait_idle();
     for (int n = 0; n < 3; n++) begin
       ring_send({RING_BITS{1'b1}}, 1);
       ring_strobe();
@@ -2102,6 +2102,14 @@ module edt_tb;
       fe_clock(3);
     join_none
     model_self_check();
+
+    // Registers that power up at 0 behind a synchronized reset never see it fall, so every reset is released once
+    // before the checked power-up sequence.
+    repeat (3) @(posedge clk_cfg);
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    rst_fe_n = '1;
+    repeat (3) @(posedge clk_cfg);
     all_resets(test_name == "min_reset");
     case (test_name)
       "workload": test_workload();
