@@ -80,8 +80,10 @@ set hold_margin 0.08
 set hold_cell sg13g2_dlygate4sd3_1
 
 # ROUTING
-set route_slew_margin 20             ;# percent, for extraction after global route
-set route_cap_margin 20
+# Extraction after detailed route read up to 50% more slew than the global route on nets that detour around
+# the macro column, so the repair at global route keeps 40% in hand.
+set route_slew_margin 40             ;# percent
+set route_cap_margin 40
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5

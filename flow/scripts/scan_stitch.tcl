@@ -39,6 +39,19 @@ proc serpentine {insts} {
   return $sorted
 }
 
+# A synchronizer's first stage must feed its second stage alone, so it never ends a chain or a run of one clock,
+# where a lockup latch would follow it. The last other flop of the list takes its place.
+proc end_off_first_stage {members} {
+  if {![string match *stage1_q* [[lindex $members end] getName]]} {
+    return $members
+  }
+  for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+    if {![string match *stage1_q* [[lindex $members $index] getName]]} break
+  }
+  set moved [lindex $members $index]
+  return [linsert [lreplace $members $index $index] end $moved]
+}
+
 # DOMAINS
 set domains {{clk_fe rise} {clk_core rise} {clk_cfg rise} {clk_cfg fall}}
 set order {}
@@ -54,7 +67,7 @@ foreach domain $domains {
     dict set domain_of [$inst getName] $domain
   }
   incr counted [llength $members]
-  lappend order {*}[serpentine $members]
+  lappend order {*}[end_off_first_stage [serpentine $members]]
 }
 set flops 0
 foreach inst [$block getInsts] {
@@ -97,14 +110,7 @@ set length [expr {int(ceil(double([llength $order]) / $scan_chains))}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 
-  # A synchronizer's first stage never ends a chain.
-  if {[string match *stage1_q* [[lindex $members end] getName]]} {
-    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-      if {![string match *stage1_q* [[lindex $members $index] getName]]} break
-    }
-    set moved [lindex $members $index]
-    set members [linsert [lreplace $members $index $index] end $moved]
-  }
+  set members [end_off_first_stage $members]
 
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_inst ""
