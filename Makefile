@@ -35,17 +35,32 @@ early-top: synth-top
 	signoff run $(TOP_CONFIG) --early build/edt_top/synth.v --out build/signoff/early_top
 
 # CI
-CI_STEPS := function-sector function-top reset-sim reset-sim-bad synth-sector place-sector check-floorplan-sector check-flow-sector early-sector synth-top early-top
+# Three lanes run side by side: each level's function checks, and the partition flow with the early checks.
+# A lane runs its steps in order, every step runs even after a failure, and the summary counts them all.
+CI_LANE_SECTOR := function-sector mutants-sector
+CI_LANE_TOP := function-top mutants-top reset-sim reset-sim-bad
+CI_LANE_FLOW := synth-sector place-sector check-floorplan-sector check-flow-sector early-sector synth-top early-top
 
 ci:
-	@mkdir -p build
+	@mkdir -p build/ci
+	@rm -f build/ci/*.result
+	@for lane in "$(CI_LANE_SECTOR)" "$(CI_LANE_TOP)" "$(CI_LANE_FLOW)"; do \
+	  ( for step in $$lane; do \
+	      if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	        echo pass > build/ci/$$step.result; \
+	      else \
+	        echo fail > build/ci/$$step.result; \
+	      fi; \
+	    done ) & \
+	done; \
+	wait
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step > build/ci_$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); tail -n 3 build/ci_$$step.log; \
+	for step in $(CI_LANE_SECTOR) $(CI_LANE_TOP) $(CI_LANE_FLOW); do \
+	  echo "ci: $$step: $$(cat build/ci/$$step.result 2>/dev/null || echo missing)"; \
+	  if [ "$$(cat build/ci/$$step.result 2>/dev/null)" = pass ]; then \
+	    passed=$$((passed + 1)); tail -n 3 build/ci/$$step.log; \
 	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; tail -n 30 build/ci_$$step.log; \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; tail -n 30 build/ci/$$step.log; \
 	  fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed$${failures:+ (}$${failures# }$${failures:+)}"; \
