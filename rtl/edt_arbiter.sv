@@ -273,6 +273,7 @@ module edt_arbiter (
   logic        head_ok;
   logic        expired_ok;
   logic        look_open;
+  logic        look_reserved;
   logic        accept_head;
   logic        accept_expired;
 
@@ -283,7 +284,10 @@ module edt_arbiter (
   assign head_ok = port_live & ~port_expired_now & ~next_valid & (slot_free >= 5'd2)
                  & is_written_now(sector_time, sector_time_q, sector_live, port_guard, port_guard_next)
                  & (~stream_active | ((stream_left <= 4'd5) & stream_end_written));
-  assign expired_ok = port_live & port_expired_now & (slot_free >= 5'd1);
+  // A head still waiting for its look-ahead keeps one slot for a partner. Expired descriptors accepted behind it
+  // would otherwise fill the FIFO, and the head could never open its look-ahead while its own slot blocks the output.
+  assign look_reserved = (next_valid & ~next_look_done) | queued_valid;
+  assign expired_ok = port_live & port_expired_now & (slot_free >= (look_reserved ? 5'd2 : 5'd1));
   assign look_open = next_valid & ~next_look_done & ~tag_ready & ~look_valid & ~alloc_drop & (slot_free >= 5'd1)
                    & is_written_now(sector_time, sector_time_q, sector_live, next_guard, next_guard_next)
                    & (~stream_active | ((stream_left <= 4'd1) & stream_end_written));
