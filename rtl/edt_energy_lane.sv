@@ -71,7 +71,7 @@ module edt_energy_lane (
 
   // STAGE 11: FOUR-SECTOR SUM
   // Only a carry-save reduction follows the partition outputs, because they arrive late in the cycle.
-  // The carry-propagate add opens the next stage, ahead of the split multiply.
+  // The exclusive sum is added at the start of the next stage, and the shared sum enters the split multiply unadded.
   function automatic logic [37:0] carry_save(input logic [67:0] value);
     logic [18:0] first;
     logic [18:0] second;
