@@ -343,6 +343,7 @@ Its ``clk_core`` copy detects every start, also one that happened while ``rst_co
 The top marks a sector misaligned when it restarts.
 All marks are cleared when all four sectors restart within 16 ``clk_core`` cycles of each other, which is the case when the boards begin valid frames on a common crossing after a reset of all four sample domains.
 A mark is kept through a reset of ``clk_core`` alone.
+A marked sector runs on its own time base, so it counts as not live for the written test at acceptance, for read pacing and for the least advanced write time W until its mark is cleared. Every record read while a sector is marked is misaligned.
 
 Window arbiter
 --------------

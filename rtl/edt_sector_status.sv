@@ -10,6 +10,7 @@ module edt_sector_status (
   input  logic [3:0]  sector_restart,
 
   output logic [11:0] oldest_time,
+  output logic [3:0]  sector_marked,
   output logic        sector_bad
 );
 
@@ -24,20 +25,25 @@ module edt_sector_status (
   logic        low_live;
   logic        high_live;
   logic [11:0] oldest_next;
+  logic [3:0]  paced_q;
+  logic [3:0]  mark;
+
+  // A sector marked misaligned counts on its own time base, so it takes no part in the least advanced time.
+  assign paced_q = sector_live_q & ~mark;
 
   always_comb begin
-    if (sector_live_q[0] && (!sector_live_q[1] || is_behind(sector_time[11:0], sector_time[23:12]))) begin
+    if (paced_q[0] && (!paced_q[1] || is_behind(sector_time[11:0], sector_time[23:12]))) begin
       low_time = sector_time[11:0];
     end else begin
       low_time = sector_time[23:12];
     end
-    if (sector_live_q[2] && (!sector_live_q[3] || is_behind(sector_time[35:24], sector_time[47:36]))) begin
+    if (paced_q[2] && (!paced_q[3] || is_behind(sector_time[35:24], sector_time[47:36]))) begin
       high_time = sector_time[35:24];
     end else begin
       high_time = sector_time[47:36];
     end
-    low_live = sector_live_q[0] | sector_live_q[1];
-    high_live = sector_live_q[2] | sector_live_q[3];
+    low_live = paced_q[0] | paced_q[1];
+    high_live = paced_q[2] | paced_q[3];
     if (low_live && (!high_live || is_behind(low_time, high_time))) begin
       oldest_next = low_time;
     end else begin
@@ -88,7 +94,6 @@ module edt_sector_status (
 
   // MISALIGNED MARKS
   // Kept through a clk_core reset alone, so a sector that restarted alone stays marked.
-  logic [3:0] mark;
 
   always_ff @(posedge clk or negedge mark_rst_n) begin
     if (!mark_rst_n) begin
@@ -103,5 +108,6 @@ module edt_sector_status (
   // A sector counts as bad until both copies of its live flag agree, because the read issue waits
   // only for sectors that were live a cycle earlier.
   assign sector_bad = |(~sector_live | ~sector_live_q | mark);
+  assign sector_marked = mark;
 
 endmodule

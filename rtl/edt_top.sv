@@ -283,6 +283,7 @@ module edt_top (
 
   // STREAM STATUS
   logic [11:0] oldest_time;
+  logic [3:0]  sector_marked;
   logic        sector_bad;
 
   edt_sector_status u_status (
@@ -294,8 +295,17 @@ module edt_top (
     .sector_live_q (sector_live_q),
     .sector_restart(sector_restart),
     .oldest_time   (oldest_time),
+    .sector_marked (sector_marked),
     .sector_bad    (sector_bad)
   );
+
+  // PACED SECTORS
+  // A sector marked misaligned runs on its own time base, so acceptance and reads stop waiting for it.
+  logic [3:0]  paced_live;
+  logic [3:0]  paced_live_q;
+
+  assign paced_live = sector_live & ~sector_marked;
+  assign paced_live_q = sector_live_q & ~sector_marked;
 
   // WINDOW ARBITER
   logic        alloc_valid;
@@ -333,8 +343,8 @@ module edt_top (
     .tag_desc        (tag_desc),
     .sector_time     (sector_time),
     .sector_time_q   (sector_time_q),
-    .sector_live_q   (sector_live_q),
-    .sector_live     (sector_live),
+    .sector_live_q   (paced_live_q),
+    .sector_live     (paced_live),
     .oldest_time     (oldest_time),
     .sector_bad      (sector_bad),
     .slot_next       (slot_next),
