@@ -34,6 +34,37 @@ early-sector: place-sector
 early-top: synth-top
 	signoff run $(TOP_CONFIG) --early build/edt_top/synth.v --out build/signoff/early_top
 
+# SIGN-OFF
+# Every level is built to GDS in order: the partition, its views from the routed database, then the top.
+# The full runs write to build/signoff/NAME, where the top's levels check finds the partition's verdict.
+.PHONY: signoff handoff
+
+signoff:
+	$(MAKE) final-sector
+	$(MAKE) views-sector
+	$(MAKE) route-top
+	signoff run $(SECTOR_CONFIG)
+	signoff run $(TOP_CONFIG)
+	$(MAKE) checks
+
+# HAND-OFF VIEWS
+# GDS, netlist, SPEF and per-mode SDC of both levels, and the partition's LEF and Liberty, in one folder a level.
+HANDOFF := build/handoff
+
+handoff:
+	@for file in build/edt_sector/final.gds build/edt_sector/final.v build/edt_sector/final.spef \
+	    build/edt_sector/views/edt_sector.lef build/edt_sector/views/edt_sector_slow.lib \
+	    build/edt_sector/views/edt_sector_typ.lib build/edt_sector/views/edt_sector_fast.lib \
+	    build/edt_top/final.gds build/edt_top/final.v build/edt_top/final.spef; do \
+	  [ -f $$file ] || { echo "handoff: missing $$file (run make signoff)"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/edt_sector $(HANDOFF)/edt_top
+	cp build/edt_sector/final.gds build/edt_sector/final.v build/edt_sector/final.spef $(HANDOFF)/edt_sector/
+	cp build/edt_sector/views/edt_sector.lef build/edt_sector/views/edt_sector_*.lib $(HANDOFF)/edt_sector/
+	cp constraints/edt_sector.func.sdc constraints/edt_sector.shift.sdc $(HANDOFF)/edt_sector/
+	cp build/edt_top/final.gds build/edt_top/final.v build/edt_top/final.spef $(HANDOFF)/edt_top/
+	cp constraints/edt_top.func.sdc constraints/edt_top.shift.sdc $(HANDOFF)/edt_top/
+
 # CI
 # Three lanes run side by side: each level's function checks, and the partition flow with the early checks.
 # A lane runs its steps in order, every step runs even after a failure, and the summary counts them all.
