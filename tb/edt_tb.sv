@@ -79,6 +79,7 @@ module edt_tb;
   localparam int SETTLE = 24;          // core cycles for a sector state change to reach the records
   localparam int AGE_MARGIN = 3;       // samples of write-time crossing uncertainty in an age
   localparam int WATCHDOG = 6000;      // core cycles without progress while records are owed
+  localparam int PORT_WAIT = 64;       // core cycles a head may wait at the port with its window written
   localparam int MAX_ERRORS = 12;
 
   // DESCRIPTORS AND THEIR RECORDS
@@ -156,10 +157,12 @@ module edt_tb;
   int tag_epoch;
   int private_epoch;
   bit good;
+  bit paced;                           // every sector is good or marked, and one is good
   longint event_edges [$];
   longint last_w_min;
   longint hist_w [HISTORY];
   bit hist_good [HISTORY];
+  bit hist_paced [HISTORY];
   int hist_epoch [HISTORY];
 
   // TAGGER AND TRIGGER
@@ -174,6 +177,7 @@ module edt_tb;
   logic [31:0] offered_record;
   longint last_ready_low;
   longint progress_edge;
+  int port_wait;
   edt_predictor predictor;
 
   // CONFIGURATION RING
@@ -205,6 +209,7 @@ module edt_tb;
   int records_dropped;
   int latency_worst;
   int latency_count;
+  int latency_marked;
   int merged_by_dt [8];
   longint burst_first [$];
   longint burst_last [$];
@@ -297,12 +302,26 @@ module edt_tb;
     return 1;
   endfunction
 
+  // A marked sector runs on its own time base and paces nothing, so the others still give W and the written test.
   function automatic void sector_event();
+    bit counted;
     good = 1;
-    for (int k = 0; k < SECTORS; k++)
+    paced = 1;
+    counted = 0;
+    for (int k = 0; k < SECTORS; k++) begin
       if (!sector_running[k] || !board_aligned[k] || !fe_running[k])
         good = 0;
+      if (board_aligned[k] && (!sector_running[k] || !fe_running[k]))
+        paced = 0;
+      if (board_aligned[k] && sector_running[k] && fe_running[k])
+        counted = 1;
+    end
+    paced = paced && counted;
     event_edges.push_back(core_edge);
+  endfunction
+
+  function automatic bit sector_paces(input int k);
+    return board_aligned[k] && sector_running[k] && fe_running[k];
   endfunction
 
   function automatic bit event_between(input longint from, input longint upto);
@@ -386,6 +405,7 @@ module edt_tb;
     core_edge_time = $realtime;
     hist_w[history_slot(core_edge)] = written_min();
     hist_good[history_slot(core_edge)] = good;
+    hist_paced[history_slot(core_edge)] = paced;
     hist_epoch[history_slot(core_edge)] = tag_epoch;
   end
 
@@ -520,6 +540,18 @@ module edt_tb;
     if (tag_valid && tag_ready === 1'b1 && !core_in_reset)
       accept(at_edge);
 
+    // A marked sector must not hold up acceptance, so with only marked sectors out of step a head whose window is
+    // written in the other sectors is taken within PORT_WAIT cycles while the trigger is ready.
+    else if (tag_valid && !core_in_reset && paced && !good && ready_mode == READY_HIGH &&
+             !event_between(at_edge - SETTLE, at_edge) && offer_q[0].epoch == tag_epoch &&
+             written_min() >= offer_q[0].t_abs + 10 + AGE_MARGIN) begin
+      port_wait++;
+      if (port_wait == PORT_WAIT)
+        fail($sformatf("t=%0d waits %0d cycles at the port with its window written in every unmarked sector",
+                       offer_q[0].desc.time_, PORT_WAIT));
+    end else
+      port_wait = 0;
+
     // trigger outputs, every cycle once reset has acted
     if (!core_in_reset && core_edge > core_reset_edge + 4) begin
       if (trig_valid !== 1'b0 && trig_valid !== 1'b1)
@@ -567,11 +599,11 @@ module edt_tb;
     if (last != null)
       may_join = last.accept_edge == at_edge - 1 && can_join(last.desc.time_, e.desc.time_);
 
-    // a head waits for samples t to t+9 in every live sector
-    if (!may_join && good && !event_between(at_edge - SETTLE, at_edge) && e.epoch == tag_epoch &&
+    // a head waits for samples t to t+9 in every live sector that is not marked
+    if (!may_join && paced && !event_between(at_edge - SETTLE, at_edge) && e.epoch == tag_epoch &&
         expiry_class(e, at_edge) == EXP_NO)
       for (int k = 0; k < SECTORS; k++)
-        if (w_abs[k] < e.t_abs + 10)
+        if (sector_paces(k) && w_abs[k] < e.t_abs + 10)
           fail($sformatf("descriptor t=%0d accepted with sector %0d written only to %0d", e.desc.time_, k, w_abs[k]));
 
     // A head accepted with its window written must find its partner held. One accepted in the look-ahead cycle of
@@ -584,6 +616,7 @@ module edt_tb;
 
     accepted_q.push_back(e);
     progress_edge = at_edge;
+    port_wait = 0;
   endfunction
 
   // EXPECTED STATUS
@@ -591,7 +624,7 @@ module edt_tb;
     int slot;
     longint age;
     slot = history_slot(at_edge > 0 ? at_edge : 0);
-    if (e.epoch != hist_epoch[slot] || !hist_good[slot] || event_between(at_edge - SETTLE, at_edge + SETTLE))
+    if (e.epoch != hist_epoch[slot] || !hist_paced[slot] || event_between(at_edge - SETTLE, at_edge + SETTLE))
       return EXP_MAYBE;
     age = hist_w[slot] - e.t_abs;
     if (age - AGE_MARGIN > EXPIRY_AGE)
@@ -823,12 +856,16 @@ module edt_tb;
   function automatic void measure_latency(input entry_c e, input record_t got, input longint at_edge);
     longint start, last;
     int slot, latency, bin;
-    if (!e.all_aligned || !all_aligned())
+    bit marked;
+    marked = !(e.all_aligned && all_aligned());
+    if (marked && (!paced || !hist_paced[history_slot(e.accept_edge - SETTLE)] ||
+                   event_between(e.accept_edge - SETTLE, at_edge)))
       return;
     start = e.accept_edge;
     bin = -1;
     last = e.t_abs + 7;
     slot = int'(last % STORE);
+    // a marked sector writes under a time base of its own, so its samples never match here
     for (int k = 0; k < SECTORS; k++)
       if (store_tag[k][slot] == tag_of(e.epoch, last) && wr_edge[k][slot] >= start) begin
         start = wr_edge[k][slot];
@@ -838,6 +875,8 @@ module edt_tb;
       return;
     latency = int'(at_edge - start);
     latency_count++;
+    if (marked)
+      latency_marked++;
     if (latency > latency_worst)
       latency_worst = latency;
     if (bin >= 0)
@@ -1664,6 +1703,7 @@ module edt_tb;
 
   task automatic test_domain_reset();
     top_cfg_t top;
+    int ok_before, misaligned_before, marked_before, expired_before;
     hot_per_256 = 4;
     invalid_per_1024 = 10;
     configure(1, 2);
@@ -1696,6 +1736,37 @@ module edt_tb;
     wait_idle();
     live_traffic(written_max() + 8, written_max() + 150, 8, 30);
     wait_idle();
+
+    // One sector alone in mid-turn, where its write time of 0 is far behind the others. Traffic runs on while it
+    // is marked, with windows offered already expired, and the joint restart then brings back ok records.
+    $display("sector 1 restarts alone at sample %0d of the turn", written_max() & 4095);
+    if ((written_max() & 4095) < 1000 || (written_max() & 4095) > 1400)
+      wait_turn(1400);
+    live_traffic(written_max() + 8, written_max() + 700, 10, 30);
+    wait_samples(60);
+    fe_reset_alone(1, 4);
+    misaligned_before = records_misaligned;
+    marked_before = latency_marked;
+    expired_before = records_expired;
+    wait_idle();
+    for (int round = 0; round < 3; round++) begin
+      add_alone(written_max() - urange(520, 900), 0, core_edge, -1);
+      add_alone(written_max() - urange(40, 200), 0, core_edge, -1);
+      wait_idle();
+    end
+    live_traffic(written_max() + 8, written_max() + 200, 10, 30);
+    wait_idle();
+    $display("sector 1 marked: %0d misaligned records, %0d timed, %0d expired", records_misaligned - misaligned_before,
+             latency_marked - marked_before, records_expired - expired_before);
+    if (records_misaligned - misaligned_before < 40 || latency_marked - marked_before < 20 ||
+        records_expired - expired_before < 3)
+      fail("too few records checked while sector 1 was marked");
+    fe_joint_restart(60.0, 4);
+    ok_before = records_ok;
+    live_traffic(8, 300, 10, 30);
+    wait_idle();
+    if (records_ok - ok_before < 10)
+      fail($sformatf("only %0d ok records after the joint restart", records_ok - ok_before));
 
     // each sample domain alone, the first near the end of a turn where the restarted sector runs ahead
     wait_turn(3800);
@@ -1985,6 +2056,7 @@ module edt_tb;
     tag_epoch = 0;
     private_epoch = 1000;
     good = 0;
+    paced = 0;
     last_w_min = 0;
     serial_count = 0;
     chain_broken = 0;
@@ -1994,6 +2066,7 @@ module edt_tb;
     record_offered = 0;
     offered_record = '0;
     progress_edge = 0;
+    port_wait = 0;
     shadow = '0;
     ring_known = 0;
     cfg_active = 2'b00;
@@ -2011,6 +2084,7 @@ module edt_tb;
     records_dropped = 0;
     latency_worst = 0;
     latency_count = 0;
+    latency_marked = 0;
     hot_per_256 = 4;
     invalid_per_1024 = 10;
     for (int k = 0; k < SECTORS; k++) begin
@@ -2042,6 +2116,7 @@ module edt_tb;
     for (int slot = 0; slot < HISTORY; slot++) begin
       hist_w[slot] = 0;
       hist_good[slot] = 0;
+      hist_paced[slot] = 0;
       hist_epoch[slot] = -1;
     end
     for (int index = 0; index < 256; index++) begin
@@ -2065,6 +2140,7 @@ module edt_tb;
              records_saturated, records_lost);
     $display("configuration updates %0d, weight writes %0d, latency measured on %0d records, %0d descriptors too old to offer",
              cfg_image.size() - 1, wh_index.size(), latency_count, records_dropped);
+    $display("latency measured on %0d records with a sector marked", latency_marked);
     if (records_ok == 0)
       fail("no record was checked exactly");
     $display("FIGURE latency_cycles %0d", latency_worst);

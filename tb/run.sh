@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 
-folder=build/tb
+folder=${BENCH_FOLDER:-build/tb}
 threads=3
 runs="workload merge live fe_reset_phase fe_stop backpressure cfg_reset domain_reset min_reset config_traffic backlog core_reset_marks"
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

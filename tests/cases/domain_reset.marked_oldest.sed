@@ -1,0 +1,1 @@
+s/assign paced_q = sector_live_q & ~mark;/assign paced_q = sector_live_q;/
