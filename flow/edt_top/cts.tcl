@@ -26,7 +26,7 @@ $table_clock disconnect
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 4 -distance_between_buffers 150 -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} \
-  -root_buf sg13g2_buf_16 -balance_levels -repair_clock_nets -apply_ndr none
+  -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 detailed_placement
 
 # PROPAGATED CLOCKS

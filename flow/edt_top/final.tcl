@@ -32,4 +32,4 @@ foreach corner {slow fast} {
 }
 
 # PICTURE
-save_image -width 1200 $reports/final.png
+save_image -width 900 $reports/final.png

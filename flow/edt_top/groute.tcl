@@ -36,8 +36,19 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$iterm isInputSignal]} {
+      # Just outside the partition edge that holds the pin
+      set box [$inst getBBox]
       lassign [$iterm getAvgXY] found x y
-      add_diode $net $x [expr {$y + 5 * $dbu}]
+      if {$y < [$box yMin] + $dbu} {
+        set y [expr {[$box yMin] - 6 * $dbu}]
+      } elseif {$y > [$box yMax] - $dbu} {
+        set y [expr {[$box yMax] + 2 * $dbu}]
+      } elseif {$x < [$box xMin] + $dbu} {
+        set x [expr {[$box xMin] - 6 * $dbu}]
+      } else {
+        set x [expr {[$box xMax] + 2 * $dbu}]
+      }
+      add_diode $net $x $y
     } elseif {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
@@ -49,20 +60,35 @@ foreach inst [$block getInsts] {
 }
 puts "partition diodes: $diodes"
 global_connect
-detailed_placement
+# The south strip is three rows under the sample pins, which also hold the port buffers and the shift-mode hold
+# cells of the sample nets, so cells there may move further along the strip than the default allows.
+detailed_placement -max_displacement {1000 400}
 check_placement -verbose
 
 # GLOBAL ROUTE
 # The stage stops on overflow, after writing the congestion report and picture.
 set congestion_report $reports/groute_congestion.rpt
 set failed [catch {global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose} message]
+# The picture shows the band alone, because the partitions have no routing resource of ours below TopMetal1.
+proc save_congestion {file} {
+  global block dbu
+  set die [$block getDieArea]
+  set sector_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "edt_sector"} {
+      set sector_top [expr {max($sector_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set band [list 0 [expr {$sector_top / $dbu - 25}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+  save_image -width 1200 -area $band -display_option {{Heat Maps/Routing Congestion} true} $file
+}
 if {$failed} {
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $congestion_report -verbose
-  save_image -width 1200 -display_option {Heat Maps/Routing Congestion} $reports/groute_congestion.png
+  save_congestion $reports/groute_congestion.png
   write_db $top_build/groute_failed.odb
   error "global route left overflow: $message"
 }
-save_image -width 1200 -display_option {Heat Maps/Routing Congestion} $reports/groute_congestion.png
+save_congestion $reports/groute_congestion.png
 
 # TIMING AT GLOBAL ROUTE
 proc report_timing_summary {label} {

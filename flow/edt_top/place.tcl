@@ -14,16 +14,28 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # Every switching port gets its own buffer, placed next to the pin.
 buffer_ports -inputs -outputs
 
-# TIE CELLS
-# Synthesis leaves one tie cell of each kind for the whole block (1,309 loads on the high one), so every load
-# gets its own.
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
-
 # GLOBAL PLACEMENT
 # The logic needs about a third of the band, so a moderate target density keeps it close to the pins and the
 # partition edges instead of spreading it over the whole block.
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block (1,309 loads on the high one), so every load
+# gets its own, placed beside it after global placement. Placed before it, some ties drifted 700 um from their
+# macro pins, wire repair buffered those nets, and the pins behind the buffers were reported untimed. The tie
+# nets are then kept from every later repair.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
 estimate_parasitics -placement
 
 # REPAIR

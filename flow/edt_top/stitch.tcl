@@ -125,8 +125,10 @@ foreach chain {0 1} members $chains {
     set previous_inst $inst
   }
 
-  # The RTL ties scan_out low, so the tie cell gives way to the chain's port buffer.
+  # The RTL ties scan_out low, so the tie cell, kept from repair since placement, gives way to the chain's port
+  # buffer.
   set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  $out_net setDoNotTouch 0
   foreach iterm [$out_net getITerms] {
     set driver [$iterm getInst]
     $iterm disconnect
