@@ -1589,9 +1589,9 @@ module edt_tb;
     hot_per_256 = 4;
     invalid_per_1024 = 10;
     configure(1, 2);
-    live_traffic(written_max() + 8, written_max() + 1700, 10, 30);
+    live_traffic(written_max() + 8, written_max() + 2500, 10, 30);
 
-    // two clocks stopped for a while, then one domain reset alone
+    // each clock stopped for a while, then one domain reset alone
     wait_samples(300);
     fe_running[1] = 0;
     sector_event();
@@ -1605,6 +1605,14 @@ module edt_tb;
     fe_running[3] = 1;
     sector_event();
     wait_samples(300);
+    for (int k = 0; k < SECTORS; k += 2) begin
+      fe_running[k] = 0;
+      sector_event();
+      wait_samples(120);
+      fe_running[k] = 1;
+      sector_event();
+      wait_samples(250);
+    end
     fe_reset_alone(2, 4);
     wait_idle();
 
@@ -1738,13 +1746,14 @@ module edt_tb;
     wait_idle();
 
     // One sector alone in mid-turn, where its write time of 0 is far behind the others. Traffic runs on while it
-    // is marked, with windows offered already expired, and the joint restart then brings back ok records.
-    $display("sector 1 restarts alone at sample %0d of the turn", written_max() & 4095);
+    // is marked, with windows offered already expired. Sector 3 then restarts alone as well, so only sectors 0
+    // and 1 give W, and the joint restart brings back ok records.
     if ((written_max() & 4095) < 1000 || (written_max() & 4095) > 1400)
       wait_turn(1400);
+    $display("sector 2 restarts alone at sample %0d of the turn", written_max() & 4095);
     live_traffic(written_max() + 8, written_max() + 700, 10, 30);
     wait_samples(60);
-    fe_reset_alone(1, 4);
+    fe_reset_alone(2, 4);
     misaligned_before = records_misaligned;
     marked_before = latency_marked;
     expired_before = records_expired;
@@ -1754,13 +1763,20 @@ module edt_tb;
       add_alone(written_max() - urange(40, 200), 0, core_edge, -1);
       wait_idle();
     end
-    live_traffic(written_max() + 8, written_max() + 200, 10, 30);
+    live_traffic(written_max() + 8, written_max() + 500, 10, 30);
+    wait_samples(40);
+    fe_reset_alone(3, 4);
     wait_idle();
-    $display("sector 1 marked: %0d misaligned records, %0d timed, %0d expired", records_misaligned - misaligned_before,
+    for (int round = 0; round < 3; round++) begin
+      add_alone(written_max() - urange(520, 900), 0, core_edge, -1);
+      add_alone(written_max() - urange(40, 200), 0, core_edge, -1);
+      wait_idle();
+    end
+    $display("sectors marked: %0d misaligned records, %0d timed, %0d expired", records_misaligned - misaligned_before,
              latency_marked - marked_before, records_expired - expired_before);
-    if (records_misaligned - misaligned_before < 40 || latency_marked - marked_before < 20 ||
-        records_expired - expired_before < 3)
-      fail("too few records checked while sector 1 was marked");
+    if (records_misaligned - misaligned_before < 80 || latency_marked - marked_before < 40 ||
+        records_expired - expired_before < 6)
+      fail("too few records checked while a sector was marked");
     fe_joint_restart(60.0, 4);
     ok_before = records_ok;
     live_traffic(8, 300, 10, 30);
@@ -2180,8 +2196,11 @@ module edt_tb;
     model_self_check();
 
     // Registers that power up at 0 behind a synchronized reset never see it fall, so every reset is released once
-    // before the checked power-up sequence.
+    // before the checked power-up sequence. The resets are first held with the synchronizers bypassed, as in scan.
+    test_mode = 1;
     repeat (3) @(posedge clk_cfg);
+    test_mode = 0;
+    @(posedge clk_cfg);
     rst_core_n = 1;
     rst_cfg_n = 1;
     rst_fe_n = '1;
