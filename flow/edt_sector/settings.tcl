@@ -80,11 +80,13 @@ set hold_margin 0.08
 set hold_cell sg13g2_dlygate4sd3_1
 
 # ROUTING
-# Extraction after detailed route read up to 50% more slew than the global route on nets that detour around
-# the macro column, so the repair at global route keeps 40% in hand.
-set route_slew_margin 40             ;# percent
-set route_cap_margin 40
+# Nets from the capture rows to the lower pin band detour around u_ram0 in detailed routing, and extraction
+# read up to twice the capacitance of their global route, so the repair at global route keeps that in hand.
+set route_slew_margin 50             ;# percent
+set route_cap_margin 70
+set route_hold_margin 0.20           ;# ns, scan hops in the capture rows lost up to 0.15 ns to extraction
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
+set antenna_ratio_margin 20          ;# percent, so that few nets are left for the rounds after detailed route
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

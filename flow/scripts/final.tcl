@@ -31,6 +31,7 @@ save_image -width 700 $report_dir/final.png
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
+set hold_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getName] in [concat $fill_cells $antenna_cell]} continue
@@ -38,7 +39,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[string match hold* [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
+    incr hold_cells
   }
 }
-puts [format "hold cells: %.0f of %.0f um2 of standard cells, %.2f%%" $hold_area $cell_area \
+puts [format "hold cells: %d, %.0f of %.0f um2 of standard cells, %.2f%%" $hold_cells $hold_area $cell_area \
   [expr {100.0 * $hold_area / $cell_area}]]

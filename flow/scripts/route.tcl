@@ -64,7 +64,7 @@ global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 
@@ -85,14 +85,14 @@ foreach corner {slow fast} {
 }
 
 # ANTENNAS
-repair_antennas $antenna_cell -iterations $antenna_iterations
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1 \
   -drc_report_iter_step 10
 set rounds 0
-while {[check_antennas -report_file $report_dir/route_antennas.rpt] && $rounds < 2} {
+while {[check_antennas -report_file $report_dir/route_antennas.rpt] && $rounds < 3} {
   repair_antennas $antenna_cell -iterations 1
   detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log -verbose 1
   incr rounds
