@@ -103,13 +103,12 @@ odb::dbBlockage_create $block \
   [expr {round(($ram_x - $ram_halo) * $dbu)}] [expr {round(($ram_y - $ram_halo) * $dbu)}] \
   [expr {round(($ram_x + $ram_width + $ram_halo) * $dbu)}] [expr {round(($ram_y + $ram_height + $ram_halo) * $dbu)}]
 
-# Rows west and east of the outer partitions would hold only loose rail stubs.
+# The channels beside the partitions stay plain. Cells placed there reach the band only across the partitions,
+# where the top has no horizontal layer, and 767 of them in the channels left global route with 33,051 overflow.
 set band_bottom [expr {$sector_y + $sector_height}]
-set west_edge [expr {round(($margin_x - 2) * $dbu)}]
-set east_edge [expr {round(($margin_x + 3 * $pitch + $sector_width + 2) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < round($band_bottom * $dbu) && ([$box xMax] <= $west_edge || [$box xMin] >= $east_edge)} {
+  if {[$box yMin] >= round($sector_y * $dbu) && [$box yMin] < round($band_bottom * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
