@@ -1,7 +1,7 @@
 edt_sector clock trees, routing and first sign-off runs
 =======================================================
 
-The partition was taken from the placed database through the clock tree, global and detailed routing, fill and GDS, and signed off four times.
+The partition was taken from the placed database through the clock tree, global and detailed routing, fill and GDS, and signed off five times.
 Each stage is its own hashed target in the partition's makefile (``cts-sector``, ``route-sector``, ``final-sector``), with 8 threads.
 The timing views for the top (``views-sector``) were written from the ``final`` database, one corner a session, from the SDC without the clock port driver.
 
@@ -71,16 +71,17 @@ Shift hold was short at two outputs before its own repair (``sum_a_valid`` at -0
      - 219
      - 3,576
    * - final database
-     - 423
-     - 6,900
+     - 1,722
+     - 28,112
 
-The final hold-cell area is 2.25% of the standard-cell area, against the specification's limit of 10%.
+The final hold-cell area is 8.48% of the standard-cell area, against the specification's limit of 10% and the plan's estimate of 2%.
+Run 4, with a hold margin of 0.12 ns at global route, had 423 cells (6,900 um2, 2.25%); see Diagnosis and fixes.
 
 Routing
 -------
 
 Global routing used the pitches of 0.48 um and 0.42 um on ``Metal1`` to ``Metal5`` and adjustments of 0.65, 0.5, 0.15 and 0.15 on ``Metal2`` to ``Metal5``.
-It found no overflow::
+In the first run it found no overflow, nor in any later one::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     Metal2           61939         32027           51.71%             0 /  0 /  0
@@ -88,7 +89,7 @@ It found no overflow::
     Total           515935        136352           26.43%             0 /  0 /  0
 
 Setup at global route read +0.12 ns at slow, against +0.77 ns after the tree, and hold -0.056 ns at fast before its repair.
-Detailed routing reached zero violations in four iterations (3,611, 515, 366, 0), and one antenna round after it left no violation.
+In the first run detailed routing reached zero violations in four iterations (3,611, 515, 366, 0), and one antenna round after it left no violation.
 
 .. image:: edt_sector_route_1_congestion.png
    :width: 400
@@ -108,23 +109,28 @@ Each run is ``signoff run signoff/edt_sector.toml`` on the ``final`` database an
      - run 2
      - run 3
      - run 4
+     - run 5
    * - electrical
      - 99 slew, 24 capacitance
      - 16 slew, 12 capacitance
      - 1 pin, 301.1 fF
      - 1 pin, 300.9 fF
+     - pass
    * - slack
      - pass
      - pass
      - hold -0.006 ns fast
      - hold -0.011 ns fast
+     - hold -0.005 ns fast
    * - antenna
      - pass
      - pass
      - pass
      - 1 net
+     - pass
    * - structure
      - 7 latches unlisted
+     - pass
      - pass
      - pass
      - pass
@@ -133,14 +139,17 @@ Each run is ``signoff run signoff/edt_sector.toml`` on the ``final`` database an
      - 1 reset chain
      - pass
      - pass
+     - pass
    * - power, ir
      - bench at 40 ns ``clk_cfg``
      - bench fails at 100 ns
      - pass
      - pass
+     - bench fails at 100 ns
    * - gatesim
      - 22 of 24 fail
      - 22 of 24 fail
+     - pass
      - pass
      - pass
    * - bench, coverage, mutants
@@ -148,7 +157,9 @@ Each run is ``signoff run signoff/edt_sector.toml`` on the ``final`` database an
      - ``backpressure`` fails
      - ``backpressure`` fails
      - pass
+     - pass
    * - drc, lvs, routing
+     - pass
      - pass
      - pass
      - pass
@@ -158,8 +169,9 @@ Each run is ``signoff run signoff/edt_sector.toml`` on the ``final`` database an
      - pass
      - pass
      - pass
+     - pass
 
-Figures of run 4 from the sign-off report (extracted, 5% OCV, no negative setup slack anywhere, so TNS is 0):
+Figures of run 5 from the sign-off report (extracted, 5% OCV, no negative setup slack anywhere, so TNS is 0):
 
 .. list-table::
    :header-rows: 1
@@ -170,52 +182,52 @@ Figures of run 4 from the sign-off report (extracted, 5% OCV, no negative setup 
      - hold WNS (ns)
    * - func
      - slow
-     - +0.816
-     - +0.184
+     - +0.813
+     - +0.094
    * - func
      - typical
-     - +2.772
-     - +0.066
+     - +2.774
+     - +0.029
    * - func
      - fast
-     - +3.054
-     - -0.011
+     - +3.055
+     - -0.005
    * - shift
      - slow
-     - +1.844
-     - +0.133
+     - +2.099
+     - +0.094
    * - shift
      - typical
-     - +2.698
-     - +0.043
+     - +2.752
+     - +0.029
    * - shift
      - fast
-     - +3.094
-     - -0.011
+     - +3.120
+     - -0.005
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 4
+     - run 5
    * - standard-cell area
-     - 307,599 um2 (17,359 placed cells)
+     - 332,480 um2 (18,815 placed cells)
    * - utilization (cells and macros over the core)
-     - 72.7%
+     - 74.7%
    * - hold cells
-     - 6,900 um2, 2.25% of the cell area
+     - 28,112 um2, 8.48% of the cell area
    * - DRC markers
      - 0
    * - router violations
      - 0
    * - power (workload)
-     - 15.4 mW
+     - not measured (15.4 mW in run 4)
    * - static IR drop
-     - 0.10% (limit 2.0%)
+     - not measured (0.10% in run 4, limit 2.0%)
    * - port register skew
-     - 0.29 ns (limit 0.5 ns with macros)
+     - 0.30 ns (limit 0.5 ns with macros)
    * - clock slew at typical
-     - 123 ps (limit 150 ps)
+     - 120 ps (limit 150 ps)
 
 The sign-off report also gives ``clock_skew_ns`` of about 0.9 ns, its widest spread of sink arrivals over all clocks, modes and corners.
 That is not the register spread of the table under Clock trees (0.60 ns), and we have not yet traced which sinks set it, so the 0.6 ns target stands as met by the flow's measure only.
@@ -233,17 +245,23 @@ Electrical (flow)
   Nets from the capture rows under ``u_ram0`` to the write registers in the pin bands cannot cross the macros below ``Metal5``, so they route around the east edge of the column at about twice their placed length.
   The placement estimate does not see that, and the global route sees only part of it.
   The route stage now repairs slew and capacitance on the global-route wires, before and after the hold cells (the delay cells drive the macro pins too slowly for the fast corner's 0.38 ns).
-  With margins of 20%, 40% and 50% the misses went from 28 pins to 12 to one, the last an ``sg13g2_inv_1`` under ``u_ram0`` driving 0.27 pF of detour to ``u_write.wr_data[43]``, so the next run keeps 70% capacitance margin.
+  With margins of 20%, 40% and 50% the misses went from 28 pins to 12 to one, the last an ``sg13g2_inv_1`` under ``u_ram0`` driving 0.27 pF of detour to ``u_write.wr_data[43]``.
+  Run 5 keeps 70% capacitance margin and passes, at the cost of 280 repair buffers at global route.
   The lasting fix is in the floorplan: the capture registers of ``u_ram1`` to ``u_ram3`` should sit at the east end of the south rows, or the write path should be cut by a register in the band.
 
 Hold (flow)
   Runs 3 and 4 missed hold at the fast corner by 6 and 11 ps on four scan hops in the capture rows (``u_write.wr_data[7]`` to ``u_write.wr_data[74]/SCD``).
-  These endpoints lost about 0.15 ns between the global-route estimate and extraction, so the next run repairs hold at global route with a margin of 0.2 ns.
-  A repair on the extracted parasitics, followed by an incremental detailed route, would need less area.
+  These endpoints lost about 0.15 ns between the global-route estimate and extraction, so run 5 repaired hold at global route with a margin of 0.2 ns.
+  That cleared the scan hops but took the hold cells from 423 (2.25%) to 1,722 (8.48%), and two read address pins still miss by 5 ps at the fast corner::
+
+      hold/func/fast_1p32V_m40C: -0.00505 ns, rd_addr_q[5]$_DFF_P_/Q to g_ram[3].u_ram.u_macro/B_ADDR[5]; 2 of 4336 endpoints miss
+
+  The margin buys too little for its area.
+  The next run goes back to 0.12 ns and adds a hold repair on the extracted parasitics of the routed database, followed by an incremental detailed route, which touches only the few endpoints that extraction moves.
 
 Antenna (flow)
   Run 4 ended with one ``Metal2`` net at a ratio of 312 (limit 200) after two diode rounds, because a repair buffer (``wire4797``) sits at the end of a long detour.
-  The next run repairs antennas at global route with a 20% ratio margin and allows three rounds after detailed route.
+  Run 5 repairs antennas at global route with a 20% ratio margin and allows three rounds after detailed route, and no violation was left after the first detailed route.
 
 Structure and crossings (configuration)
   The seven lockup latches are now listed under ``[[allow]]``, and the crossings under ``[[crossing]]``: the write-time synchronizers, the three resets, and two taken on their reason (held ring values qualified at the top, chain ends).
@@ -256,11 +274,14 @@ Power, gate simulation and bench (bench)
   The workload ran ``clk_cfg`` at 40 ns, and mode ``func`` signs it off at 100 ns, so the configuration now passes ``+cfg_ns=100``.
   In runs 1 and 2 the bench then failed on both netlists (``ring_out`` read before the reset under seed 3, a merged pair reading an unwritten weight entry at 100 ns, ``backpressure`` on its watchdog).
   The synthesized netlist failed exactly like the routed one, so the layout was not the cause, and the bench changes that landed meanwhile cleared all of them by run 4.
+  Power and IR passed in runs 3 and 4 (15.4 mW, 0.10% drop).
+  In run 5 the workload at 100 ns again reads an unwritten weight entry, after further bench changes, so power and IR could not run on the final layout; the weight table lies outside the partition, so this is the bench's to mend.
 
 Not done or not checked
 -----------------------
 
 * The partition's feed points are not given to the ir check, which feeds the whole ``TopMetal1`` pins; they depend on the top's grid, which is still moving.
-* ``runs/signoff.csv`` was recorded on run 3 and must be recorded again on the next run.
+* Run 5 was recorded with ``--record`` into ``runs/signoff.csv``.
+* The read address hold miss of run 5 is open, as is the hold-cell area it cost.
 * The typical-corner hold reports in both modes are in the sign-off folder and were read only for their worst slack.
-* The views for the top were written from the ``final`` database of run 4, one corner a session.
+* The views for the top were written from the ``final`` database of run 5, one corner a session.

@@ -1,16 +1,15 @@
 name,figure,value
 edt_sector,bench_electron_cycles,8
 edt_sector,bench_latency_cycles,32
-edt_sector,cell_area_um2,304572
+edt_sector,cell_area_um2,332480
 edt_sector,core_area_um2,1.25168e+06
 edt_sector,die_area_um2,1.3e+06
-edt_sector,excepted_endpoints,3400
+edt_sector,excepted_endpoints,3356
 edt_sector,exceptions,17
-edt_sector,hold_slack_ns,-0.005939
+edt_sector,hold_slack_ns,-0.00505
 edt_sector,max_delays_ns,8.333
 edt_sector,period_ns,8.333
-edt_sector,power_mw,15.3282
-edt_sector,setup_slack_ns,0.553042
+edt_sector,setup_slack_ns,0.813194
 edt_sector,synth_cells,12662
-edt_sector,timed_endpoints,12179
-edt_sector,wire_length_um,990799
+edt_sector,timed_endpoints,12157
+edt_sector,wire_length_um,1.01631e+06
