@@ -4,12 +4,13 @@ edt_top clock tree and route, run 1
 This run took ``edt_top`` from the placed database through chain stitching, the clock tree and repair in both modes, and stopped in global route (``make route-top``, 4 threads).
 The partitions are the hardened abstract of ``edt_sector`` written from its routed database, so every figure here is an estimate until flat timing confirms it.
 The run used the RTL committed up to ``c1466bd``.
-The partition's views were rewritten three times during the run, and each time every top stage from the floorplan was redone, so the last pass held a copy of the views in ``build/edt_top/sector_views`` and ran the stages from the clock tree on by hand, with the same scripts.
+The partition's views were rewritten three times during the run, and each time every top stage from the floorplan was redone, so the last two passes read a copy of the views held in ``build/edt_top/sector_views``.
+The result below is the last pass, with plain channels beside the partitions.
 
 .. image:: edt_top_route_1.png
    :width: 100%
 
-The picture shows the layout after the clock tree. The band and the channels beside the partitions carry cells.
+The picture shows the layout after the clock tree. Only the band and the south strip carry cells.
 
 Result
 ------
@@ -23,49 +24,47 @@ No detailed route was reached, so there is no DRC count, no extracted timing and
    * - figure
      - value
    * - stage reached
-     - clock tree and repair in both modes; global route stopped after 20 of 50 rip-up rounds
+     - clock tree and repair in both modes; global route stopped after 23 of 50 rip-up rounds
    * - setup WNS and TNS, ``func``, slow
-     - -1.683 ns, -52.041 ns
+     - -0.002 ns, -0.002 ns
    * - setup WNS, ``func``, fast
-     - +0.837 ns
+     - +1.513 ns
    * - hold WNS, ``func``, slow and fast
-     - +0.082 ns, +0.051 ns
+     - +0.083 ns, +0.080 ns
    * - setup WNS, ``shift``, slow and fast
-     - -2.974 ns, +2.035 ns
+     - +1.123 ns, +2.393 ns
    * - hold WNS, ``shift``, slow and fast
-     - +0.082 ns, +0.071 ns
+     - +0.083 ns, +0.080 ns
    * - ``clk_core`` insertion to every register of the block, slow and fast
-     - 5.240 ns, 3.235 ns (limit 5.1 ns)
+     - 4.113 ns, 2.207 ns (limit 5.1 ns)
    * - ``clk_core`` skew across the block, slow and fast
-     - 1.691 ns, 1.572 ns (limit 0.8 ns)
+     - 1.529 ns, 0.852 ns (limit 0.8 ns)
    * - top registers, slow
-     - 3.611 to 5.240 ns, mean 4.349 ns
+     - 3.146 to 4.113 ns, mean 3.502 ns
    * - partition registers, slow (pin arrival plus the view's 0.656 to 1.469 ns)
-     - 3.549 to 4.825 ns
+     - 2.584 to 3.643 ns
    * - weight table clock, slow
-     - 4.073 ns
+     - 3.154 ns
    * - hold cells
-     - 2,263 (1,195 in ``func``, 1,068 more in ``shift``), 36,954 um2
+     - 1,741 (601 in ``func``, 1,140 more in ``shift``), 28,430 um2
    * - standard-cell area, with tree, hold and tie cells
-     - 403,769 um2 (hold cells 9.2% of it, against 10%)
+     - 356,863 um2 (hold cells 8.0% of it, against 10%)
    * - utilization of the rows
-     - 43.8% (rows 921,570 um2)
+     - 43.3% (rows 824,202 um2)
    * - global route overflow, 5-round trial after the tree
-     - 33,051
+     - 23,413 (Metal3 13,542, Metal2 4,669, Metal5 3,431, Metal4 1,761)
    * - die
      - 4,129.44 x 1,515.78 um
 
 .. code-block:: text
 
-   clk_core slow: top registers 3.611 to 5.240 ns, mean 4.349 ns
-   clk_core slow: u_sector2 pin 3.355 ns, registers 4.012 to 4.825 ns
-   clk_core slow: block insertion 5.240 ns, skew 1.691 ns (limits 5.1 and 0.8 ns)
-   [INFO CTS-0033] Balancing latency for clock clk_core
-   [INFO CTS-0036]  inserted 129 delay buffers
-   cts slow: setup WNS -1.683 ns, TNS -52.041 ns, hold WNS 0.082 ns
-   shift slow: setup WNS -2.974 ns, hold WNS 0.082 ns
+   clk_core slow: top registers 3.146 to 4.113 ns, mean 3.502 ns
+   clk_core slow: u_sector3 pin 1.928 ns, registers 2.584 to 3.397 ns
+   clk_core slow: block insertion 4.113 ns, skew 1.529 ns (limits 5.1 and 0.8 ns)
+   cts slow: setup WNS -0.002 ns, TNS -0.002 ns, hold WNS 0.083 ns
+   Metal3          157147        101806           64.78%            12 /  1 / 13542
 
-The congestion map of the band after the tree (trial route, five rounds) is red over its whole centre.
+The congestion map of the band after the tree (trial route, five rounds) is red over most of its length.
 
 .. image:: edt_top_route_1_congestion.png
    :width: 100%
@@ -85,7 +84,7 @@ What we did
   The partitions stay on ``clk_core``, so the builder balances their pins against the top's registers by the insertion of the partition's timing views.
   The weight table's clock pin is taken off before the tree and hung afterwards on the tree net that lands it 0.3 ns ahead of the mean top register.
 * The SDC is then read again with ``::clock_tree_built`` set, setup is repaired at the slow corner and hold at slow and fast with a 0.08 ns margin, and hold is repaired once more under the shift constraints.
-* Before global route a ``sg13g2_antennanp`` is placed just outside the partition edge beside every partition input, and beside every gate that a partition drives (1,144 diodes), because the abstract carries no antenna values.
+* Before global route a ``sg13g2_antennanp`` is placed just outside the partition edge beside every partition input, and beside every gate that a partition drives (1,180 diodes), because the abstract carries no antenna values.
 * Global route keeps 0.65 of Metal2, 0.5 of Metal3 and 0.15 of Metal4 to TopMetal1 back, with signals and clocks up to TopMetal1.
 
 What failed and what we changed
@@ -100,15 +99,19 @@ What failed and what we changed
             0 |       0 |       0 |            0 |    +0.0% |  -4.373 | -842.094 | u_lane_a.excl_saved[17]$_DFF_P_/D
 
   We stopped that run and waited for views from the partition's clock tree and then its routed database (0.66 to 1.47 ns at the slow corner).
-* The reset ports were launched from the mean register arrival while their bound of one ``clk_core`` period ignores clock latency, so every nanosecond of tree delay came off the bound (-2.7 ns at a synchronizer's clear pin).
+* The reset ports were launched from the mean register arrival while their bound of one ``clk_core`` period ignores clock latency, so every nanosecond of tree delay came off the bound, which left -2.7 ns at a synchronizer's clear pin in the first tree.
   They now launch from the ideal edge.
 * Every partition chain ends in a lockup latch that opens on the falling edge, and the ports ``scan_out[5:2]`` were timed from the rising edge (-2.87 ns at ``scan_out[2]``).
   They are now timed from the falling edge, with the same 3.3 ns budget.
   ``scan_out[1]`` now ends on the falling-edge ``clk_cfg`` flop and keeps 40% of the ``clk_cfg`` period, as the other scan ports do.
 * Three tie cells of the weight table's tied inputs were placed 700 um from their pins, wire repair buffered them, and the stage check stopped on the pins behind the buffers.
   Tie cells are now placed beside their loads after global placement, and their nets are kept from repair.
+* The channels beside the partitions had rows, and 767 cells (logic, flops, repeaters, tree and hold cells) were placed there.
+  Their nets reach the band only across the partitions, where the top has TopMetal1 alone and no horizontal layer, and 17,326 of the 20,000 congested regions that the trial route listed lay over the partitions.
+  The channels are meant to be plain, so the floorplan now keeps no rows between the south strip and the band.
+  Placement then reached +0.072 ns at slow against -2.140 ns, with 1,564 trial overflow against 2,315, on the same RTL.
 * The first global route stopped in detailed placement.
-  The diodes of the sample pins were placed inside the partitions, and the three rows of the south strip also hold the port buffers and about 1,000 shift-mode hold cells of the sample nets.
+  The diodes of the sample pins were placed inside the partitions, and the three rows of the south strip also hold the port buffers and about 1,000 hold cells of the sample nets.
   Diodes now sit outside the partition edge, and cells may move up to 1,000 um along the strip.
 
 The clock tree depends strongly on the netlist and on the views that it balances against.
@@ -140,44 +143,49 @@ The clock tree depends strongly on the netlist and on the views that it balances
      - 1.09 ns
      - +0.01 ns
      - 330 and 1,055
-   * - the same views, RTL ``c1466bd`` (this run)
+   * - the same views, RTL ``c1466bd``
      - 0.66 to 1.47 ns
      - 3.61 to 5.24 ns
      - 1.69 ns
      - -1.68 ns
      - 1,195 and 1,068
+   * - the same, channels plain (this run)
+     - 0.66 to 1.47 ns
+     - 3.15 to 4.11 ns
+     - 1.53 ns
+     - -0.002 ns
+     - 601 and 1,140
 
-Building the last tree without ``-balance_levels`` gave the same figures to the picosecond, so level balancing is not its cause.
+Building the fourth tree again without ``-balance_levels`` gave the same figures to the picosecond, so level balancing was not its cause.
+The fourth pass also had a trial overflow of 33,051 after its tree, against 23,413 with plain channels.
 
 Diagnosis and planned fixes
 ---------------------------
 
-* **Clock tree.** The builder puts the four partition pins and the 24 clock gates on a macro tree and then delays the register tree by 129 delay buffers to match them by the views' insertion.
-  The top's own registers alone spread 1.63 ns.
-  The partition's own view already spreads 0.81 ns, so 0.8 ns across the block cannot be met from the top alone.
+* **Clock tree.** The builder puts the four partition pins and the 24 clock gates on a macro tree and then delays the register tree by delay buffers to match them by the views' insertion.
+  The top's own registers alone spread 0.97 ns at slow, and the partition's view spreads 0.81 ns, so 0.8 ns across the block cannot be met from the top alone.
+  The tree also moves from one netlist to the next by up to 2.25 ns of insertion at slow (table above).
   We plan to build the top's register tree without the partitions, put the partition delay at its root, and hang each partition pin on its own buffered branch at the arrival that centres the partition's registers on the top's mean, as the partition hangs its macro clock pins.
   The partition's own skew must come down as well.
-* **Setup at the slow corner.** The worst path runs from ``u_lane_b.product_carry[1]`` through the 21-bit split add into ``u_lane_b.energy_total[5]`` (-1.683 ns).
-  It launches from a register that the tree reaches at 5.21 ns, and a ``sg13g2_nand3_1`` drives a long wire (84 fF, 1.15 ns slew).
-  The next path is ``trig_ready`` into ``u_records.trig_record[0]`` (-1.469 ns).
-  Its capture register is clocked 0.59 ns before the register that the port budget counts from, and an ``sg13g2_o21ai_1`` drives 128 fF at 1.9 ns of slew.
-  Both depend on the tree first, and the repair must then size the gates that drive long wires in the band.
-* **Hold on the sample nets.** 990 of the 2,263 hold cells sit on the sample nets in the south strip, and 474 of them drive a partition's sample pin directly.
+* **Setup.** With plain channels setup is met in ``shift`` and misses by 2 ps at slow in ``func``.
+  In the pass before it the worst path ran from ``u_lane_b.product_carry[1]`` through the 21-bit split add into ``u_lane_b.energy_total[5]`` (-1.683 ns), launched by a register that the tree reached at 5.21 ns.
+  The next was ``trig_ready`` into ``u_records.trig_record[0]`` (-1.469 ns), whose capture register was clocked 0.59 ns before the register that the port budget counts from, with an ``sg13g2_o21ai_1`` driving 128 fF at 1.9 ns of slew.
+  Both rest on the tree, so they are judged again after it is rebuilt.
+* **Hold on the sample nets.** 1,032 of the 1,741 hold cells sit in the south strip, and 516 of them drive a partition's sample pin directly.
   The partition's timing view is written in mission mode and keeps the hold arcs of its capture registers, which ``scan_en`` turns off inside the partition in shift, so in shift the top pads a minimum input delay of 0 ns against them.
   We did not split the cells between the two modes.
   We plan to ask for a shift-mode view of the partition and repair shift hold against it, which should remove most of these cells.
-* **Routing congestion.** Of the 20,000 congested regions that the trial route lists, 17,326 lie over the partitions.
-  The channels beside the partitions had rows, and 767 cells (logic, flops, repeaters, tree and hold cells) were placed there.
-  Their nets reach the band only across the partitions, where the top has TopMetal1 alone and no horizontal layer.
-  The channels are meant to be plain, so the floorplan now keeps no rows between the south strip and the band; that run was started but had not reached global route when this record was written.
-  The band itself is also red in the map, so the Metal2 and Metal3 adjustments of 0.65 and 0.5 may have to come back to the 0.5 and 0.4 that placement used, or the band grow.
+* **Routing congestion.** With plain channels the trial route still leaves 23,413 overflow, most of it on Metal3 (64.8% used with half of its tracks held back).
+  Of its 10,965 congested regions, 1,013 lie in the band, 788 in the south strip and 9,164 over the partitions, where nets of the crowded strip detour.
+  We plan to take the shift hold cells out of the strip first, then bring the Metal2 and Metal3 adjustments back to the 0.5 and 0.4 that placement used, and judge again at global route before any detailed route.
 
 Open and unchecked
 ------------------
 
 * Detailed route, antenna repair after routing, fill, the final database, netlist and GDS were not reached, so ``signoff run signoff/edt_top.toml`` was not started and no sign-off verdict exists for the top.
   The partition's GDS (``build/edt_sector/final.gds``) was present, so the GDS stage would have run.
-* The clock tree misses both the 5.1 ns insertion and the 0.8 ns skew at the slow corner, and setup misses by 1.68 ns in ``func`` and 2.97 ns in ``shift``.
-* Hold cells reach 9.2% of the standard-cell area, close to the 10% limit, before any routing repair.
+* ``signoff run signoff/edt_top.toml --early`` on the fourth pass's clock tree database gave SIGNOFF PARTIAL with lock, exceptions, constrained and sdc passed (10,036 endpoints timed, 12 exceptions).
+* The clock tree misses the 0.8 ns skew at both corners, and setup misses by 2 ps at slow.
+* Hold cells reach 8.0% of the standard-cell area before any routing repair, against 10%.
 * No typical-corner figure, flat timing or IR drop was produced for this database.
 * The scan shift simulation passed on the stitched database of an earlier pass of the same scripts (RTL of 23:40) with the routed partition, and was not repeated on this one.
