@@ -52,6 +52,10 @@ foreach sector {0 1 2 3} {
   set_input_delay {*}$fe_clock -max 16.0 $sample_inputs
   set_input_delay {*}$fe_clock -min 0.0 $sample_inputs
 }
+# The sample inputs reach only the D pins of the partitions' capture flops, which load their scan input in
+# shift, so their hold checks are false here. The scan flop's Liberty keeps the D hold arc whatever SCE is, which
+# would otherwise pad every sample net. flow/edt_top/sample_hold.tcl proves the fanout on the partition.
+set_false_path -hold -from [get_ports {fe*_valid fe*_data[*]}]
 
 # CLK_CFG: RING
 set cfg_clock [at_mean_arrival clk_cfg]
