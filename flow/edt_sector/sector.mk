@@ -11,7 +11,7 @@ SECTOR_ORFS_RESULTS := $(SECTOR_ORFS)/results/ihp-sg13g2/edt_sector/base
 SECTOR_OPENROAD := openroad -exit -no_init -threads $(SECTOR_THREADS)
 SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORES=$(SECTOR_THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: synth-sector floorplan-sector scan-sector pdn-sector place-sector cts-sector route-sector final-sector \
+.PHONY: synth-sector floorplan-sector scan-sector pdn-sector place-sector cts-sector route-sector eco-sector final-sector \
   views-sector check-floorplan-sector check-flow-sector
 
 # STAGE RUNNER
@@ -20,7 +20,7 @@ SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORE
 # database written twice from the same inputs differs in its bytes.
 # A stage that runs again drops the stamps of every stage after it, so no later stamp outlives its database.
 # $(1) stage, $(2) inputs, $(3) command
-SECTOR_STAGES := synth floorplan scan pdn place cts route final
+SECTOR_STAGES := synth floorplan scan pdn place cts route eco final
 
 define sector_stage
 	@mkdir -p $(SECTOR_BUILD)
@@ -82,13 +82,25 @@ route-sector: cts-sector
 	$(call sector_stage,route,$(SECTOR_BUILD)/cts.stamp flow/scripts/route.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/route.tcl)
 
+# HOLD ECO
+# Hold is repaired on the extracted routed database, in mission mode and then in shift mode, each in a session
+# of its own, and only the touched nets are routed again. The mission session reads the sign-off extraction of
+# the full run, so that run must be repeated whenever the route stage runs again.
+SECTOR_ECO_PARASITICS := $(addprefix build/signoff/edt_sector_full/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
+
+eco-sector: route-sector
+	$(call sector_stage,eco,$(SECTOR_BUILD)/route.stamp flow/scripts/eco.tcl $(SECTOR_ECO_PARASITICS) \
+	  $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) ECO_MODE=func $(SECTOR_OPENROAD) flow/scripts/eco.tcl && \
+	  $(SECTOR_ENV) ECO_MODE=shift $(SECTOR_OPENROAD) flow/scripts/eco.tcl)
+
 # FINAL DATABASE, NETLIST AND GDS
 # The GDS is streamed by ORFS's KLayout merge from the DEF in its results folder, because its layer map puts
 # the pins on the datatype that the decks read and its .lyt finds the LEFs relative to that DEF.
 SECTOR_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
-final-sector: route-sector
-	$(call sector_stage,final,$(SECTOR_BUILD)/route.stamp flow/scripts/final.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+final-sector: eco-sector
+	$(call sector_stage,final,$(SECTOR_BUILD)/eco.stamp flow/scripts/final.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/final.tcl && \
 	  mkdir -p $(SECTOR_ORFS_RESULTS) $(SECTOR_ORFS)/logs/ihp-sg13g2/edt_sector/base && \
 	  cp $(SECTOR_BUILD)/final.def $(SECTOR_ORFS_RESULTS)/6_final.def && \
@@ -100,7 +112,7 @@ final-sector: route-sector
 # The top reads them through SECTOR_VIEWS. They are written from the newest stage that has finished, so the top
 # can start from a placed partition and move to the routed one.
 export SECTOR_VIEWS := $(CURDIR)/$(SECTOR_BUILD)/views
-SECTOR_VIEW_SOURCE = $(firstword $(foreach stage,final route cts place, \
+SECTOR_VIEW_SOURCE = $(firstword $(foreach stage,final eco route cts place, \
   $(if $(wildcard $(SECTOR_BUILD)/$(stage).stamp),$(stage))) place)
 
 views-sector: place-sector

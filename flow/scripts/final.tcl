@@ -1,6 +1,6 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set ::clock_tree_built 1
-read_stage route
+read_stage eco
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
