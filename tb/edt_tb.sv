@@ -102,6 +102,9 @@ module edt_tb;
     int weight_choice;
     int burst_id;
     bit offered;
+    int accept_class;             // expiry class at acceptance
+    bit joined;
+    bit deferred;                 // head taken in the look-ahead cycle of the stream before it
 
     function new();
       accept_edge = -1;
@@ -586,8 +589,8 @@ module edt_tb;
 
   function automatic void accept(input longint at_edge);
     entry_c e, next;
-    entry_c last;
-    bit may_join;
+    entry_c last, head;
+    bit may_join, in_lookahead;
     e = offer_q.pop_front();
     e.accept_edge = at_edge;
     e.chain_break = chain_broken;
@@ -599,9 +602,23 @@ module edt_tb;
     if (last != null)
       may_join = last.accept_edge == at_edge - 1 && can_join(last.desc.time_, e.desc.time_);
 
-    // a head waits for samples t to t+9 in every live sector that is not marked
-    if (!may_join && paced && !event_between(at_edge - SETTLE, at_edge) && e.epoch == tag_epoch &&
-        expiry_class(e, at_edge) == EXP_NO)
+    // A head waits for samples t to t+9 in every live sector that is not marked. The ready flop is high in the
+    // look-ahead cycle whatever is offered, so a descriptor taken there without joining is not judged, and neither
+    // is the first one taken after such a head, whose own look-ahead cycle the bench cannot place.
+    e.accept_class = expiry_class(e, core_edge);
+    e.joined = may_join;
+    in_lookahead = 0;
+    for (int i = accepted_q.size() - 1; i >= 0; i--) begin
+      head = accepted_q[i];
+      if (head.accept_class == EXP_YES)
+        continue;
+      in_lookahead = head.accept_class == EXP_MAYBE ||
+                     (!head.joined && (head.deferred || head.accept_edge == at_edge - 1));
+      break;
+    end
+    e.deferred = !may_join && in_lookahead;
+    if (!may_join && !in_lookahead && paced && !event_between(at_edge - SETTLE, at_edge) &&
+        e.epoch == tag_epoch && e.accept_class == EXP_NO)
       for (int k = 0; k < SECTORS; k++)
         if (sector_paces(k) && w_abs[k] < e.t_abs + 10)
           fail($sformatf("descriptor t=%0d accepted with sector %0d written only to %0d", e.desc.time_, k, w_abs[k]));
