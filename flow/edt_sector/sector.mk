@@ -84,13 +84,11 @@ route-sector: cts-sector
 
 # HOLD ECO
 # Hold is repaired on the extracted routed database, in mission mode and then in shift mode, each in a session
-# of its own, and only the touched nets are routed again. The mission session reads the sign-off extraction of
-# the full run, so that run must be repeated whenever the route stage runs again.
-SECTOR_ECO_PARASITICS := $(addprefix build/signoff/edt_sector_full/parasitics/,slow_1p08V_125C.spef fast_1p32V_m40C.spef)
-
+# of its own, and only the touched nets are routed again.
 eco-sector: route-sector
-	$(call sector_stage,eco,$(SECTOR_BUILD)/route.stamp flow/scripts/eco.tcl $(SECTOR_ECO_PARASITICS) \
+	$(call sector_stage,eco,$(SECTOR_BUILD)/route.stamp flow/scripts/extract.tcl flow/scripts/eco.tcl \
 	  $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/extract.tcl && \
 	  $(SECTOR_ENV) ECO_MODE=func $(SECTOR_OPENROAD) flow/scripts/eco.tcl && \
 	  $(SECTOR_ENV) ECO_MODE=shift $(SECTOR_OPENROAD) flow/scripts/eco.tcl)
 

@@ -1,11 +1,10 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
-set eco_parasitics_dir $project_dir/build/signoff/edt_sector_full/parasitics
 set eco_hold_margin 0.03             ;# ns, it left nothing at sign-off on other blocks of this kit
 
-# The mission session starts from the routed database and the sign-off extraction of it. The shift session
-# follows on the mission ECO's database, with the flow's own extraction of it.
+# The mission session starts from the routed database, the shift session from the mission ECO's database.
+# Both use the flow's own extraction, because the sign-off extraction needs the final database this stage makes.
 read_corners
 if {$eco_mode eq "func"} {
   read_db $build_dir/route.odb
@@ -21,9 +20,7 @@ file mkdir $report_dir
 
 # PARASITICS
 if {$eco_mode eq "func"} {
-  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-    read_spef -corner $corner $eco_parasitics_dir/$name.spef
-  }
+  read_spef $build_dir/route.spef
 } else {
   read_spef $build_dir/eco.spef
 }
