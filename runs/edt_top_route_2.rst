@@ -60,6 +60,7 @@ The stage ran all 50 rounds with the kept adjustments and still left 3,839 overf
 That is more than the 2,455 of the five-round trial on the tree database, which had no diodes yet.
 The stage places the 1,185 partition diodes first, and those beside the gates that a partition drives sit among the band's sum logic, which we take as the likely reason that Metal3 overflow grew from 770 to 2,893.
 We did not isolate it.
+The stage's closing ten-round pass, which routes again from the start and keeps the congestion, ended at 2,353 (Metal3 484), so the long rip-up also drifts upwards rather than towards zero.
 The south strip is no longer a cause, and the band's centre is now the main one.
 
 .. code-block:: text
@@ -67,6 +68,7 @@ The south strip is no longer a cause, and the band's centre is now the main one.
    Metal3          215649        118407           54.91%             3 /  1 / 2893
    Total           893426        304814           34.12%            13 / 10 / 3839
    [ERROR GRT-0116] Global routing finished with congestion.
+   Total           893426        243013           27.20%            12 /  5 / 2353
 
 Shift hold on the sample nets
 -----------------------------
@@ -139,7 +141,7 @@ The full route with 0.5 and 0.4 was still iterating after 32 of 50 rounds when w
 .. image:: edt_top_route_2_congestion.png
    :width: 100%
 
-The map shows the band after the trial at 0.5 and 0.4, red over its centre third and hottest around the weight table.
+The map shows the band after the stage's closing pass with the kept adjustments, red over its centre third and hottest around the weight table.
 
 Open and unchecked
 ------------------
