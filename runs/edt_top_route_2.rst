@@ -58,9 +58,7 @@ Result
 
 The stage ran all 50 rounds with the kept adjustments and still left 3,839 overflow, so it stopped before the timing at global route and wrote ``groute_failed.odb``.
 That is more than the 2,455 of the five-round trial on the tree database, which had no diodes yet.
-The stage places the 1,185 partition diodes first, and those beside the gates that a partition drives sit among the band's sum logic, which we take as the likely reason that Metal3 overflow grew from 770 to 2,893.
-We did not isolate it.
-The stage's closing ten-round pass, which routes again from the start and keeps the congestion, ended at 2,353 (Metal3 484), so the long rip-up also drifts upwards rather than towards zero.
+The stage's closing ten-round pass on the same database with its 1,185 partition diodes ended at 2,353 (Metal3 484), so the diodes add little, and the long rip-up moved overflow from Metal5 onto Metal3 instead of removing it.
 The south strip is no longer a cause, and the band's centre is now the main one.
 
 .. code-block:: text
@@ -147,7 +145,7 @@ Open and unchecked
 ------------------
 
 * Global route does not converge, so there is no timing at global route, no detailed route and no DRC count for this run.
-  The next step is the band's centre: spread the sum logic around the weight table (a soft blockage or lower density there at placement) and place the diodes of the partition outputs at the partition edge rather than beside the band's gates, then judge at global route again.
+  The next step is the band's centre: spread the sum logic around the weight table at placement (a soft blockage or a lower density there), then judge at global route again with fewer rip-up rounds.
 * The clock tree still misses the 0.8 ns skew across the block (1.566 ns at slow, 0.980 ns at fast), with the same structure as run 1.
 * The kept adjustments hold back less of Metal3 and Metal5 than the flat blocks that routed quickly, so detailed route may take longer or leave markers.
 * No detailed route, antenna check after routing, extraction, typical corner or sign-off run was made on this database.
