@@ -6,8 +6,10 @@ They worked concrete cases through it and reported only faults that they could s
 Findings R1 to R12 come from the first round, and S1 to S6 from a second review, which read the plan and the requirements and ran nothing.
 Every fix below is in the Pornic-EDT interface note and the Pornic-EDT specification.
 
-The last column names the bench run (by its ``test=`` plusarg) or the flow run that must cover the finding.
-None of them has been run yet.
+The last column names the bench run (by its ``test=`` plusarg) or the flow run that covers the finding.
+All twelve bench runs pass on the RTL of the commit that the README names.
+The partition's sign-off run covers R12, and the floorplan check and partition placement run cover R9.
+R10, R11 and S6 rest on the top's full sign-off run, which has not passed yet (see the README's status).
 
 .. list-table::
    :header-rows: 1

@@ -285,3 +285,33 @@ Not done or not checked
 * The read address hold miss of run 5 is open, as is the hold-cell area it cost.
 * The typical-corner hold reports in both modes are in the sign-off folder and were read only for their worst slack.
 * The views for the top were written from the ``final`` database of run 5, one corner a session.
+
+Hold ECO and final sign-off run
+-------------------------------
+
+Run 5 missed hold by 5 ps at the fast corner on two read address pins of ``u_ram3``.
+The ``eco-sector`` stage, between route and final, repairs hold on the flow's own extraction of the routed database with a 0.03 ns margin, in mission mode and then in shift mode, each in a session of its own, and routes only the touched nets again (5 delay cells, zero router violations).
+The extraction is made in a separate session, because its wire segments stopped the incremental detailed route (``DRT-1010``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run 5
+     - after the ECO
+   * - hold, fast, func and shift (ns)
+     - -0.005, -0.005
+     - +0.091, +0.031
+   * - hold, typical, func and shift (ns)
+     - +0.029, +0.029
+     - +0.166, +0.108
+   * - setup, slow, func (ns)
+     - +0.813
+     - +0.813
+   * - hold-cell share
+     - 8.48%
+     - 8.48%
+
+The final sign-off run ends SIGNOFF OPEN with 26 checks passed, DRC and LVS among them.
+Power and IR stay open because the bench's power workload at the 100 ns ring period stops on a planned pair whose weight entry is written too late, a bench fault.
+Our own checks on the same database: utilization 57.8% against 52% (floorplan check), ``clk_core`` skew 1.035 ns (0.883 ns on flops alone) and ``clk_fe`` skew 0.827 ns against 0.6 ns (clock report), typical-corner hold +0.153 ns and +0.081 ns.

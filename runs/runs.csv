@@ -1,6 +1,6 @@
 run,level,stage reached,setup WNS slow (ns),setup TNS slow (ns),hold WNS slow (ns),overflow,DRC,cell area (um2),cells,record
 edt_sector_place_1,edt_sector,global placement,0.828,0,-0.643 (ideal clocks),0,not run,260083,15564 and 4 macros,edt_sector_place_1.rst
-edt_sector_route_1,edt_sector,GDS and sign-off run 5,0.813,0,0.094 (fast -0.005),0,0,332480,18815 and 4 macros,edt_sector_route_1.rst
+edt_sector_route_1,edt_sector,GDS after hold ECO and final sign-off run,0.813,0,0.167 (fast 0.031),0,0,332561,18815 and 4 macros,edt_sector_route_1.rst
 edt_top_place_1,edt_top,global placement,-0.103,-0.197,-0.026 (ideal clocks),2475,not run,276366,19903 and 5 macros,edt_top_place_1.rst
 edt_top_route_1,edt_top,clock tree (global route stopped),-0.002,-0.002,0.083 (fast 0.080),23413,not run,356863,not recorded,edt_top_route_1.rst
 edt_top_route_2,edt_top,global route (50 rounds; overflow left),-0.007,-0.007,0.152 (fast 0.080),3839,not run,332824,23019 and 5 macros,edt_top_route_2.rst
