@@ -59,9 +59,12 @@ set macro_strap_pitch 22.68
 set scan_chains 4
 set scan_flop_pattern {sg13g2_sdf*}
 set lockup_latch sg13g2_dllrq_1
+set reset_cone_limit 400            ;# registers searched behind a candidate chain end
 
 # PLACEMENT
 set place_density 0.60
+set tie_bin_size 40.0
+set tie_fanout 8
 set setup_margin 0.0
 set worst_slack_floor -0.42          ;# ns, slow corner, after placement
 
@@ -80,11 +83,12 @@ set hold_margin 0.08
 set hold_cell sg13g2_dlygate4sd3_1
 
 # ROUTING
-# Nets from the capture rows to the lower pin band detour around u_ram0 in detailed routing, and extraction
+# Nets from the capture rows to the pin bands detour around u_ram0 in detailed routing, and extraction
 # read up to twice the capacitance of their global route, so the repair at global route keeps that in hand.
+# Hold needs only a small margin there, because the eco stage repairs what extraction moves.
 set route_slew_margin 50             ;# percent
 set route_cap_margin 70
-set route_hold_margin 0.20           ;# ns, scan hops in the capture rows lost up to 0.15 ns to extraction
+set route_hold_margin 0.05           ;# ns
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5

@@ -10,6 +10,56 @@ set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max 0.3
 # GLOBAL PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
+# TIE CELLS
+# The floorplan gave every tied pin its own tie cell, about 2,000 cells and 4% of the cell area. Loads of one
+# value within one placement bin now share a tie cell, up to the fanout limit.
+set micron [$block getDbUnitsPerMicron]
+set tie_bin [expr {round($tie_bin_size * $micron)}]
+set ties_before 0
+set ties_removed 0
+foreach tie_master {sg13g2_tiehi sg13g2_tielo} {
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tie_master} continue
+    incr ties_before
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $tie_bin}] [expr {$y / $tie_bin}]" [list $inst $net]
+  }
+  dict for {key ties} $bins {
+    set kept_net ""
+    foreach tie $ties {
+      lassign $tie inst net
+      set loads [list]
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads $iterm
+        }
+      }
+      if {$kept_net ne "" && $kept_loads + [llength $loads] <= $tie_fanout} {
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $kept_net
+        }
+        incr kept_loads [llength $loads]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr ties_removed
+      } else {
+        set kept_net $net
+        set kept_loads [llength $loads]
+      }
+    }
+  }
+}
+puts "tie cells: $ties_before, $ties_removed removed by sharing"
+
 # SCAN CHAINS
 source $project_dir/flow/scripts/scan_stitch.tcl
 global_connect

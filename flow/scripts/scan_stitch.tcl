@@ -52,10 +52,69 @@ proc end_off_first_stage {members} {
   return [linsert [lreplace $members $index $index] end $moved]
 }
 
+# A chain ends on a flop whose value is known once reset has acted, so scan_out is never unknown in mission
+# mode. Such a flop has an asynchronous reset, and so has every register in its data fan-in, back to ports;
+# a macro output or a flop without a reset in that cone disqualifies it.
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc known_after_reset {inst} {
+  global reset_cone_limit sta_cell_of
+  set pending [list [dict get $sta_cell_of [$inst getName]]]
+  set seen [dict create [$inst getName] 1]
+  while {[llength $pending]} {
+    set cell [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set current [sta::sta_to_db_inst $cell]
+    if {[[$current getMaster] isBlock] || ![has_reset $current]} {
+      return 0
+    }
+    set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
+      if {[get_property $start is_port]} continue
+      set source [get_cells -of_objects $start]
+      set name [get_full_name $source]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      if {[dict size $seen] > $reset_cone_limit} {
+        return 0
+      }
+      lappend pending $source
+    }
+  }
+  return 1
+}
+
+# The nearest such flop of the chain's last run of one clock is moved to its end, so no clock change is added.
+proc end_on_known_flop {members} {
+  global domain_of
+  set last_domain [dict get $domain_of [[lindex $members end] getName]]
+  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $members $index]
+    if {[dict get $domain_of [$inst getName]] ne $last_domain} break
+    if {[string match *stage1_q* [$inst getName]]} continue
+    if {[known_after_reset $inst]} {
+      return [linsert [lreplace $members $index $index] end $inst]
+    }
+  }
+  error "scan stitch: no flop of the last $last_domain run is known after reset, chain ends on [[lindex $members end] getName]"
+}
+
 # DOMAINS
 set domains {{clk_fe rise} {clk_core rise} {clk_cfg rise} {clk_cfg fall}}
 set order {}
 set domain_of [dict create]
+set sta_cell_of [dict create]
 set counted 0
 foreach domain $domains {
   lassign $domain clock edge
@@ -65,6 +124,7 @@ foreach domain $domains {
     if {![string match $scan_flop_pattern [[$inst getMaster] getName]]} continue
     lappend members $inst
     dict set domain_of [$inst getName] $domain
+    dict set sta_cell_of [$inst getName] $cell
   }
   incr counted [llength $members]
   lappend order {*}[end_off_first_stage [serpentine $members]]
@@ -110,7 +170,8 @@ set length [expr {int(ceil(double([llength $order]) / $scan_chains))}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lrange $order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 
-  set members [end_off_first_stage $members]
+  set members [end_on_known_flop [end_off_first_stage $members]]
+  puts "scan chain $chain ends on [[lindex $members end] getName]"
 
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_inst ""
