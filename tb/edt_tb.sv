@@ -80,6 +80,7 @@ module edt_tb;
   localparam int AGE_MARGIN = 3;       // samples of write-time crossing uncertainty in an age
   localparam int WATCHDOG = 6000;      // core cycles without progress while records are owed
   localparam int PORT_WAIT = 64;       // core cycles a head may wait at the port with its window written
+  localparam int GUARD_EDGES = 21;     // fewest core edges from the write of sample t+9 to the record of its head
   localparam int MAX_ERRORS = 12;
 
   // DESCRIPTORS AND THEIR RECORDS
@@ -213,6 +214,7 @@ module edt_tb;
   int latency_worst;
   int latency_count;
   int latency_marked;
+  longint guard_least;
   int merged_by_dt [8];
   longint burst_first [$];
   longint burst_last [$];
@@ -740,6 +742,8 @@ module edt_tb;
         return;
       end
       exact_check(e, head, other, merged, joined, got, at_edge);
+      if (!joined)
+        check_guard(e, at_edge);
       records_ok++;
     end else if (got.status == STATUS_MISALIGNED && cls != CLASS_OK) begin
       if (got.flag || got.merged != merged || got.time_ != e.desc.time_)
@@ -867,6 +871,37 @@ module edt_tb;
     end
     else if (merged)
       merged_by_dt[dt]++;
+  endfunction
+
+  // STREAM START
+  // A stream starts only once samples t to t+9 of its head are written in every pacing sector. The write time
+  // shows the sample at the first core edge after its write at the earliest, the look-ahead cycle comes before the
+  // first read, and the record leaves 13 edges after the eighth read, so the head's record is GUARD_EDGES or more
+  // edges after that write.
+  function automatic void check_guard(input entry_c e, input longint at_edge);
+    longint sample, written;
+    int slot;
+    if (!e.all_aligned || !all_aligned() || !paced || e.epoch != tag_epoch ||
+        event_between(e.accept_edge - SETTLE, at_edge))
+      return;
+    sample = e.t_abs + 9;
+    slot = int'(sample % STORE);
+    written = 0;
+    for (int k = 0; k < SECTORS; k++) begin
+      if (!sector_paces(k))
+        continue;
+      if (store_tag[k][slot] != tag_of(e.epoch, sample)) begin
+        fail($sformatf("t=%0d record out before sector %0d wrote sample %0d", e.desc.time_, k, sample & 4095));
+        return;
+      end
+      if (wr_edge[k][slot] > written)
+        written = wr_edge[k][slot];
+    end
+    if (at_edge - written < GUARD_EDGES)
+      fail($sformatf("t=%0d record at edge %0d, %0d edges after sample %0d was written (edge %0d)", e.desc.time_,
+                     at_edge, at_edge - written, sample & 4095, written));
+    if (at_edge - written < guard_least)
+      guard_least = at_edge - written;
   endfunction
 
   // LATENCY
@@ -1060,9 +1095,13 @@ module edt_tb;
   endtask
 
   // RING DRIVER
+  // Shifts wait for the ring's reset synchronizer to release. At a clk_cfg period of 100 ns the first bits of a
+  // configuration after power-up would otherwise be dropped, and with them the write flag of a weight entry.
   task automatic ring_bits(input logic [RING_BITS-1:0] bits, input int count);
     for (int i = count - 1; i >= 0; i--) begin
       @(negedge clk_cfg);
+      while (!cfg_active[1])
+        @(negedge clk_cfg);
       ring_shift = 1;
       ring_in = bits[i];
     end
@@ -1097,8 +1136,18 @@ module edt_tb;
     top.weight_addr = 8'(index);
     top.weight_data = value;
     ring_top(top);
-    loaded_index.push_back(index);
+    note_weight(index);
   endtask
+
+  // Pairs are planned only on entries that the last update wrote.
+  function automatic void note_weight(input int index);
+    if (wh_index.size() == 0 || wh_index[wh_index.size() - 1] != index ||
+        wh_edge[wh_edge.size() - 1] != cfg_edge[cfg_edge.size() - 1]) begin
+      fail($sformatf("bench: the last ring update did not write weight entry %0d", index));
+      return;
+    end
+    loaded_index.push_back(index);
+  endfunction
 
   function automatic ring_image_t random_image();
     ring_image_t image;
@@ -1568,6 +1617,7 @@ module edt_tb;
   endtask
 
   task automatic test_live();
+    longint t;
     hot_per_256 = 6;
     invalid_per_1024 = 10;
     configure(1, 4);
@@ -1577,6 +1627,17 @@ module edt_tb;
     backlog_traffic(24, 40, -1);
     wait_idle();
     live_traffic(written_max() + 8, written_max() + 2600, 10, 35);
+    wait_idle();
+
+    // A written pair, a written head taken while the pair is still read, and one whose samples are still to come.
+    // The last is taken in the head's look-ahead cycle, so its stream waits in the queue for its own samples.
+    for (int round = 0; round < 24; round++) begin
+      wait_idle();
+      t = written_min();
+      add_pair(t - 60, loaded_for_dt(7), 0, core_edge, core_edge);
+      add_alone(t - 20, 0, core_edge, -1);
+      add_alone(t + urange(0, 6), 0, core_edge, -1);
+    end
     wait_idle();
     for (int bin = 0; bin < 8; bin++)
       if (live_bins[bin] == 0)
@@ -1683,7 +1744,7 @@ module edt_tb;
     image.top.weight_addr = 8'(3 * 32 + 16);
     image.top.weight_data = 16'(next_random());
     load_image(image);
-    loaded_index.push_back(3 * 32 + 16);
+    note_weight(3 * 32 + 16);
     live_traffic(written_max() + 8, written_max() + 200, 10, 30);
     wait_idle();
 
@@ -1715,7 +1776,7 @@ module edt_tb;
     top.deficit = 16'(urange(0, 3000));
     top.scale = 8'(urange(48, 255));
     load_top(top);
-    loaded_index.push_back(6 * 32 + 14);
+    note_weight(6 * 32 + 14);
     live_traffic(written_max() + 8, written_max() + 400, 10, 40);
     wait_samples(150);
     cfg_reset_alone(4);
@@ -2056,11 +2117,15 @@ module edt_tb;
       fe_phase[k] = 1.0 + 24.0 * ureal();
     end
 
-    // The live run keeps the four boards within 1 ns, so that the last sector to write sweeps every phase
-    // against clk_core as the clocks drift.
-    if (test_name == "live")
+    // The live run keeps three boards within 1 ns, so that the last sector to write sweeps every phase against
+    // clk_core as the clocks drift. Sector 2 starts almost a sample behind and runs slower, so the arbiter must
+    // wait for a sector that is a few samples behind the others.
+    if (test_name == "live") begin
       for (int k = 1; k < SECTORS; k++)
         fe_phase[k] = fe_phase[0] + ureal();
+      fe_phase[2] = fe_phase[0] + 20.0 + ureal();
+      fe_period[2] = 25.13;
+    end
     time_limit_us = 3000.0;
   endtask
 
@@ -2118,6 +2183,7 @@ module edt_tb;
     latency_worst = 0;
     latency_count = 0;
     latency_marked = 0;
+    guard_least = 1000000;
     hot_per_256 = 4;
     invalid_per_1024 = 10;
     for (int k = 0; k < SECTORS; k++) begin
@@ -2174,6 +2240,7 @@ module edt_tb;
     $display("configuration updates %0d, weight writes %0d, latency measured on %0d records, %0d descriptors too old to offer",
              cfg_image.size() - 1, wh_index.size(), latency_count, records_dropped);
     $display("latency measured on %0d records with a sector marked", latency_marked);
+    $display("fewest edges from the write of sample t+9 to its head's record: %0d", guard_least);
     if (records_ok == 0)
       fail("no record was checked exactly");
     $display("FIGURE latency_cycles %0d", latency_worst);
