@@ -451,7 +451,12 @@ The aspect ratio is 2.8:1.
 The first placements corrected these estimates (runs edt_sector_place_1 and edt_top_place_1).
 Synthesis gave 12,666 partition cells and 16,115 top cells, of which about 1,100 are buffers that the floorplan removes.
 The partition die is 1,000 x 1,300 um, and its cells take 45% of the placeable area.
-The block die is 4,129.44 x 1,515.78 um, because the partition is 1,300 um high and the band grew from 160 to 200 um after the trial route overflowed under the weight table.
+The block die is 4,129.44 x 1,617.84 um (2.55:1), because the partition is 1,300 um high and the band over the partitions is 300 um.
+
+The band grew twice, from 160 to 200 um after the first trial route overflowed under the weight table, and then to 300 um (runs edt_top_route_2 and edt_top_route_3).
+At 200 um, global route counted about 670 horizontal tracks in use past the centre of the band even with the table moved to the west end, which is nearly every ``Metal3`` and ``Metal5`` track there.
+The table blocks ``Metal3`` over 119 um of the band's height, so at the centre it left too few tracks for that demand, and at the west end it pulled the lanes' weight registers 2.7 mm from the rest of the lanes.
+At 300 um with the table at the centre, global route converges with no overflow.
 
 Power grid and IR drop
 ----------------------

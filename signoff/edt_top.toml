@@ -85,6 +85,7 @@ sources.VDD = [
   ["TopMetal2", 3.0, 1340.78], ["TopMetal2", 4126.44, 1340.78],
   ["TopMetal2", 3.0, 1416.38], ["TopMetal2", 4126.44, 1416.38],
   ["TopMetal2", 3.0, 1491.98], ["TopMetal2", 4126.44, 1491.98],
+  ["TopMetal2", 3.0, 1567.58], ["TopMetal2", 4126.44, 1567.58],
 ]
 sources.VSS = [
   ["TopMetal2", 3.0, 17.78], ["TopMetal2", 4126.44, 17.78],
@@ -107,4 +108,6 @@ sources.VSS = [
   ["TopMetal2", 3.0, 1302.98], ["TopMetal2", 4126.44, 1302.98],
   ["TopMetal2", 3.0, 1378.58], ["TopMetal2", 4126.44, 1378.58],
   ["TopMetal2", 3.0, 1454.18], ["TopMetal2", 4126.44, 1454.18],
+  ["TopMetal2", 3.0, 1529.78], ["TopMetal2", 4126.44, 1529.78],
+  ["TopMetal2", 3.0, 1605.38], ["TopMetal2", 4126.44, 1605.38],
 ]

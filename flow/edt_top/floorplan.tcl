@@ -15,8 +15,9 @@ remove_buffers
 # DIE AND CORE
 # The partitions stand in sector order along the south edge above a strip of rows for the sample port buffers.
 # The north band holds the top logic and the weight table. Sizes follow the partition abstract. The band over
-# the partitions is 200 um, not the estimated 180, because every sum passes the centre under the weight table,
-# and a passage of 40 um there overflowed in the trial global route.
+# the partitions is 300 um, not the estimated 180. At 200 um, with the weight table moved out of the way, the
+# global route already used about 670 horizontal tracks past the centre, nearly all of Metal3 and Metal5 there,
+# and the table blocks Metal3 over 119 um of the band's height.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set sector_master [[ord::get_db] findMaster edt_sector]
@@ -30,7 +31,7 @@ set core_inset_x 10.08
 set core_inset_y 3.78
 set channel 30.0                 ;# at most, between partitions
 set strip_rows 3                 ;# sample port buffers, under the partitions
-set band_height 200.0            ;# channel and band over the partitions
+set band_height 300.0            ;# channel and band over the partitions
 
 set pitch [expr {floor(($sector_width + $channel) / $site_width + 1e-6) * $site_width}]
 set die_width [expr {ceil((2 * $margin_x + 3 * $pitch + $sector_width) / $site_width - 1e-6) * $site_width}]

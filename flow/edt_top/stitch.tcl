@@ -20,7 +20,7 @@ proc net_of {inst pin} {
   return $net
 }
 
-# The band is 4 mm wide and 200 um high, so flops are taken column by column, up one column and down the next.
+# The band is 4 mm wide and 300 um high, so flops are taken column by column, up one column and down the next.
 proc serpentine {insts} {
   global strip_width
   set keyed {}
@@ -61,15 +61,37 @@ set first_length [expr {($flops + 1) / 2}]
 set chains [list [lrange $core 0 $first_length-1] \
   [concat [lreverse [lrange $core $first_length end]] $cfg]]
 
-# A synchronizer's first stage never ends a chain.
-set index 0
-foreach members $chains {
-  set names [lmap inst $members {$inst getName}]
-  if {[string match *stage1_q* [lindex $names end]]} {
-    set moved [lindex [lsearch -all -not -glob $names *stage1_q*] end]
-    lset chains $index [linsert [lreplace $members $moved $moved] end [lindex $members $moved]]
+# CHAIN ENDS
+# A chain ends on a flop that a reset clears, so scan_out is known after reset, and never on a synchronizer's
+# first stage. Chain 0 takes the last such flop of its own order to its end. Chain 1 ends on the ring's
+# falling-edge flop, which the ring reset clears.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
   }
-  incr index
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc ends_chain {inst} {
+  return [expr {[has_reset $inst] && ![string match *stage1_q* [$inst getName]]}]
+}
+
+set first [lindex $chains 0]
+for {set moved [expr {[llength $first] - 1}]} {$moved >= 0} {incr moved -1} {
+  if {[ends_chain [lindex $first $moved]]} break
+}
+if {$moved < 0} {
+  error "scan stitch: chain 0 has no flop with a reset to end on"
+}
+lset chains 0 [linsert [lreplace $first $moved $moved] end [lindex $first $moved]]
+if {![ends_chain [lindex $chains 1 end]]} {
+  error "scan stitch: chain 1 ends on [[lindex $chains 1 end] getName], which no reset clears"
 }
 
 # LOCKUP LATCH
