@@ -168,6 +168,9 @@ module edt_tb;
   bit hist_good [HISTORY];
   bit hist_paced [HISTORY];
   int hist_epoch [HISTORY];
+  longint hist_w_max [HISTORY];
+  bit hist_joint [HISTORY];
+  int joint_epoch;                     // time base begun by a reset of every domain together
 
   // TAGGER AND TRIGGER
   entry_c plan_q [$];
@@ -412,6 +415,8 @@ module edt_tb;
     hist_good[history_slot(core_edge)] = good;
     hist_paced[history_slot(core_edge)] = paced;
     hist_epoch[history_slot(core_edge)] = tag_epoch;
+    hist_w_max[history_slot(core_edge)] = written_max();
+    hist_joint[history_slot(core_edge)] = tag_epoch == joint_epoch;
   end
 
   // SAMPLE BOARDS
@@ -642,7 +647,14 @@ module edt_tb;
   function automatic int expiry_class(input entry_c e, input longint at_edge);
     int slot;
     longint age;
-    slot = history_slot(at_edge > 0 ? at_edge : 0);
+    // The coming edge has no history yet, so it is judged by the last one.
+    slot = history_slot(at_edge > core_edge ? core_edge : (at_edge > 0 ? at_edge : 0));
+
+    // A reset of every domain together leaves W at 0, and from then on W never passes the most advanced sector.
+    // A sample that no sector has written yet therefore has no age, whatever the sector state.
+    if (hist_joint[slot] && e.epoch == hist_epoch[slot] && e.t_abs >= hist_w_max[slot] &&
+        e.t_abs < hist_w_max[slot] + 256)
+      return EXP_NO;
     if (e.epoch != hist_epoch[slot] || !hist_paced[slot] || event_between(at_edge - SETTLE, at_edge + SETTLE))
       return EXP_MAYBE;
     age = hist_w[slot] - e.t_abs;
@@ -1069,6 +1081,7 @@ module edt_tb;
     cfg_min = cfg_floor;
     ring_known = 1;
     tag_epoch++;
+    joint_epoch = tag_epoch;
     last_w_min = 0;
     #(ureal() * 3.0);
     rst_cfg_n = 1;
@@ -1947,7 +1960,9 @@ module edt_tb;
       wait_idle();
     end
 
-    // everything together at the minimum, mid-traffic, from whatever state it finds
+    // Everything together at the minimum, mid-traffic, from whatever state it finds. The time base is then far
+    // enough into its turn that a stale W would expire the first descriptors of the new one.
+    wait_turn(1300);
     live_traffic(written_max() + 8, written_max() + 300, 8, 30);
     wait_samples(120);
     all_resets(1);
@@ -2152,6 +2167,7 @@ module edt_tb;
     core_reset_edge = 0;
     bench_live = 0;
     tag_epoch = 0;
+    joint_epoch = -1;
     private_epoch = 1000;
     good = 0;
     paced = 0;
@@ -2217,6 +2233,8 @@ module edt_tb;
       hist_good[slot] = 0;
       hist_paced[slot] = 0;
       hist_epoch[slot] = -1;
+      hist_w_max[slot] = 0;
+      hist_joint[slot] = 0;
     end
     for (int index = 0; index < 256; index++) begin
       weight_min[index] = 0;
