@@ -75,6 +75,12 @@ if [ "${1:-}" = "cases" ]; then
   exit $status
 fi
 
+# A run name first runs that one alone, with the plusargs after it.
+if [ -n "${1:-}" ] && [[ " $runs " == *" $1 "* ]]; then
+  runs=$1
+  shift
+fi
+
 if ! build rtl "$folder/obj"; then
   echo "bench does not build, see $folder/obj/build.log"
   exit 1
