@@ -53,8 +53,9 @@ define expect_failure
 endef
 
 # RESET SIMULATION
-RESET_TOP_NETLIST ?= $(CHECKS_TOP)/synth.v
-RESET_SECTOR_NETLIST ?= $(CHECKS_SECTOR)/synth.v
+# The routed netlists carry the stitched chains, so scan_out is judged with the rest.
+RESET_TOP_NETLIST ?= $(CHECKS_TOP)/final.v
+RESET_SECTOR_NETLIST ?= $(CHECKS_SECTOR)/final.v
 
 reset-sim:
 	scripts/reset_sim.sh $(CHECKS_BUILD)/reset_sim_rtl

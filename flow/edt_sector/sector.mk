@@ -19,12 +19,13 @@ SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORE
 # unchanged file costs nothing. A stage reads the stamp of the one before it, never its database, because a
 # database written twice from the same inputs differs in its bytes.
 # A stage that runs again drops the stamps of every stage after it, so no later stamp outlives its database.
+# Only the contents count, in order, so a build folder can be renamed without running its stages again.
 # $(1) stage, $(2) inputs, $(3) command
 SECTOR_STAGES := synth floorplan scan pdn place cts route eco final
 
 define sector_stage
 	@mkdir -p $(SECTOR_BUILD)
-	@digest=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	@digest=$$(sha256sum $(2) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
 	stamp=$(SECTOR_BUILD)/$(1).stamp; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
 	  echo "$(1): inputs unchanged ($$digest)"; \

@@ -30,14 +30,15 @@ TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_VIEWS) $(TOP_SDC
 # STAGE RUNNER
 # A stage runs again only when the digest of its inputs and of its own command differs from the one in its
 # stamp. A stage lists the stamp of the stage before it among its inputs, never that stage's database, whose
-# bytes change on every write, and a stage that runs again drops the stamps of every stage after it.
+# bytes change on every write, and a stage that runs again drops the stamps of every stage after it. Input
+# files count by their contents alone, not by their paths.
 # $(1) stage, $(2) inputs, $(3) command
 TOP_STAGES := synth floorplan pins scan grid place stitch cts groute route final gds
 
 define top_stage
 	@mkdir -p $(TOP_BUILD)
 	@for input in $(2); do [ -f $$input ] || { echo "$(1): missing input $$input"; exit 1; }; done; \
-	digest=$$( { sha256sum $(2); echo '$(subst ','"'"',$(3))'; } | sha256sum | cut -d' ' -f1); \
+	digest=$$( { sha256sum $(2) | cut -d' ' -f1; echo '$(subst ','"'"',$(3))'; } | sha256sum | cut -d' ' -f1); \
 	stamp=$(TOP_BUILD)/$(1).stamp; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
 	  echo "$(1): inputs unchanged ($$digest)"; \
