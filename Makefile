@@ -42,7 +42,7 @@ early-top: synth-top
 signoff:
 	$(MAKE) final-sector
 	$(MAKE) views-sector
-	$(MAKE) route-top
+	$(MAKE) final-top
 	signoff run $(SECTOR_CONFIG)
 	signoff run $(TOP_CONFIG)
 	$(MAKE) checks

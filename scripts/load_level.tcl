@@ -1,4 +1,6 @@
-set cell_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The flow and the sign-off command read the platform's copy of the cell Liberty, an older revision than the
+# kit's, whose delays differ by tens of picoseconds (hold at typical read -0.034 ns against their +0.013 ns).
+set cell_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set sector_view_dir [expr {[info exists ::env(SECTOR_VIEWS)] ? $::env(SECTOR_VIEWS) : "build/edt_sector/views"}]
 set cell_corner [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]

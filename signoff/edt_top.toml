@@ -60,10 +60,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the grid and the chains are stitched after placement"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.update_toggle"]
+reason = "ring update toggle from clk_cfg through the two-stage edt_sync u_config.u_update_sync in clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_ring.held"]
+to = ["u_config.ram_addr", "u_config.ram_data", "u_config.u_scale.value", "u_config.u_threshold.value", "u_config.write_pending"]
+reason = "held ring registers change only at an update; the core copies and the table write load only after u_config.u_update_sync has seen that update's toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fe*_n", "rst_cfg_n"]
+to = ["u_rst_*.u_sync.q", "u_rst_*.u_sync.stage1_q"]
+modes = ["func"]
+reason = "asserted asynchronously and released through an edt_reset_sync in each domain; the joint clears of held state (u_rst_held_cfg, u_rst_held_core) and the sector marks (u_rst_mark) combine resets ahead of their own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fe*_n", "rst_cfg_n"]
+to = ["u_sector*.rst_core_n", "u_sector*.rst_fe_n", "u_sector*.rst_cfg_n"]
+modes = ["func"]
+reason = "raw resets into the partitions, which release each through an edt_reset_sync of their own; the partition's own crossings check covers those"
+
+[[crossing]]
+scheme = "other"
+from = ["u_sector*.scan_out"]
+to = ["u_sector*.scan_in"]
+reason = "scan chain hops between partitions: in mission mode scan_en keeps every scan input off its flops, and in shift every clock comes from one tester source"
+
 # POWER
+# The workload runs clk_cfg at the 100 ns that mode func signs off, not at the bench's default of 40 ns.
 # The grid is fed only from the ends of its TopMetal2 straps at the west and east edges, as the specification's
 # power grid section plans, so the drop is judged along the whole 4.13 mm of each strap.
 [power]
+workload = "test=workload +cfg_ns=100"
 sources.VDD = [
   ["TopMetal2", 3.0, 55.58], ["TopMetal2", 4126.44, 55.58],
   ["TopMetal2", 3.0, 131.18], ["TopMetal2", 4126.44, 131.18],

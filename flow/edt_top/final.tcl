@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 set ::clock_tree_built 1
-load_stage route {slow fast}
+load_stage eco {slow fast}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

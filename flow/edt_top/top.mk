@@ -25,7 +25,7 @@ TOP_ENV := FLOW_DIR=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) NUM_C
   TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) QT_QPA_PLATFORM=offscreen
 TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_VIEWS) $(TOP_SDC)
 
-.PHONY: synth-top floorplan-top place-top stitch-top cts-top groute-top route-top check-top-cases
+.PHONY: synth-top floorplan-top place-top stitch-top cts-top groute-top route-top eco-top final-top check-top-cases
 
 # STAGE RUNNER
 # A stage runs again only when the digest of its inputs and of its own command differs from the one in its
@@ -33,7 +33,7 @@ TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_VIEWS) $(TOP_SDC
 # bytes change on every write, and a stage that runs again drops the stamps of every stage after it. Input
 # files count by their contents alone, not by their paths.
 # $(1) stage, $(2) inputs, $(3) command
-TOP_STAGES := synth floorplan pins scan grid place stitch cts groute route final gds
+TOP_STAGES := synth floorplan pins scan grid place stitch cts groute route eco final gds
 
 define top_stage
 	@mkdir -p $(TOP_BUILD)
@@ -130,7 +130,18 @@ groute-top: cts-top
 route-top: groute-top
 	$(call top_stage,route,$(TOP_BUILD)/groute.stamp $(TOP_FLOW)/route.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
-	$(call top_stage,final,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
+
+# HOLD ECO
+# Hold is repaired on the flow's extraction of the routed database at all three corners, in mission mode and then
+# in shift mode, each in a session of its own, and only the touched nets are routed again.
+eco-top: route-top
+	$(call top_stage,eco,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_COMMON), \
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl && \
+	  $(TOP_ENV) ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
+	  $(TOP_ENV) ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+
+final-top: eco-top
+	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 	$(call top_stage,gds,$(TOP_BUILD)/final.stamp $(TOP_GDS), \
 	  rm -rf $(TOP_ORFS_RESULTS)/6_* && mkdir -p $(TOP_ORFS_RESULTS) $(TOP_ORFS)/logs/ihp-sg13g2/edt_top/base && \

@@ -1,0 +1,123 @@
+source $::env(FLOW_DIR)/load.tcl
+set ::clock_tree_built 1
+set eco_mode $::env(ECO_MODE)
+set eco_hold_margin 0.03             ;# ns
+set hold_cell sg13g2_dlygate4sd3_1
+
+# The mission session starts from the routed database, the shift session from the mission ECO's database, and
+# both read the flow's own extraction. The earlier repairs loaded only the slow and fast corners, and the
+# clk_cfg to clk_core paths of shift read -0.034 ns at typical, so all three corners are loaded here.
+if {$eco_mode eq "func"} {
+  load_stage route {slow typ fast} $::env(TOP_SDC)
+  read_spef $top_build/route.spef
+} else {
+  load_stage eco {slow typ fast} $::env(TOP_SHIFT_SDC)
+  read_spef $top_build/eco.spef
+}
+set block [ord::get_db_block]
+set reports $top_build/reports
+file mkdir $reports
+
+proc report_slack {label} {
+  foreach corner {slow typ fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "%s %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+report_slack "$eco_mode before ECO"
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_before.rpt
+
+# HOLD REPAIR
+# Only hold is repaired, so that the change stays small enough for an incremental route.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+remove_fillers
+foreach inst [$block getInsts] {
+  set old_master($inst) [[$inst getMaster] getName]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Pins that the repair leaves get a delay cell of their own.
+set hold_pins [list]
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0.0] {
+  lappend hold_pins [get_full_name [get_property $path endpoint]]
+}
+set extra 0
+foreach pin [lsort -unique $hold_pins] {
+  insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name eco_hold_${eco_mode}_$extra \
+    -net_name eco_hold_${eco_mode}_net_$extra
+  incr extra
+}
+puts "delay cells inserted by pin: $extra"
+
+# CHANGED CELLS
+set changed [list]
+foreach inst [$block getInsts] {
+  if {![info exists old_master($inst)] || $old_master($inst) ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "new or resized cells: [llength $changed]"
+if {[llength $changed]} {
+  # PLACEMENT
+  # Unchanged cells are locked, so that only new and resized cells move.
+  set locked [list]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # ROUTE
+  # Every signal net on a changed cell loses its wires, so the router rebuilds it from the new guides.
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "nets rerouted: [dict size $touched]"
+  global_route -end_incremental -congestion_report_file $reports/eco_${eco_mode}_congestion.rpt
+  detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -verbose 1
+  set rounds 0
+  while {[check_antennas -report_file $reports/eco_${eco_mode}_antennas.rpt] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -verbose 1
+    incr rounds
+  }
+} else {
+  global_route -end_incremental
+}
+
+# FILL
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_supplies
+write_db $top_build/eco.odb
+
+# EXTRACTED SLACK
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $top_build/eco.spef
+read_spef $top_build/eco.spef
+report_slack "$eco_mode after ECO"
+report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_after.rpt
