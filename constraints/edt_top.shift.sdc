@@ -46,16 +46,15 @@ set_output_delay {*}$core_clock -max 16.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # CLK_FE0 TO CLK_FE3: SAMPLES
+# The pad capture registers that drive the sample ports abut in shift as in mission mode, so the ports keep
+# their 1 ns minimum. At 0 ns the scan flops' D hold arcs, which the Liberty keeps whatever SCE is, padded
+# every sample net with hold cells.
 foreach sector {0 1 2 3} {
   set fe_clock [at_mean_arrival clk_fe$sector]
   set sample_inputs [get_ports "fe${sector}_valid fe${sector}_data[*]"]
   set_input_delay {*}$fe_clock -max 16.0 $sample_inputs
-  set_input_delay {*}$fe_clock -min 0.0 $sample_inputs
+  set_input_delay {*}$fe_clock -min 1.0 $sample_inputs
 }
-# The sample inputs reach only the D pins of the partitions' capture flops, which load their scan input in
-# shift, so their hold checks are false here. The scan flop's Liberty keeps the D hold arc whatever SCE is, which
-# would otherwise pad every sample net. flow/edt_top/sample_hold.tcl proves the fanout on the partition.
-set_false_path -hold -from [get_ports {fe*_valid fe*_data[*]}]
 
 # CLK_CFG: RING
 set cfg_clock [at_mean_arrival clk_cfg]

@@ -36,6 +36,12 @@ modes = ["func"]
 input_ns = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
+# The pad capture registers abut the sample ports in every mode, so their 1 ns minimum holds in shift too.
+[[timing.port]]
+name = "fe*_*"
+modes = ["shift"]
+input_ns = [1.0, 16.0]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -28,8 +28,8 @@ proc report_slack {label} {
 report_slack "$eco_mode before ECO"
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_before.rpt
 
-# HOLD REPAIR
-# Only hold is repaired, so that the change stays small enough for an incremental route.
+# REPAIR
+# Only slew, load and hold are repaired, so that the change stays small enough for an incremental route.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
@@ -39,11 +39,18 @@ foreach inst [$block getInsts] {
   set old_master($inst) [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# The typical corner has its own pin limits (64 fF on the table's read data), which the earlier repairs never
+# loaded, so slew and load are repaired once more on the extracted wires first.
+if {$eco_mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Pins that the repair leaves get a delay cell of their own.
+# Pins that the repair leaves below the margin get a delay cell of their own. In shift it added nothing to the
+# eight scale copy pins at -0.005 ns, though it reported them repaired.
 set hold_pins [list]
-foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0.0] {
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max $eco_hold_margin] {
   lappend hold_pins [get_full_name [get_property $path endpoint]]
 }
 set extra 0

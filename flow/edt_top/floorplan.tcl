@@ -35,7 +35,11 @@ set band_height 300.0            ;# channel and band over the partitions
 
 set pitch [expr {floor(($sector_width + $channel) / $site_width + 1e-6) * $site_width}]
 set die_width [expr {ceil((2 * $margin_x + 3 * $pitch + $sector_width) / $site_width - 1e-6) * $site_width}]
-set sector_y [expr {$core_inset_y + $strip_rows * $row_height}]
+set strip_top [expr {$core_inset_y + $strip_rows * $row_height}]
+# The strip's top rail is centred on its last row edge, so the partitions stand one row above it. Flush with
+# the edge, the rail's upper half lay in their Metal1 obstruction. Two tracks above it, the band's rows lost
+# their supply vias to TopMetal1 east of the weight table (PSM-0069), so the gap keeps the row grid's offset.
+set sector_y [expr {$strip_top + $row_height}]
 set core_rows [expr {ceil(($sector_y - $core_inset_y + $sector_height + $band_height - $core_inset_y) / $row_height - 1e-6)}]
 set core_top [expr {$core_inset_y + $core_rows * $row_height}]
 set die_height [expr {$core_top + $core_inset_y}]
@@ -109,7 +113,7 @@ odb::dbBlockage_create $block \
 set band_bottom [expr {$sector_y + $sector_height}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= round($sector_y * $dbu) && [$box yMin] < round($band_bottom * $dbu)} {
+  if {[$box yMin] >= round($strip_top * $dbu) && [$box yMin] < round($band_bottom * $dbu)} {
     odb::dbRow_destroy $row
   }
 }

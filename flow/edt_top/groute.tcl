@@ -104,8 +104,10 @@ estimate_parasitics -global_routing
 report_timing_summary "global route"
 
 # The wire parasitics move both setup and hold, so both are repaired once more before the wires are drawn.
+# Extraction read up to 34% more load than global route on long nets (645 fF against a 600 fF limit), hence the
+# capacitance margin.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 40
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,buffer"
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_connect

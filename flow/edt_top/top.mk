@@ -100,16 +100,9 @@ stitch-top: place-top
 
 # CLOCK TREES AND REPAIR
 # The partitions' timing views give the insertion that the tree allows for, so they are inputs here too.
-# Hold is repaired in mission mode and then once more in shift. Shift drops hold from the sample ports, so the
-# partition database is first checked for loads of its sample pins that still capture in shift.
-SECTOR_BUILD_DIR ?= build/edt_sector
-SECTOR_STAGE ?= final
-TOP_SAMPLE_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD_DIR) PARTITION_STAGE=$(SECTOR_STAGE)
-
+# Hold is repaired in mission mode and then once more in shift.
 cts-top: stitch-top
-	$(call top_stage,cts,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl \
-	  $(TOP_FLOW)/sample_hold.tcl $(SECTOR_BUILD_DIR)/$(SECTOR_STAGE).odb $(TOP_COMMON), \
-	  $(TOP_ENV) $(TOP_SAMPLE_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/sample_hold.tcl && \
+	$(call top_stage,cts,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
 	  $(TOP_ENV) TOP_STAGE=cts $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 
@@ -152,16 +145,15 @@ final-top: eco-top
 
 # STAGE CHECKS ON BAD INPUTS
 # Each case in tests/cases must stop with its own message: a constraint that matches nothing, an untimed
-# endpoint, an illegal macro, an unconnected supply pin, a chain not yet stitched under shift, and a sample pin
-# that still captures in shift.
+# endpoint, an illegal macro, an unconnected supply pin and a chain not yet stitched under shift.
 TOP_CASES := unmatched:match.nothing unconstrained:endpoints.untimed macro_overlap:overlaps supply_open:supply.pins.unconnected \
-  unstitched:endpoints.untimed sample_hold_func:loads.still.capture.in.shift
+  unstitched:endpoints.untimed
 
 check-top-cases: place-top
 	@failed=0; \
 	for entry in $(TOP_CASES); do \
 	  case=$${entry%%:*}; pattern=$${entry#*:}; log=$(TOP_BUILD)/case_$$case.log; \
-	  if $(TOP_ENV) $(TOP_SAMPLE_ENV) $(TOP_OPENROAD) tests/cases/edt_top_$$case.tcl > $$log 2>&1; then \
+	  if $(TOP_ENV) $(TOP_OPENROAD) tests/cases/edt_top_$$case.tcl > $$log 2>&1; then \
 	    echo "case $$case: passed, but it must fail"; failed=1; \
 	  elif grep -Eq "$$pattern" $$log; then \
 	    echo "case $$case: stopped as expected: $$(grep -Eo "$$pattern.*" $$log | head -n 1)"; \
