@@ -144,6 +144,7 @@ The top's views assume the following.
 * The ``TopMetal2`` strap ends at the west and east edges are fed by the chip grid, and the block keeps its own static drop under 1.0% from them. The chip's own drop adds to it.
 * The sample pad capture registers abut the south edge, under the sector that each interface serves.
 * Scan is shifted at 40 ns on every clock pin from one source, with ``scan_en`` and ``test_mode`` high.
+  The sample pins keep their 1 ns minimum input delay in ``shift`` too, because the same pad capture registers drive them.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.
 Fast-corner figures that involve a macro therefore mix two temperatures.

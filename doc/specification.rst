@@ -451,7 +451,7 @@ The aspect ratio is 2.8:1.
 The first placements corrected these estimates (runs edt_sector_place_1 and edt_top_place_1).
 Synthesis gave 12,666 partition cells and 16,115 top cells, of which about 1,100 are buffers that the floorplan removes.
 The partition die is 1,000 x 1,300 um, and its cells take 45% of the placeable area.
-The block die is 4,129.44 x 1,617.84 um (2.55:1), because the partition is 1,300 um high and the band over the partitions is 300 um.
+The block die is 4,129.44 x 1,621.62 um (2.55:1), because the partition is 1,300 um high, the band over the partitions is 300 um, and the partitions stand one row above the south strip, whose top supply rail would otherwise lie in their ``Metal1`` obstruction.
 
 The band grew twice, from 160 to 200 um after the first trial route overflowed under the weight table, and then to 300 um (runs edt_top_route_2 and edt_top_route_3).
 At 200 um, global route counted about 670 horizontal tracks in use past the centre of the band even with the table moved to the west end, which is nearly every ``Metal3`` and ``Metal5`` track there.
@@ -570,10 +570,11 @@ Scan flops replace every flop before the grid is built, and chains are stitched 
 * Chains mix ``clk_fe``, ``clk_core`` and ``clk_cfg`` flops, with a lockup latch (``sg13g2_dllrq_1``) at every change of clock.
 * Every partition chain ends in a lockup latch, so the hop to the next partition has half a period of hold margin.
 * The ring output flop of each sector, launched on the falling edge, sits at a chain end behind a lockup latch.
-* No chain ends on the first stage of a synchronizer.
+* No chain ends on the first stage of a synchronizer, and every chain ends on a flop that a reset clears, so ``scan_out`` is known after reset.
 * Shift is timed at 40 ns on all clocks in mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
 
 Scan ports are timed in ``shift`` with 16 ns maximum and 0 ns minimum input and output delay, as 40% of the period like the ring.
+The sample ports keep their 1 ns minimum in ``shift``, because the abutting pad capture registers give it in every mode.
 ``scan_en`` and ``test_mode`` are constant in each mode and set by case analysis.
 
 Partition port budgets

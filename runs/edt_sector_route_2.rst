@@ -160,9 +160,14 @@ The three failures are bookkeeping, not the layout:
 Both clear once this database replaces run 1 in the partition's build, the two pending rows are removed and the figures are recorded again.
 The worst setup slack is +0.792 ns (func, slow) and the worst hold slack +0.028 ns (func, fast), against +0.813 and +0.031 ns in run 1.
 
+The partition was then rebuilt by ``make final-sector views-sector`` in ``build/edt_sector`` from the committed flow, and its views and netlist came out byte for byte the same as this run's.
+Its sign-off run there, with the two pending rows removed, ends in SIGNOFF PASS with 28 checks passed, and ``--record`` wrote its figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS edt_sector: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
 Not checked
 -----------
 
-* The top was not run on this database. Its views and LEF are in ``build/edt_sector2/views``.
+* The top was run on this database afterwards, in edt_top_route_3.
 * Clock skew is unchanged in kind: the clock report reads 0.99 ns for ``clk_core`` (0.81 ns on flops alone) and 0.77 ns for ``clk_fe``, against 0.6 ns.
 * Flat timing was not run, and the scan shift simulation ran on the partition alone.

@@ -66,6 +66,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the grid and the chains are stitched after placement"
 
+# DECKS
+# The kit's extra DRC rules, single-threaded on the whole 6.7 mm2 die, had not finished after 45 minutes, and the
+# release bars leave them out above 10,000 cells. The partition's own sign-off runs them on its GDS.
+[decks]
+extra_rules = false
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -28,8 +28,9 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -macro_clustering_size 4 -distance_between_buffers 150 -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} \
   -root_buf sg13g2_buf_16 -repair_clock_nets -apply_ndr none
 # The builder left a leaf net of lane B's gated clock 1.3 mm long, whose pins then saw 230 ps of clock slew at
-# typical against sign-off's 150 ps, so no clock wire may run longer than this.
-repair_clock_nets -max_wire_length 300
+# typical against sign-off's 150 ps, so no clock wire may run longer than this. At 300 um the repeaters on the
+# trunks added 0.4 ns of insertion and cost 0.64 ns of setup on the shift-mode scan output of the last chain.
+repair_clock_nets -max_wire_length 800
 detailed_placement
 
 # PROPAGATED CLOCKS

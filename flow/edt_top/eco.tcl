@@ -29,7 +29,7 @@ report_slack "$eco_mode before ECO"
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_before.rpt
 
 # REPAIR
-# Only slew, load and hold are repaired, so that the change stays small enough for an incremental route.
+# Only slew, load, setup and hold are repaired, so that the change stays small enough for an incremental route.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.4
@@ -41,9 +41,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # The typical corner has its own pin limits (64 fF on the table's read data), which the earlier repairs never
-# loaded, so slew and load are repaired once more on the extracted wires first.
+# loaded, so slew and load are repaired once more on the extracted wires first. Setup is repaired by sizing and
+# buffering only, so that no hold cell is taken out: extraction put the trig_ready path, which carries a hold
+# cell for its 0.4 ns minimum input delay, 0.138 ns short at slow.
 if {$eco_mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer"
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
