@@ -19,9 +19,11 @@ foreach file [list $cell_dir/sg13g2_stdcell_[dict get $cell_corner $library_corn
 
 # NETLISTS AND PARASITICS
 # The partition netlist is read after the top's, so that its module stands in every partition instance.
+# Sign-off names each SPEF after its corner's full Liberty name.
 set partitions {u_sector0 u_sector1 u_sector2 u_sector3}
-foreach file [list $top_out/layout/final.v $sector_out/layout/final.v $top_out/parasitics/$corner.spef \
-    $sector_out/parasitics/$corner.spef $sdc_file] {
+set spef_name [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner].spef
+foreach file [list $top_out/layout/final.v $sector_out/layout/final.v $top_out/parasitics/$spef_name \
+    $sector_out/parasitics/$spef_name $sdc_file] {
   require_file $name $file
 }
 read_verilog $top_out/layout/final.v
@@ -32,13 +34,33 @@ foreach partition $partitions {
     check_fail $name "the top netlist has no instance $partition"
   }
 }
-read_spef $top_out/parasitics/$corner.spef
+read_spef $top_out/parasitics/$spef_name
 foreach partition $partitions {
-  read_spef -path $partition $sector_out/parasitics/$corner.spef
+  read_spef -path $partition $sector_out/parasitics/$spef_name
 }
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# PARTITION EXCEPTIONS
+# The top's constraints name only the top's own crossings. The partition's mission constraints bound its
+# write-time synchronizers (clk_fe to clk_core) and its chains (clk_core to clk_fe and clk_cfg) to one clk_core
+# period with no hold check, and cut setup to its scan outputs, which mission mode never reads. The same
+# exceptions are applied here, with each partition's clk_fe taken by its sector's clock. Its shift constraints
+# add nothing that the top's lack.
+if {$mode eq "func"} {
+  set core [get_clocks clk_core]
+  foreach sector {0 1 2 3} {
+    set fe [get_clocks clk_fe$sector]
+    set_max_delay 8.333 -ignore_clock_latency -from $fe -to $core
+    set_false_path -hold -from $fe -to $core
+    set_max_delay 8.333 -ignore_clock_latency -from $core -to $fe
+    set_false_path -hold -from $core -to $fe
+  }
+  set_max_delay 8.333 -ignore_clock_latency -from $core -to [get_clocks clk_cfg]
+  set_false_path -hold -from $core -to [get_clocks clk_cfg]
+  set_false_path -setup -through [get_pins {u_sector*/scan_out[*]}]
+}
 report_parasitic_annotation > $out_dir/annotation_${corner}_$mode.rpt
 
 # PATHS

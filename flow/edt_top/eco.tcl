@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/spef.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set eco_hold_margin 0.03             ;# ns
@@ -9,10 +10,10 @@ set hold_cell sg13g2_dlygate4sd3_1
 # clk_cfg to clk_core paths of shift read -0.034 ns at typical, so all three corners are loaded here.
 if {$eco_mode eq "func"} {
   load_stage route {slow typ fast} $::env(TOP_SDC)
-  read_spef $top_build/route.spef
+  read_corner_spefs $top_build/route
 } else {
   load_stage eco {slow typ fast} $::env(TOP_SHIFT_SDC)
-  read_spef $top_build/eco.spef
+  read_corner_spefs $top_build/eco
 }
 set block [ord::get_db_block]
 set reports $top_build/reports
@@ -63,6 +64,38 @@ foreach pin [lsort -unique $hold_pins] {
   incr extra
 }
 puts "delay cells inserted by pin: $extra"
+
+# LOAD LIMITS ON THE EXTRACTED WIRES
+# repair_design sees no extracted wires in this session (EST-0027), and sign-off found three drivers over their
+# load limit at slow (332.7 fF against 300 fF), so each driver over its limit on the corner SPEFs takes the next
+# drive strength of its cell.
+proc next_size {master_name} {
+  if {![regexp {^(.*_)([0-9]+)$} $master_name -> stem size]} {
+    return ""
+  }
+  foreach bigger {2 4 8 16} {
+    if {$bigger > $size && [[ord::get_db] findMaster $stem$bigger] ne "NULL"} {
+      return $stem$bigger
+    }
+  }
+  return ""
+}
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set capacitance_report [sta::redirect_string_end]
+set upsized 0
+foreach line [split $capacitance_report "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  set cell [get_cells -of_objects [get_pins $pin_name]]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set bigger [next_size [$master getName]]
+  if {$bigger eq ""} {
+    error "load limit: no larger cell than [$master getName] for $pin_name"
+  }
+  replace_cell $cell $bigger
+  incr upsized
+}
+puts "drivers upsized for their load: $upsized"
 
 # CHANGED CELLS
 set changed [list]
@@ -127,7 +160,7 @@ write_db $top_build/eco.odb
 # EXTRACTED SLACK
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-write_spef $top_build/eco.spef
-read_spef $top_build/eco.spef
+write_corner_spefs $top_build/eco
+read_corner_spefs $top_build/eco
 report_slack "$eco_mode after ECO"
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_after.rpt

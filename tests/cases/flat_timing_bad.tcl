@@ -8,5 +8,5 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # folder, give timing that cannot close.
 set out $::env(FLAT_BAD_OUT)
 file mkdir $out/layout $out/parasitics
-estimate_parasitics -placement -spef_file $out/parasitics/slow.spef
+estimate_parasitics -placement -spef_file $out/parasitics/slow_1p08V_125C.spef
 write_verilog $out/layout/final.v
