@@ -9,7 +9,7 @@ Every fix below is in the Pornic-EDT interface note and the Pornic-EDT specifica
 The last column names the bench run (by its ``test=`` plusarg) or the flow run that covers the finding.
 All twelve bench runs pass on the RTL of the commit that the README names.
 The partition's sign-off run covers R12, and the floorplan check and partition placement run cover R9.
-R10, R11 and S6 rest on the top's full sign-off run, which has not passed yet (see the README's status).
+R10, R11 and S6 rest on the top's full sign-off run, which passes on routing run edt_top_route_3 (macros, grid and IR at 0.44%, timing and clocks).
 
 .. list-table::
    :header-rows: 1

@@ -126,3 +126,100 @@ The second full run, on the database after the first ECO, passed 29 checks, DRC 
 Sign-off scales the extracted capacitance by 1.12 at slow, and the ECO had read one nominal SPEF for every corner, so it saw these three nets within their limits.
 It now reads a SPEF per corner, scaled as sign-off scales it, and gives a driver still over its limit the next drive strength of its cell.
 The record check failed only because the top had no row in ``runs/signoff.csv`` yet.
+
+Final sign-off run
+------------------
+
+The third full run, on the database of the per-corner ECO, ends in SIGNOFF PASS, and ``--record`` wrote its figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 182 s
+   PASS  ir           2 of 2 items passed, 678 s
+   PASS  lvs          11 of 11 items passed, 909 s
+   PASS  drc          3 of 3 items passed, 928 s
+   SIGNOFF PASS edt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - ``func``
+     - slow
+     - +0.279
+     - +0.150
+   * - ``func``
+     - typical
+     - +1.225
+     - +0.078
+   * - ``func``
+     - fast
+     - +1.747
+     - +0.035
+   * - ``shift``
+     - slow
+     - +0.628
+     - +0.150
+   * - ``shift``
+     - typical
+     - +1.830
+     - +0.078
+   * - ``shift``
+     - fast
+     - +2.549
+     - +0.035
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells, standard-cell area
+     - 23,918 and 5 macros, 332,447 um2
+   * - hold cells (own check)
+     - 1.54% of the standard-cell area
+   * - power on the workload
+     - 72.45 mW, of which 61.55 mW in the four partitions as their own run gives it
+   * - static IR drop, fed at the ``TopMetal2`` strap ends
+     - 0.44% (5.26 mV), against the top's 1.0% share
+   * - DRC markers, router violations
+     - 0, 0 (the kit's extra rules not run at the top)
+   * - ``clk_core`` insertion and skew across the block (own check)
+     - 3.295 ns, 1.210 ns (limits 5.1 and 0.8 ns)
+
+Project checks
+--------------
+
+``make checks`` on this database and the partition of edt_sector_route_2 passes five checks and fails two.
+
+.. code-block:: text
+
+   RESET-SIM PASS: 10070 samples of 28 control outputs, none unknown, 6 records
+   hold-buffer share 1.54% against a limit of 10.0%
+   CLOCK-REPORT FAIL: clk_core: skew 1.210 ns above 0.80 ns
+   TYP-HOLD top shift PASS
+   SCAN-SIM top PASS: 6 chains shift correctly over 2309 cycles, every bit out after its latency
+   flat slow func: setup WNS -0.023 ns, TNS -0.023 ns, hold WNS 0.103 ns
+   flat slow shift: setup WNS -2.322 ns, TNS -744.655 ns, hold WNS -0.643 ns
+   checks: 5 passed, 2 failed (clock-report flat-timing)
+
+The netlist reset simulation now reads the routed netlists of both levels, and ``scan_out`` is known after reset at both.
+Flat timing reads both levels' final netlists and sign-off SPEFs in one session a corner.
+It first failed on the partitions' own crossings, which the top's constraints do not name, and now applies the partition's mission-mode exceptions to every instance.
+What it still finds:
+
+* ``func``, slow: -0.023 ns from ``u_sector3``'s ``wr_time`` register into ``u_arbiter.tag_ready``. The partition's register is clocked at 2.72 ns and the arbiter's at 2.30 ns, and the partition's timing view gave this path positive slack. It is the block skew that the clock report also fails on.
+* ``shift``, slow: -2.322 ns on the 8.333 ns bound that the shift constraints keep on the resets. With ``test_mode`` high the raw ``rst_cfg_n`` reaches every held ring register of the far partitions, through 4.4 ns of top wire and 5 ns inside the partition. A bound of 40% of the 40 ns shift period, as for the other shift ports, or a stronger reset tree would meet it.
+* ``shift``, slow: -0.820 ns setup on ``scan_out[4]``, launched on the falling edge by the ring flop at the end of the last chain, against the 16 ns output budget.
+* ``shift``, every corner: hold down to -0.643 ns at the D pins of the partitions' write-time synchronizers, because ``clk_core`` reaches the partitions about 1 ns after ``clk_feN``. In ``shift`` these flops load their scan input, and the Liberty keeps the D arc whatever SCE is.
+
+Open and unchecked
+------------------
+
+* Clock skew misses at both levels, and the top's follows from the partition's (0.99 ns with the macros' early pins, 0.81 ns on flops alone, against 0.6 ns).
+* The flat-timing misses above have not been fixed.
+* The kit's extra DRC rules ran on the partition but not at the top.
+* The antenna check at the top is the router's; the stricter copy of the kit's antenna deck was not run on the top's GDS.

@@ -4,4 +4,5 @@ edt_sector_route_1,edt_sector,GDS after hold ECO and final sign-off run,0.813,0,
 edt_top_place_1,edt_top,global placement,-0.103,-0.197,-0.026 (ideal clocks),2475,not run,276366,19903 and 5 macros,edt_top_place_1.rst
 edt_top_route_1,edt_top,clock tree (global route stopped),-0.002,-0.002,0.083 (fast 0.080),23413,not run,356863,not recorded,edt_top_route_1.rst
 edt_top_route_2,edt_top,global route (50 rounds; overflow left),-0.007,-0.007,0.152 (fast 0.080),3839,not run,332824,23019 and 5 macros,edt_top_route_2.rst
-edt_sector_route_2,edt_sector,GDS after hold ECO and sign-off run,0.792,0,0.103 (fast 0.028),0,0,296968,15776 and 4 macros,edt_sector_route_2.rst
+edt_sector_route_2,edt_sector,GDS after hold ECO and sign-off run (SIGNOFF PASS),0.792,0,0.103 (fast 0.028),0,0,296968,15776 and 4 macros,edt_sector_route_2.rst
+edt_top_route_3,edt_top,GDS after hold ECO and full sign-off run (SIGNOFF PASS),0.279,0,0.150 (fast 0.035),0,0,332447,23918 and 5 macros,edt_top_route_3.rst
