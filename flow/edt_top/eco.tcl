@@ -66,9 +66,9 @@ foreach pin [lsort -unique $hold_pins] {
 puts "delay cells inserted by pin: $extra"
 
 # LOAD LIMITS ON THE EXTRACTED WIRES
-# repair_design sees no extracted wires in this session (EST-0027), and sign-off found three drivers over their
-# load limit at slow (332.7 fF against 300 fF), so each driver over its limit on the corner SPEFs takes the next
-# drive strength of its cell.
+# repair_design estimates the nets that it builds without wires (EST-0027), and sign-off found three drivers over
+# their load limit at slow (332.7 fF against 300 fF), so each driver over its limit on the corner SPEFs takes the
+# next drive strength of its cell.
 proc next_size {master_name} {
   if {![regexp {^(.*_)([0-9]+)$} $master_name -> stem size]} {
     return ""

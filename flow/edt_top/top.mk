@@ -124,9 +124,10 @@ route-top: groute-top
 	$(call top_stage,route,$(TOP_BUILD)/groute.stamp $(TOP_FLOW)/route.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 
-# HOLD ECO
-# Hold is repaired on the flow's extraction of the routed database at all three corners, in mission mode and then
-# in shift mode, each in a session of its own, and only the touched nets are routed again.
+# ECO
+# Load, setup and hold are repaired on the flow's extraction of the routed database, read as one SPEF per corner,
+# in mission mode and then in shift mode (hold and load only), each in a session of its own, and only the
+# touched nets are routed again.
 eco-top: route-top
 	$(call top_stage,eco,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/spef.tcl \
 	  $(TOP_COMMON), \

@@ -43,7 +43,7 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`.
 | `make ci` | lock, design, bench, coverage and mutants at both levels, four-state reset simulation, partition synthesis and placement with its floorplan and stage checks, early sign-off of the placed partition and the synthesized top |
 | `make place-sector`, `make final-sector` | partition flow to placement, or to the routed database and GDS |
 | `make views-sector` | partition LEF and one-corner Liberty views for the top |
-| `make place-top`, `make final-top` | top flow with the partition's abstract, to placement or through routing and the hold ECO to GDS |
+| `make place-top`, `make final-top` | top flow with the partition's abstract, to placement or through routing and the load, setup and hold ECO to GDS |
 | `make checks`, `make checks-bad` | the project's own checks, and each one on its bad input |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's checks |
 
