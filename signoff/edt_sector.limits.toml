@@ -35,3 +35,7 @@ ir_drop_pct = 2.0              # the partition's share of 3% per rail
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 1,000 x 1,300 um gives 52% utilization of the placeable area
+max = 1300000

@@ -66,3 +66,7 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles" # FIGURE latency_cycles: worst latency of a run, in core cycles
 max = 32
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: four partitions at 52%, three 30 um channels, the north band
+max = 6700000
