@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 SECTOR_CONFIG := signoff/edt_sector.toml
 TOP_CONFIG := signoff/edt_top.toml
 
+include flow/common/stage.mk
 include flow/edt_sector/sector.mk
 include flow/edt_top/top.mk
 include scripts/checks.mk

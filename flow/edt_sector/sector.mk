@@ -15,34 +15,8 @@ SECTOR_ENV := PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SECTOR_BUILD) NUM_CORE
   views-sector check-floorplan-sector check-flow-sector
 
 # STAGE RUNNER
-# A stage runs again only when the digest of its inputs differs from the one in its stamp, so a touched but
-# unchanged file costs nothing. A stage reads the stamp of the one before it, never its database, because a
-# database written twice from the same inputs differs in its bytes.
-# A stage that runs again drops the stamps of every stage after it, so no later stamp outlives its database.
-# Only the contents count, in order, so a build folder can be renamed without running its stages again.
-# $(1) stage, $(2) inputs, $(3) command
 SECTOR_STAGES := synth floorplan scan pdn place cts route eco final
-
-define sector_stage
-	@mkdir -p $(SECTOR_BUILD)
-	@digest=$$(sha256sum $(2) | cut -d' ' -f1 | sha256sum | cut -d' ' -f1); \
-	stamp=$(SECTOR_BUILD)/$(1).stamp; \
-	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
-	  echo "$(1): inputs unchanged ($$digest)"; \
-	else \
-	  later=0; \
-	  for stage in $(SECTOR_STAGES); do \
-	    if [ $$later = 1 ]; then rm -f $(SECTOR_BUILD)/$$stage.stamp; fi; \
-	    if [ $$stage = $(1) ]; then later=1; fi; \
-	  done; \
-	  rm -f $$stamp; \
-	  echo "$(1): running"; \
-	  ( $(3) ) > $(SECTOR_BUILD)/$(1).log 2>&1; status=$$?; \
-	  tail -n 25 $(SECTOR_BUILD)/$(1).log; \
-	  if [ $$status -ne 0 ]; then echo "$(1): FAILED, see $(SECTOR_BUILD)/$(1).log"; exit 1; fi; \
-	  echo "$$digest" > $$stamp; \
-	fi
-endef
+sector_stage = $(call run_stage,$(SECTOR_BUILD),$(SECTOR_STAGES),$(1),$(2),$(3))
 
 # SYNTHESIS
 # ORFS works under build/ only. Its date-driven make is forced by removing its results whenever our digest moves.
@@ -70,12 +44,12 @@ pdn-sector: scan-sector
 
 place-sector: pdn-sector
 	$(call sector_stage,place,$(SECTOR_BUILD)/pdn.stamp flow/scripts/place.tcl flow/scripts/scan_stitch.tcl \
-	  flow/scripts/place_checks.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  flow/common/scan.tcl flow/scripts/place_checks.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/place.tcl)
 
 cts-sector: place-sector
 	$(call sector_stage,cts,$(SECTOR_BUILD)/place.stamp flow/scripts/cts.tcl flow/scripts/hold_shift.tcl \
-	  $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  flow/common/clock_tree.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/cts.tcl && \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/hold_shift.tcl)
 
@@ -87,7 +61,7 @@ route-sector: cts-sector
 # Hold is repaired on the extracted routed database, in mission mode and then in shift mode, each in a session
 # of its own, and only the touched nets are routed again.
 eco-sector: route-sector
-	$(call sector_stage,eco,$(SECTOR_BUILD)/route.stamp flow/scripts/extract.tcl flow/scripts/eco.tcl \
+	$(call sector_stage,eco,$(SECTOR_BUILD)/route.stamp flow/scripts/extract.tcl flow/scripts/eco.tcl flow/common/eco.tcl \
 	  $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/extract.tcl && \
 	  $(SECTOR_ENV) ECO_MODE=func $(SECTOR_OPENROAD) flow/scripts/eco.tcl && \

@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/../common/clock_tree.tcl
 load_stage stitch {slow fast}
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set reports $top_build/reports
 file mkdir $reports
 
@@ -39,30 +39,6 @@ set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(TOP_SDC)
 
-# Clock arrival at a pin at the slow corner, ns, from the rising edge.
-proc clock_arrival {pin_name clock} {
-  sta::worst_slack_cmd max
-  set pin [sta::find_pin $pin_name]
-  set edges [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-  set key [list $clock slow rise]
-  if {![dict exists $edges $key]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $edges $key]]
-}
-
-# Latencies of the top's own registers of one clock at one corner, ns: minimum, mean and maximum.
-proc register_latencies {clock corner} {
-  set values {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    if {[dict exists $corners $corner]} {
-      lappend values [sta::time_sta_ui [dict get $corners $corner]]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  return [list [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
-}
-
 # Insertion of the partition's clk_core tree at one corner, from its timing view: minimum and maximum.
 proc partition_insertion {corner} {
   set handle [open $::views/edt_sector_$corner.lib]
@@ -82,96 +58,10 @@ proc partition_insertion {corner} {
   return $values
 }
 
-# Nets of the buffered tree below a clock port, each with its driver pin and its load count.
-proc tree_nets {port} {
-  global block
-  set found {}
-  set queue [list [[$block findBTerm $port] getNet]]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set driver ""
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        continue
-      }
-      incr loads
-      set inst [$iterm getInst]
-      if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]]} continue
-      set out_net [[$inst findITerm X] getNet]
-      if {$out_net ne "NULL"} {
-        lappend queue $out_net
-      }
-    }
-    if {$driver ne ""} {
-      lappend found [list $net $driver $loads]
-    }
-  }
-  return $found
-}
-
 # HANG THE WEIGHT TABLE CLOCK
-# The pin gets its own buffer beside it, fed from the tree net that lands its arrival nearest the target.
-# Candidates are tried nearest the prediction first, and the best one measured is kept.
-proc hang_clock_pin {iterm clock port target} {
-  global block dbu
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [$iterm getAvgXY] found pin_x pin_y
-
-  set candidates {}
-  foreach item [tree_nets $port] {
-    lassign $item net driver loads
-    if {$loads >= 8} continue
-    set arrival [clock_arrival $driver $clock]
-    if {$arrival eq ""} continue
-    lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
-    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    # A buffer and its wire add about 0.15 ns and 0.2 ns/mm at the slow corner.
-    set predicted [expr {$arrival + 0.15 + 0.0002 * $distance}]
-    lappend candidates [list [expr {abs($predicted - $target) + 0.0003 * $distance}] $net]
-  }
-
-  set best ""
-  set count 0
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 5] {
-    set net [lindex $candidate 1]
-    set name "table_clock_buffer_$count"
-    incr count
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set out_net [odb::dbNet_create $block "${name}_out"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out_net
-    $iterm connect $out_net
-    estimate_parasitics -placement
-    set miss [expr {abs([clock_arrival $pin_name $clock] - $target)}]
-    if {$best eq "" || $miss < [lindex $best 0]} {
-      if {$best ne ""} {
-        odb::dbInst_destroy [lindex $best 1]
-        odb::dbNet_destroy [lindex $best 2]
-      }
-      set best [list $miss $buffer $out_net]
-    } else {
-      $iterm disconnect
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $out_net
-      $iterm connect [lindex $best 2]
-    }
-    if {$miss < 0.05} break
-  }
-  if {$best eq ""} {
-    error "no tree net found for $pin_name"
-  }
-  $iterm connect [lindex $best 2]
-}
-
 lassign [register_latencies clk_core slow] core_min core_mean core_max
 set table_lead 0.3                 ;# ns, table clock ahead of the mean top register
-hang_clock_pin $table_clock clk_core clk_core [expr {$core_mean - $table_lead}]
+hang_clock_pin $table_clock clk_core clk_core [expr {$core_mean - $table_lead}] sg13g2_buf_8 table_clock_buffer
 detailed_placement
 estimate_parasitics -placement
 
@@ -226,16 +116,7 @@ foreach clock {clk_cfg} {
 close $clock_report
 
 # TIMING REPORTS
-set hold_area 0.0
-set hold_cells 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    incr hold_cells
-  }
-}
-puts [format "hold cells: %d, %.0f um2" $hold_cells $hold_area]
+puts [format "hold cells: %d, %.0f um2" {*}[named_cell_area hold*]]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts [format "cts %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/spef.tcl
+source $::env(FLOW_DIR)/../common/eco.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set eco_hold_margin 0.03             ;# ns
@@ -19,26 +20,14 @@ set block [ord::get_db_block]
 set reports $top_build/reports
 file mkdir $reports
 
-proc report_slack {label} {
-  foreach corner {slow typ fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-}
-report_slack "$eco_mode before ECO"
+report_slack "$eco_mode before ECO" {slow typ fast}
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_before.rpt
 
 # REPAIR
 # Only slew, load, setup and hold are repaired, so that the change stays small enough for an incremental route.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_routing_resources
 remove_fillers
-foreach inst [$block getInsts] {
-  set old_master($inst) [[$inst getMaster] getName]
-}
+set masters [record_masters]
 global_route -start_incremental
 
 # The typical corner has its own pin limits (64 fF on the table's read data), which the earlier repairs never
@@ -51,19 +40,8 @@ if {$eco_mode eq "func"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Pins that the repair leaves below the margin get a delay cell of their own. In shift it added nothing to the
-# eight scale copy pins at -0.005 ns, though it reported them repaired.
-set hold_pins [list]
-foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max $eco_hold_margin] {
-  lappend hold_pins [get_full_name [get_property $path endpoint]]
-}
-set extra 0
-foreach pin [lsort -unique $hold_pins] {
-  insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name eco_hold_${eco_mode}_$extra \
-    -net_name eco_hold_${eco_mode}_net_$extra
-  incr extra
-}
-puts "delay cells inserted by pin: $extra"
+# In shift the repair added nothing to the eight scale copy pins at -0.005 ns, though it reported them repaired.
+insert_hold_cells $eco_hold_margin $hold_cell eco_hold_$eco_mode
 
 # LOAD LIMITS ON THE EXTRACTED WIRES
 # repair_design estimates the nets that it builds without wires (EST-0027), and sign-off found three drivers over
@@ -97,58 +75,7 @@ foreach line [split $capacitance_report "\n"] {
 }
 puts "drivers upsized for their load: $upsized"
 
-# CHANGED CELLS
-set changed [list]
-foreach inst [$block getInsts] {
-  if {![info exists old_master($inst)] || $old_master($inst) ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  }
-}
-puts "new or resized cells: [llength $changed]"
-if {[llength $changed]} {
-  # PLACEMENT
-  # Unchanged cells are locked, so that only new and resized cells move.
-  set locked [list]
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # ROUTE
-  # Every signal net on a changed cell loses its wires, so the router rebuilds it from the new guides.
-  set touched [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-  }
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "nets rerouted: [dict size $touched]"
-  global_route -end_incremental -congestion_report_file $reports/eco_${eco_mode}_congestion.rpt
-  detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -verbose 1
-  set rounds 0
-  while {[check_antennas -report_file $reports/eco_${eco_mode}_antennas.rpt] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route -output_drc $reports/eco_${eco_mode}_drc.rpt -verbose 1
-    incr rounds
-  }
-} else {
-  global_route -end_incremental
-}
+place_and_route_change $masters $reports/eco_$eco_mode sg13g2_antennanp
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -162,5 +89,5 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_corner_spefs $top_build/eco
 read_corner_spefs $top_build/eco
-report_slack "$eco_mode after ECO"
+report_slack "$eco_mode after ECO" {slow typ fast}
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_after.rpt

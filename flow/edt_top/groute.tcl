@@ -8,13 +8,7 @@ set reports $top_build/reports
 file mkdir $reports
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 
-# LAYERS
-# Signals and clocks up to TopMetal1, supplies on TopMetal2. The same tracks are kept back as in placement's
-# trial route, which leaves the detailed router room on the crowded Metal2 and Metal3.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_routing_resources
 
 # PARTITION DIODES
 # The partition abstract carries no antenna values, so our wires into its pins and from its pins to our gates

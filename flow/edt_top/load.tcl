@@ -48,3 +48,13 @@ proc load_stage {stage corners {sdc ""}} {
     set_dont_use [get_lib_cells -quiet $pattern]
   }
 }
+
+# ROUTING LAYERS
+# Signals and clocks up to TopMetal1, supplies on TopMetal2. Tracks are kept back on the crowded Metal2 and
+# Metal3 for the detailed router.
+proc set_routing_resources {} {
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.4
+  set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+}

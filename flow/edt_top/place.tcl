@@ -113,9 +113,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # ROUTING ESTIMATE
 # A short trial global route gives the congestion. Its wires are not kept, and the overflow that its few rip-up
 # rounds leave is an upper bound.
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.4
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_routing_resources
 global_route -allow_congestion -congestion_iterations 5 -congestion_report_file $reports/place_congestion.rpt -verbose
 
 write_db $top_build/place.odb

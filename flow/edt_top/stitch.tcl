@@ -1,24 +1,13 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/../common/scan.tcl
 load_stage place {slow fast}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
-set latch_master [$db findMaster sg13g2_dllrq_1]
-set tie_master [$db findMaster sg13g2_tiehi]
 set port_buffer [$db findMaster sg13g2_buf_4]
 set strip_width [expr {round(60.0 * $dbu)}]   ;# serpentine column
-
-proc net_of {inst pin} {
-  global block
-  set iterm [$inst findITerm $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
+set reset_cone_limit 400                       ;# registers searched behind a candidate chain end
 
 # The band is 4 mm wide and 300 um high, so flops are taken column by column, up one column and down the next.
 proc serpentine {insts} {
@@ -36,6 +25,7 @@ proc serpentine {insts} {
 # The one falling-edge clk_cfg flop ends chain 1. Its rising-edge neighbour launches half a period away from
 # it, so that step needs no latch, and the output port is timed from the falling edge.
 set domain_of [dict create]
+set sta_cell_of [dict create]
 set members [dict create]
 foreach domain {{clk_core rise} {clk_cfg rise} {clk_cfg fall}} {
   lassign $domain clock edge
@@ -45,6 +35,7 @@ foreach domain {{clk_core rise} {clk_cfg rise} {clk_cfg fall}} {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     dict lappend members $domain $inst
     dict set domain_of [$inst getName] $clock
+    dict set sta_cell_of [$inst getName] $cell
   }
 }
 set flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_sdf*]]
@@ -62,24 +53,14 @@ set chains [list [lrange $core 0 $first_length-1] \
   [concat [lreverse [lrange $core $first_length end]] $cfg]]
 
 # CHAIN ENDS
-# A chain ends on a flop that a reset clears, so scan_out is known after reset, and never on a synchronizer's
-# first stage. Chain 0 takes the last such flop of its own order to its end. Chain 1 ends on the ring's
-# falling-edge flop, which the ring reset clears.
-proc has_reset {inst} {
-  set net [[$inst findITerm RESET_B] getNet]
-  if {$net eq "NULL"} {
+# Chain 0 takes the last flop of its own order that is known after reset to its end, and never a synchronizer's
+# first stage. Chain 1 ends on the ring's falling-edge flop, which must be known after reset too.
+proc ends_chain {inst} {
+  global sta_cell_of reset_cone_limit
+  if {[string match *stage1_q* [$inst getName]]} {
     return 0
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc ends_chain {inst} {
-  return [expr {[has_reset $inst] && ![string match *stage1_q* [$inst getName]]}]
+  return [known_after_reset [dict get $sta_cell_of [$inst getName]] $reset_cone_limit]
 }
 
 set first [lindex $chains 0]
@@ -87,33 +68,11 @@ for {set moved [expr {[llength $first] - 1}]} {$moved >= 0} {incr moved -1} {
   if {[ends_chain [lindex $first $moved]]} break
 }
 if {$moved < 0} {
-  error "scan stitch: chain 0 has no flop with a reset to end on"
+  error "scan stitch: chain 0 has no flop that is known after reset to end on"
 }
 lset chains 0 [linsert [lreplace $first $moved $moved] end [lindex $first $moved]]
 if {![ends_chain [lindex $chains 1 end]]} {
-  error "scan stitch: chain 1 ends on [[lindex $chains 1 end] getName], which no reset clears"
-}
-
-# LOCKUP LATCH
-# The latch is open while the clock of the flop before it is low, and its reset is tied inactive.
-set latch_count 0
-proc add_lockup {from_inst} {
-  global block latch_master tie_master latch_count
-  set name "scan_lockup_$latch_count"
-  incr latch_count
-  set latch [odb::dbInst_create $block $latch_master $name]
-  set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-  lassign [$from_inst getLocation] x y
-  foreach inst [list $latch $tie] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  set tie_net [odb::dbNet_create $block "${name}_reset_n"]
-  [$tie findITerm L_HI] connect $tie_net
-  [$latch findITerm RESET_B] connect $tie_net
-  [$latch findITerm D] connect [net_of $from_inst Q]
-  [$latch findITerm GATE_N] connect [[$from_inst findITerm CLK] getNet]
-  return [net_of $latch Q]
+  error "scan stitch: chain 1 ends on [[lindex $chains 1 end] getName], which is not known after reset"
 }
 
 # Each scan port gets its own buffer beside its pin.
@@ -130,6 +89,7 @@ proc add_port_buffer {port_name in_net out_net} {
 }
 
 # CHAINS
+set latch_count 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach chain {0 1} members $chains {
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -139,7 +99,7 @@ foreach chain {0 1} members $chains {
   set previous_inst ""
   foreach inst $members {
     if {$previous_inst ne "" && [dict get $domain_of [$previous_inst getName]] ne [dict get $domain_of [$inst getName]]} {
-      set previous_net [add_lockup $previous_inst]
+      set previous_net [add_lockup $previous_inst sg13g2_dllrq_1]
     }
     [$inst findITerm SCE] connect $scan_enable
     [$inst findITerm SCD] connect $previous_net

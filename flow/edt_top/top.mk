@@ -28,34 +28,8 @@ TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_VIEWS) $(TOP_SDC
 .PHONY: synth-top floorplan-top place-top stitch-top cts-top groute-top route-top eco-top final-top check-top-cases
 
 # STAGE RUNNER
-# A stage runs again only when the digest of its inputs and of its own command differs from the one in its
-# stamp. A stage lists the stamp of the stage before it among its inputs, never that stage's database, whose
-# bytes change on every write, and a stage that runs again drops the stamps of every stage after it. Input
-# files count by their contents alone, not by their paths.
-# $(1) stage, $(2) inputs, $(3) command
 TOP_STAGES := synth floorplan pins scan grid place stitch cts groute route eco final gds
-
-define top_stage
-	@mkdir -p $(TOP_BUILD)
-	@for input in $(2); do [ -f $$input ] || { echo "$(1): missing input $$input"; exit 1; }; done; \
-	digest=$$( { sha256sum $(2) | cut -d' ' -f1; echo '$(subst ','"'"',$(3))'; } | sha256sum | cut -d' ' -f1); \
-	stamp=$(TOP_BUILD)/$(1).stamp; \
-	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$digest" ]; then \
-	  echo "$(1): inputs unchanged ($$digest)"; \
-	else \
-	  later=0; \
-	  for stage in $(TOP_STAGES); do \
-	    if [ $$later = 1 ]; then rm -f $(TOP_BUILD)/$$stage.stamp; fi; \
-	    if [ $$stage = $(1) ]; then later=1; fi; \
-	  done; \
-	  rm -f $$stamp; \
-	  echo "$(1): running"; \
-	  ( $(3) ) > $(TOP_BUILD)/$(1).log 2>&1; status=$$?; \
-	  tail -n 25 $(TOP_BUILD)/$(1).log; \
-	  if [ $$status -ne 0 ]; then echo "$(1): FAILED, see $(TOP_BUILD)/$(1).log"; exit 1; fi; \
-	  echo "$$digest" > $$stamp; \
-	fi
-endef
+top_stage = $(call run_stage,$(TOP_BUILD),$(TOP_STAGES),$(1),$(2),$(3))
 
 # SYNTHESIS
 # The netlist does not depend on the constraints, because ABC's clock period is set in the configuration.
@@ -94,7 +68,8 @@ place-top: floorplan-top
 # SCAN CHAINS
 # The top's own two chains are stitched by location, then every endpoint is checked under the shift constraints.
 stitch-top: place-top
-	$(call top_stage,stitch,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/shift.tcl $(TOP_COMMON), \
+	$(call top_stage,stitch,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/shift.tcl flow/common/scan.tcl \
+	  $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/stitch.tcl && \
 	  $(TOP_ENV) TOP_STAGE=stitch $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 
@@ -102,7 +77,8 @@ stitch-top: place-top
 # The partitions' timing views give the insertion that the tree allows for, so they are inputs here too.
 # Hold is repaired in mission mode and then once more in shift.
 cts-top: stitch-top
-	$(call top_stage,cts,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl $(TOP_COMMON), \
+	$(call top_stage,cts,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl flow/common/clock_tree.tcl \
+	  $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
 	  $(TOP_ENV) TOP_STAGE=cts $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 
@@ -130,7 +106,7 @@ route-top: groute-top
 # touched nets are routed again.
 eco-top: route-top
 	$(call top_stage,eco,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/spef.tcl \
-	  $(TOP_COMMON), \
+	  flow/common/eco.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl && \
 	  $(TOP_ENV) ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 	  $(TOP_ENV) ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)

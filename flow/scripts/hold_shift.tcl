@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
 set ::clock_tree_built 1
 
 # SHIFT MODE HOLD
@@ -16,8 +17,6 @@ detailed_placement
 check_placement -verbose
 
 # REPORTS
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 foreach corner {slow fast} {
   set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
@@ -25,15 +24,6 @@ foreach corner {slow fast} {
   puts [format "shift %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [sta::time_sta_ui $setup] \
     [sta::time_sta_ui $hold]]
 }
-set hold_area 0.0
-set hold_cells 0
-foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
-    set master [$inst getMaster]
-    set hold_area [expr {$hold_area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
-    incr hold_cells
-  }
-}
-puts [format "hold cells, both modes: %d, %.0f um2" $hold_cells $hold_area]
+puts [format "hold cells, both modes: %d, %.0f um2" {*}[named_cell_area hold*]]
 
 write_stage cts

@@ -5,23 +5,7 @@
 set block [ord::get_db_block]
 set db_micron [$block getDbUnitsPerMicron]
 set row_pitch [expr {[[[lindex [$block getRows] 0] getSite] getHeight]}]
-set latch_master [[ord::get_db] findMaster $lockup_latch]
-set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
-
-proc iterm_of {inst pin} {
-  return [$inst findITerm $pin]
-}
-
-proc net_of {inst pin} {
-  global block
-  set iterm [iterm_of $inst $pin]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_[$inst getName]_$pin"]
-    $iterm connect $net
-  }
-  return $net
-}
+source $::env(PROJECT_DIR)/flow/common/scan.tcl
 
 proc serpentine {insts} {
   global row_pitch
@@ -52,49 +36,6 @@ proc end_off_first_stage {members} {
   return [linsert [lreplace $members $index $index] end $moved]
 }
 
-# A chain ends on a flop whose value is known once reset has acted, so scan_out is never unknown in mission
-# mode. Such a flop has an asynchronous reset, and so has every register in its data fan-in, back to ports;
-# a macro output or a flop without a reset in that cone disqualifies it.
-proc has_reset {inst} {
-  set iterm [$inst findITerm RESET_B]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return 0
-  }
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
-}
-
-proc known_after_reset {inst} {
-  global reset_cone_limit sta_cell_of
-  set pending [list [dict get $sta_cell_of [$inst getName]]]
-  set seen [dict create [$inst getName] 1]
-  while {[llength $pending]} {
-    set cell [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set current [sta::sta_to_db_inst $cell]
-    if {[[$current getMaster] isBlock] || ![has_reset $current]} {
-      return 0
-    }
-    set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
-    foreach start [get_fanin -to $data -startpoints_only -flat] {
-      if {[get_property $start is_port]} continue
-      set source [get_cells -of_objects $start]
-      set name [get_full_name $source]
-      if {[dict exists $seen $name]} continue
-      dict set seen $name 1
-      if {[dict size $seen] > $reset_cone_limit} {
-        return 0
-      }
-      lappend pending $source
-    }
-  }
-  return 1
-}
-
 # The nearest such flop of the chain's last run of one clock is moved to its end, so no clock change is added.
 proc end_on_known_flop {members} {
   global domain_of
@@ -103,7 +44,7 @@ proc end_on_known_flop {members} {
     set inst [lindex $members $index]
     if {[dict get $domain_of [$inst getName]] ne $last_domain} break
     if {[string match *stage1_q* [$inst getName]]} continue
-    if {[known_after_reset $inst]} {
+    if {[known_after_reset [dict get $sta_cell_of [$inst getName]] $reset_cone_limit]} {
       return [linsert [lreplace $members $index $index] end $inst]
     }
   }
@@ -139,32 +80,8 @@ if {$counted != $flops} {
   error "scan stitch: $counted of $flops scan flops belong to a known clock domain"
 }
 
-# LOCKUP LATCH
-# The latch is transparent while the clock of the flop before it is low, and its reset is tied inactive.
-set latch_count 0
-proc add_lockup {from_inst {out_net ""}} {
-  global block latch_master tie_master latch_count
-  set name "scan_lockup_$latch_count"
-  incr latch_count
-  set latch [odb::dbInst_create $block $latch_master $name]
-  set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
-  lassign [$from_inst getLocation] x y
-  foreach inst [list $latch $tie] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  set tie_net [odb::dbNet_create $block "${name}_reset_n"]
-  [$tie findITerm L_HI] connect $tie_net
-  [$latch findITerm RESET_B] connect $tie_net
-  [$latch findITerm D] connect [net_of $from_inst Q]
-  [$latch findITerm GATE_N] connect [[$from_inst findITerm CLK] getNet]
-  if {$out_net ne ""} {
-    [$latch findITerm Q] connect $out_net
-  }
-  return [net_of $latch Q]
-}
-
 # CHAINS
+set latch_count 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 set length [expr {int(ceil(double([llength $order]) / $scan_chains))}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -177,10 +94,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous_inst ""
   foreach inst $members {
     if {$previous_inst ne "" && [dict get $domain_of [$previous_inst getName]] ne [dict get $domain_of [$inst getName]]} {
-      set previous_net [add_lockup $previous_inst]
+      set previous_net [add_lockup $previous_inst $lockup_latch]
     }
-    [iterm_of $inst SCE] connect $scan_enable
-    [iterm_of $inst SCD] connect $previous_net
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous_net
     set previous_net [net_of $inst Q]
     set previous_inst $inst
   }
@@ -194,7 +111,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbInst_destroy $driver
     }
   }
-  add_lockup $previous_inst $out_net
+  add_lockup $previous_inst $lockup_latch $out_net
   puts "scan chain $chain: [llength $members] flops"
 }
 puts "scan stitch: $flops flops in $scan_chains chains, $latch_count lockup latches"
