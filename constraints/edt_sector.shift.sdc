@@ -64,8 +64,19 @@ set_output_delay {*}$cfg_clock -max 16.0 [get_ports ring_out]
 set_output_delay {*}$cfg_clock -min 0.0 [get_ports ring_out]
 
 # RESETS
-# The resets stay asynchronous in shift, where they reach the clear pins directly, so each port keeps the
-# mission-mode bound of one clk_core period and has no hold check.
-set reset_inputs [get_ports {rst_core_n rst_fe_n rst_cfg_n}]
-set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# The tester drives the resets in step with the shift clock, and test_mode takes them straight to the clear
+# pins, so each port is timed like the other tester inputs, with recovery and removal at the shift clock. The
+# mission-mode bound of one clk_core period does not apply while every clock runs at 40 ns.
+# rst_fe_n also clears the clk_core flops of the start synchronizer, and clk_core reaches its registers later
+# than clk_fe, so rst_fe_n is timed from clk_core to keep removal at both.
+set_input_delay {*}$core_clock -max 16.0 [get_ports {rst_core_n rst_fe_n}]
+set_input_delay {*}$core_clock -min 0.0 [get_ports {rst_core_n rst_fe_n}]
+set_input_delay {*}$cfg_clock -max 16.0 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg_clock -min 0.0 [get_ports rst_cfg_n]
+
+# WRITE-TIME SYNCHRONIZERS
+# scan_en holds SCE at 1 on the first stage of every write-time synchronizer, so in shift these flops load
+# SCD and the value at D is never captured. The Liberty keeps the D hold check whatever SCE is, and at the top
+# clk_core reaches these flops about 1 ns after clk_fe, so that check is cut. scripts/scan_enable_proof.tcl
+# shows SCE at a constant 1 on every pin named here.
+set_false_path -hold -to [get_pins {u_write_time.u_sync_*.stage1_q*/D}]

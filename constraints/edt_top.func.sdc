@@ -70,11 +70,12 @@ foreach bit {0 1 2 3 4 5} clock $scan_clocks budget $scan_budgets {
   set_input_delay {*}$clock -max $budget [get_ports "scan_in\[$bit\]"]
   set_input_delay {*}$clock -min 0.0 [get_ports "scan_in\[$bit\]"]
 }
-# Every partition chain ends in a lockup latch that opens on the falling edge, so the ports of the chains through
-# the partitions are timed from that edge.
+# The top's chain 1 ends on the falling-edge flop of the ring segment and partition chains 0 to 2 on lockup
+# latches that open on the falling edge, so those outputs are timed from that edge. Partition chain 3 ends on
+# a latch that opens on the rising edge of clk_cfg.
 set scan_clocks [list $core_clock $cfg_clock $core_clock $core_clock $cfg_clock $cfg_clock]
 set scan_budgets {3.3 40.0 3.3 3.3 40.0 40.0}
-set scan_edges {{} {} -clock_fall -clock_fall -clock_fall -clock_fall}
+set scan_edges {{} -clock_fall -clock_fall -clock_fall -clock_fall {}}
 foreach bit {0 1 2 3 4 5} clock $scan_clocks budget $scan_budgets edge $scan_edges {
   set_output_delay {*}$clock {*}$edge -max $budget [get_ports "scan_out\[$bit\]"]
   set_output_delay {*}$clock {*}$edge -min 0.0 [get_ports "scan_out\[$bit\]"]

@@ -34,8 +34,15 @@ set_max_fanout 8 [current_design]
 set core_clock [at_mean_arrival clk_core]
 set_input_delay {*}$core_clock -max 16.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# The top's chain 1 ends on the falling-edge flop of the ring segment, and partition chains 0 to 2 end on
+# lockup latches that open on the falling edge, so scan_out[1] to scan_out[4] change after that edge and the
+# tester strobes them on it. The top's chain 0 ends on a rising-edge flop and partition chain 3 on a latch that
+# opens on the rising edge, so scan_out[0] and scan_out[5] are strobed on the rising edge.
+set_output_delay {*}$core_clock -max 16.0 [get_ports {scan_out[0] scan_out[5]}]
+set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[5]}]
+set falling_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core_clock -clock_fall -max 16.0 $falling_outputs
+set_output_delay {*}$core_clock -clock_fall -min 0.0 $falling_outputs
 
 # CLK_CORE: TAGGER AND TRIGGER
 set core_inputs [get_ports {tag_valid tag_desc[*] trig_ready}]
@@ -65,14 +72,14 @@ set_output_delay {*}$cfg_clock -max 16.0 [get_ports ring_out]
 set_output_delay {*}$cfg_clock -min 0.0 [get_ports ring_out]
 
 # RESETS
-# The resets stay asynchronous in shift, where they reach the clear pins directly. Each port is launched from its
-# own clock only so that the clear pins of the partitions count as timed, and it keeps the mission-mode bound of
-# one clk_core period, with no hold check. The launch is the ideal edge, because the bound ignores clock latency.
-set reset_inputs [get_ports {rst_core_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n rst_cfg_n}]
-set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
-foreach sector {0 1 2 3} {
-  set_input_delay -clock clk_fe$sector 0.0 [get_ports rst_fe${sector}_n]
-}
-set_input_delay -clock clk_cfg 0.0 [get_ports rst_cfg_n]
-set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+# The tester drives the resets in step with the shift clock, and test_mode takes them straight to the clear
+# pins, so each port is timed like the other tester inputs, with recovery and removal at the shift clock. The
+# mission-mode bound of one clk_core period does not apply while every clock runs at 40 ns.
+# The sample resets also clear clk_core flops (the mark synchronizer, and the start synchronizer in each
+# partition), and clk_core reaches its registers later than clk_feN, so they are timed from clk_core to keep
+# removal at both.
+set reset_inputs [get_ports {rst_core_n rst_fe0_n rst_fe1_n rst_fe2_n rst_fe3_n}]
+set_input_delay {*}$core_clock -max 16.0 $reset_inputs
+set_input_delay {*}$core_clock -min 0.0 $reset_inputs
+set_input_delay {*}$cfg_clock -max 16.0 [get_ports rst_cfg_n]
+set_input_delay {*}$cfg_clock -min 0.0 [get_ports rst_cfg_n]

@@ -7,6 +7,7 @@ set out_dir $::env(FLAT_OUT)
 set name "FLAT-TIMING $corner $mode"
 set library_corner [dict get {slow slow typical typ fast fast} $corner]
 set sdc_file constraints/edt_top.$mode.sdc
+set sector_sdc_file constraints/edt_sector.$mode.sdc
 file mkdir $out_dir
 
 # LIBRARIES
@@ -21,9 +22,9 @@ foreach file [list $cell_dir/sg13g2_stdcell_[dict get $cell_corner $library_corn
 # The partition netlist is read after the top's, so that its module stands in every partition instance.
 # Sign-off names each SPEF after its corner's full Liberty name.
 set partitions {u_sector0 u_sector1 u_sector2 u_sector3}
-set spef_name [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner].spef
-foreach file [list $top_out/layout/final.v $sector_out/layout/final.v $top_out/parasitics/$spef_name \
-    $sector_out/parasitics/$spef_name $sdc_file] {
+set corner_name [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+foreach file [list $top_out/layout/final.v $sector_out/layout/final.v $top_out/parasitics/$corner_name.spef \
+    $sector_out/parasitics/$corner_name.spef $sdc_file $sector_sdc_file] {
   require_file $name $file
 }
 read_verilog $top_out/layout/final.v
@@ -34,9 +35,9 @@ foreach partition $partitions {
     check_fail $name "the top netlist has no instance $partition"
   }
 }
-read_spef $top_out/parasitics/$spef_name
+read_spef $top_out/parasitics/$corner_name.spef
 foreach partition $partitions {
-  read_spef -path $partition $sector_out/parasitics/$spef_name
+  read_spef -path $partition $sector_out/parasitics/$corner_name.spef
 }
 
 set ::clock_tree_built 1
@@ -46,8 +47,7 @@ read_sdc $sdc_file
 # The top's constraints name only the top's own crossings. The partition's mission constraints bound its
 # write-time synchronizers (clk_fe to clk_core) and its chains (clk_core to clk_fe and clk_cfg) to one clk_core
 # period with no hold check, and cut setup to its scan outputs, which mission mode never reads. The same
-# exceptions are applied here, with each partition's clk_fe taken by its sector's clock. Its shift constraints
-# add nothing that the top's lack.
+# exceptions are applied here, with each partition's clk_fe taken by its sector's clock.
 if {$mode eq "func"} {
   set core [get_clocks clk_core]
   foreach sector {0 1 2 3} {
@@ -60,6 +60,28 @@ if {$mode eq "func"} {
   set_max_delay 8.333 -ignore_clock_latency -from $core -to [get_clocks clk_cfg]
   set_false_path -hold -from $core -to [get_clocks clk_cfg]
   set_false_path -setup -through [get_pins {u_sector*/scan_out[*]}]
+}
+
+# Every false path that the partition's constraints of this mode set on its own pins is read from that file and
+# set on the same pins of each partition, so the two never drift apart.
+set sector_sdc [open $sector_sdc_file]
+set sector_lines [split [read $sector_sdc] \n]
+close $sector_sdc
+foreach line $sector_lines {
+  if {![string match "set_false_path *get_pins*" $line]} {
+    continue
+  }
+  if {![regexp {^(set_false_path .*)\[get_pins \{([^\}]+)\}\]\s*$} $line -> command pattern]} {
+    check_fail $name "cannot read the partition exception '$line'"
+  }
+  foreach partition $partitions {
+    set pins [get_pins -quiet $partition/$pattern]
+    if {![llength $pins]} {
+      check_fail $name "the partition exception on $pattern matches nothing in $partition"
+    }
+    {*}$command $pins
+  }
+  puts "partition exception on every instance: $command\[get_pins {$pattern}\]"
 }
 report_parasitic_annotation > $out_dir/annotation_${corner}_$mode.rpt
 
@@ -75,6 +97,125 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 puts [format "flat %s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, report %s" $corner $mode \
   $setup $setup_total $hold $report]
+
+# PARTITION EDGES
+# The 20 worst paths through a partition pin stand beside the top's sign-off slack at the same endpoint, as
+# that run read it through the partition's timing view. Sign-off's endpoint is the partition pin where a path
+# enters a partition, and its startpoint the partition pin where a path leaves one.
+proc partition_of {pin_name} {
+  if {[regexp {^(u_sector[0-3])/} $pin_name -> partition]} {
+    return $partition
+  }
+  return top
+}
+
+# The partition pin on the net of a leaf pin inside a partition, whose net is named after the port
+proc edge_pin {pin} {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set edge [get_pins -quiet $net]
+  if {[llength $edge] != 1} {
+    return ""
+  }
+  return $net
+}
+
+proc signoff_slacks {file} {
+  set slacks [dict create]
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[lindex $fields 0] ne "slack"} {
+      continue
+    }
+    lassign $fields - delay - - slack endpoint startpoint
+    set key [list $delay $endpoint]
+    if {![dict exists $slacks $key] || $slack < [lindex [dict get $slacks $key] 0]} {
+      dict set slacks $key [list $slack $startpoint]
+    }
+  }
+  close $stream
+  return $slacks
+}
+
+set signoff_file $top_out/timing/$mode/$corner_name/sta.tsv
+set signoff_slacks [dict create]
+if {[file exists $signoff_file]} {
+  set signoff_slacks [signoff_slacks $signoff_file]
+}
+set edge_pins {}
+foreach partition $partitions {
+  foreach pin [get_pins $partition/*] {
+    if {![string match clk_* [get_name $pin]]} {
+      lappend edge_pins $pin
+    }
+  }
+}
+set checks [dict create max setup min hold]
+set table_delays [expr {$corner eq "slow" ? {max min} : ($corner eq "fast" ? {min} : {})}]
+if {[llength $table_delays]} {
+  set table $out_dir/edges_${corner}_$mode.txt
+  set stream [open $table w]
+  foreach delay $table_delays {
+    puts $stream "$mode $corner [dict get $checks $delay]: flat slack and top sign-off slack at the same endpoint\
+      (ns, * above 20 ps apart)"
+    if {![dict size $signoff_slacks]} {
+      puts $stream "no sign-off timing report at $signoff_file"
+    }
+    puts $stream [format "%8s %8s %8s  %-28s %-28s %s" flat sign-off diff "sign-off start" "sign-off end" \
+      "flat start -> end"]
+    set ranked {}
+    foreach path_end [find_timing_paths -path_delay $delay -through $edge_pins -group_path_count 20 \
+        -endpoint_path_count 1] {
+      lappend ranked [list [sta::time_sta_ui [$path_end slack]] $path_end]
+    }
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 19] {
+      lassign $entry flat_slack path_end
+      set path [$path_end path]
+      set pins [lreverse [$path pins]]
+      set pins [lrange $pins [lsearch -exact $pins [[$path start_path] pin]] end]
+      set start [get_full_name [lindex $pins 0]]
+      set end [get_full_name [$path_end pin]]
+      set leaving ""
+      set entering ""
+      set previous [lindex $pins 0]
+      foreach pin [lrange $pins 1 end] {
+        set from [partition_of [get_full_name $previous]]
+        set to [partition_of [get_full_name $pin]]
+        if {$from ne $to && $from ne "top" && $leaving eq ""} {
+          set leaving [edge_pin $previous]
+        }
+        if {$from ne $to && $to ne "top"} {
+          set entering [edge_pin $pin]
+        }
+        set previous $pin
+      }
+      set signoff_start [expr {$leaving ne "" ? $leaving : [regsub {/[A-Z_]+$} $start ""]}]
+      set signoff_end [expr {$entering ne "" ? $entering : $end}]
+      set key [list $delay $signoff_end]
+      set signoff_slack -
+      set difference -
+      if {[dict exists $signoff_slacks $key]} {
+        lassign [dict get $signoff_slacks $key] signoff_slack reported_start
+        set difference [format %+.3f [expr {$flat_slack - $signoff_slack}]]
+        set signoff_slack [format %.3f $signoff_slack]
+        if {[regsub {/[A-Z_]+$} $reported_start ""] ne $signoff_start} {
+          set signoff_start "$reported_start (other start)"
+        }
+      }
+      if {$difference ne "-" && abs($difference) > 0.020} {
+        set difference "$difference*"
+      }
+      puts $stream [format "%8.3f %8s %8s  %-28s %-28s %s -> %s" $flat_slack $signoff_slack $difference \
+        $signoff_start $signoff_end $start $end]
+    }
+    puts $stream ""
+  }
+  close $stream
+  puts "partition edges: $table"
+  set stream [open $table]
+  puts -nonewline [read $stream]
+  close $stream
+}
 
 set failures {}
 if {$corner eq "slow" && $setup < 0.0} {

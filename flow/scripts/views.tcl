@@ -8,7 +8,8 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # The clock ports stay undriven in this session, because write_timing_model would add the driver's delay to
-# every arc of the view.
+# every arc of the view. No arc of the view can follow the clock's slew at the partition pin either, so the
+# top's slew there is left to flat timing.
 set ::sector_views 1
 if {$source ne "place"} {
   set ::clock_tree_built 1
@@ -17,9 +18,31 @@ read_stage $source [list $corner]
 
 # PARASITICS
 # A routed database is extracted, and an earlier one is estimated from placement.
+# extract_parasitics fills only the database and leaves every driver unannotated in the timer, which put the
+# clock-to-output arcs up to 1.2 ns short at slow, so the extraction is written out and read back. The
+# capacitance is scaled as sign-off scales the nominal rules at each corner.
 if {$source in {route final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $build_dir/views_$corner.spef
+  read_spef $build_dir/views_$corner.spef
+
+  # Only drivers without a load (dummy clock loads, unread macro outputs) may stay unannotated.
+  utl::teeStringBegin
+  report_parasitic_annotation -report_unannotated
+  set annotation [utl::teeStringEnd]
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      error "views: $name drives a load but has no parasitics"
+    }
+  }
 } else {
   estimate_parasitics -placement
 }
