@@ -38,6 +38,7 @@ early-top: synth-top
 # SIGN-OFF
 # Every level is built to GDS in order: the partition, its views from the routed database, then the top.
 # The full runs write to build/signoff/NAME, where the top's levels check finds the partition's verdict.
+# The hand-off views are made even when a check fails, so that integration can start from the best database.
 .PHONY: signoff handoff
 
 signoff:
@@ -46,25 +47,43 @@ signoff:
 	$(MAKE) final-top
 	signoff run $(SECTOR_CONFIG)
 	signoff run $(TOP_CONFIG)
-	$(MAKE) checks
+	@status=0; $(MAKE) checks || status=1; $(MAKE) handoff || status=1; exit $$status
 
 # HAND-OFF VIEWS
-# GDS, netlist, SPEF and per-mode SDC of both levels, and the partition's LEF and Liberty, in one folder a level.
-HANDOFF := build/handoff
+# One folder a level for chip integration, made from the signed-off databases and the sign-off runs' netlists
+# and SPEF files. The standalone SDC of each mode and corner must time every endpoint as sign-off did, and the
+# top's Liberty views are compared with flat timing of the same port paths. Three sessions run at a time.
+HANDOFF ?= build/handoff
+HANDOFF_SECTOR ?= build/edt_sector
+HANDOFF_TOP ?= build/edt_top
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_JOBS ?= 3
+HANDOFF_RUN = env HANDOFF_SECTOR_BUILD=$(HANDOFF_SECTOR) HANDOFF_TOP_BUILD=$(HANDOFF_TOP) \
+  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) HANDOFF_JOBS=$(HANDOFF_JOBS) \
+  scripts/handoff.sh
+
+.PHONY: handoff-bad
 
 handoff:
-	@for file in build/edt_sector/final.gds build/edt_sector/final.v build/edt_sector/final.spef \
-	    build/edt_sector/views/edt_sector.lef build/edt_sector/views/edt_sector_slow.lib \
-	    build/edt_sector/views/edt_sector_typ.lib build/edt_sector/views/edt_sector_fast.lib \
-	    build/edt_top/final.gds build/edt_top/final.v build/edt_top/final.spef; do \
-	  [ -f $$file ] || { echo "handoff: missing $$file (run make signoff)"; exit 1; }; \
-	done
-	mkdir -p $(HANDOFF)/edt_sector $(HANDOFF)/edt_top
-	cp build/edt_sector/final.gds build/edt_sector/final.v build/edt_sector/final.spef $(HANDOFF)/edt_sector/
-	cp build/edt_sector/views/edt_sector.lef build/edt_sector/views/edt_sector_*.lib $(HANDOFF)/edt_sector/
-	cp constraints/edt_sector.func.sdc constraints/edt_sector.shift.sdc $(HANDOFF)/edt_sector/
-	cp build/edt_top/final.gds build/edt_top/final.v build/edt_top/final.spef $(HANDOFF)/edt_top/
-	cp constraints/edt_top.func.sdc constraints/edt_top.shift.sdc $(HANDOFF)/edt_top/
+	$(HANDOFF_RUN) $(HANDOFF)
+
+# The bad input is the partition's mission SDC at the slow corner with the maximum output delay of one write-time
+# port raised by 0.5 ns, a port off the worst path, so only the endpoint comparison can catch it.
+HANDOFF_BAD := $(CHECKS_BUILD)/handoff_bad
+
+handoff-bad:
+	@[ -f $(HANDOFF)/edt_sector/edt_sector.func.slow.sdc ] || { echo "handoff-bad: run make handoff first"; exit 1; }
+	@mkdir -p $(HANDOFF_BAD)
+	sed -E '/ -max .*\[get_ports \{wr_time\[0\]\}\]$$/s/^set_output_delay 4\.000000 /set_output_delay 4.500000 /' \
+	  $(HANDOFF)/edt_sector/edt_sector.func.slow.sdc > $(HANDOFF_BAD)/edt_sector.func.slow.sdc
+	@! cmp -s $(HANDOFF)/edt_sector/edt_sector.func.slow.sdc $(HANDOFF_BAD)/edt_sector.func.slow.sdc || \
+	  { echo "handoff-bad: the delay to change was not found"; exit 1; }
+	$(call expect_failure,endpoints differ from sign-off,\
+	  env HANDOFF_SECTOR_VIEWS=$(HANDOFF)/edt_sector HANDOFF_LEVEL=edt_sector HANDOFF_MODE=func HANDOFF_CORNER=slow \
+	  HANDOFF_DIR=$(HANDOFF)/edt_sector HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)/edt_sector \
+	  HANDOFF_SDC=$(HANDOFF_BAD)/edt_sector.func.slow.sdc HANDOFF_REPORT=$(HANDOFF_BAD)/hold.rpt \
+	  sta -no_init -no_splash -threads 1 -exit scripts/sdc_check.tcl)
 
 # CI
 # Three lanes run side by side: each level's function checks, and the partition flow with the early checks.

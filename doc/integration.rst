@@ -35,20 +35,67 @@ The processor should treat the status field before the flag, since a misaligned 
 
 The trigger processor sits across the die, so its wire to our north pins is counted inside its share of the 5.4 ns budget.
 
-Clock arrival at the neighbours
--------------------------------
+Clocks
+------
+
+Every clock enters on its own pin and the block holds all of its trees.
+At the top, ``clk_core`` and ``clk_cfg`` have trees that reach the top's registers and the clock pins of the four partitions, where each partition's own tree takes over.
+Each ``clk_feN`` runs from its pin to the ``clk_fe`` pin of its partition without a tree of the top.
 
 Every port budget counts from the mean arrival of the port's clock at our own port registers, at each corner.
-For ``clk_core`` that arrival is about 5.1 ns after our block pin at the slow corner, and less at typical and fast.
-The exact figure at each corner is the clock latency in our Liberty views.
+The tagger, trigger and ring budgets therefore count from the mean arrival at the top's registers.
+The sample ports have no register at the top, because their capture registers are inside the partitions, so their budgets count from the edge at the ``clk_feN`` pin.
+
+.. list-table:: Clock arrival in ns after the rising edge at the clock pin of the level (runs edt_sector_route_2 and edt_top_route_3)
+   :header-rows: 1
+
+   * - clock and place
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``, mean at the top's registers
+     - 2.570
+     - 1.639
+     - 1.130
+   * - ``clk_cfg``, mean at the top's registers
+     - 2.700
+     - 1.712
+     - 1.166
+   * - ``clk_core`` at the four partition pins
+     - 0.882 to 1.143
+     - 0.569 to 0.744
+     - 0.393 to 0.515
+   * - ``clk_cfg`` at the four partition pins
+     - 1.477 to 1.733
+     - 0.945 to 1.128
+     - 0.649 to 0.788
+   * - ``clk_feN`` at the partition pin
+     - 0.025 to 0.027
+     - 0.016 to 0.018
+     - 0.011 to 0.013
+   * - ``clk_core``, mean in the partition from its pin
+     - 1.769
+     - 1.133
+     - 0.773
+   * - ``clk_fe``, mean in the partition from its pin
+     - 1.409
+     - 0.910
+     - 0.629
+   * - ``clk_cfg``, mean in the partition from its pin
+     - 2.080
+     - 1.325
+     - 0.901
+
+Arrivals at the partition pins run from the early to the late figure of the four partitions, with the 5% OCV derate.
+The hand-off writes these figures for each run (``LEVEL.clocks.CORNER.txt``).
 
 The tagger and the trigger processor must clock their interface registers with the same mean arrival as our port registers, at every corner.
-The pad capture registers of the sample ports and the slow-control ring registers must do the same with ``clk_feN`` and ``clk_cfg``.
+The slow-control ring registers must do the same with ``clk_cfg``, and the pad capture registers of the sample ports must launch from the edge at our ``clk_feN`` pin.
 
 If a neighbour is clocked earlier, our budgets no longer hold.
-Take a tagger with 2 ns of insertion against our 5.1 ns.
-Its data changes about 2.4 ns after the common edge, while our register captures at 5.1 ns, so hold fails by about 2.7 ns although both blocks signed off clean.
-Measured from our block pin instead, an output would need 5.1 + 5.4 = 10.5 ns of the 8.333 ns period.
+Take a tagger with 1.0 ns of insertion against our 2.57 ns at slow.
+Its data can change 1.4 ns after the common edge, while our register captures at 2.57 ns, so hold fails by more than 1 ns although both blocks signed off clean.
+Measured from our block pin instead, an output would need 2.57 + 5.4 ns of the 8.333 ns period, which leaves 0.36 ns for the neighbour's clock-to-output and wire.
 
 The chip's clock tree must therefore balance the neighbours' interface registers to our arrival, and the chip's timing must be run with both sides' real trees.
 A fixed latency in place of our tree would hide the fast-corner hold, because the arrival shrinks at that corner.
@@ -104,50 +151,231 @@ Each update copies every field, so gains, thresholds, taps and the deficit setti
 Loading all 256 entries takes 256 full shifts, about 38 ms at 10 MHz.
 The table is undefined after power-up, so every entry that a merged pair can use must be written before traffic starts.
 
-Hand-off views
---------------
+Scan
+----
+
+In mode ``shift`` the tester drives every clock pin (``clk_core``, ``clk_fe0`` to ``clk_fe3``, ``clk_cfg``) from one source with a period of 40 ns, and holds ``scan_en`` and ``test_mode`` high.
+``test_mode`` bypasses the reset synchronizers, so the tester drives the reset pins directly and must hold them released while it shifts.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - ``edt_sector``
-     - ``edt_top``
-   * - GDS
-     - yes
-     - yes, partitions included
-   * - LEF
-     - abstract with pins and obstructions up to ``TopMetal1``
-     - abstract with pins and obstructions up to ``TopMetal2``
-   * - Liberty
-     - slow, typical and fast, with port clock latency
-     - slow, typical and fast, with port clock latency
-   * - netlist
-     - routed, with scan and hold cells
-     - routed, with scan and hold cells
-   * - SPEF
-     - per corner
-     - per corner
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - chain
+     - in
+     - out
+     - contents
+   * - 0 and 1
+     - ``scan_in[1:0]``
+     - ``scan_out[1:0]``
+     - the top's own flip-flops
+   * - 2 to 5
+     - ``scan_in[5:2]``
+     - ``scan_out[5:2]``
+     - chain c of ``u_sector0`` to ``u_sector3`` in series, for c = 0 to 3
 
-The partition's views assume the following.
+Every scan port is timed with 16 ns maximum and 0 ns minimum input and output delay, counted from the mean ``clk_core`` arrival at the top's registers.
+With the arrivals of the clock table, the tester must keep to these windows, measured from the rising edge at the ``clk_core`` pin.
 
-* The top delivers ``clk_core`` so that the partition's registers land at the block's common arrival, and its port paths keep the partition port budgets of the specification.
-* Supply enters through the ``TopMetal1`` straps, and the partition keeps its own static drop under 2.0% from those pins.
-* Signals stay on ``Metal1`` to ``Metal5``, so the top may route over it on ``TopMetal1`` only away from the partition's straps.
+.. list-table:: Tester windows in ns after the rising edge at ``clk_core`` (run edt_top_route_3)
+   :header-rows: 1
 
-The top's views assume the following.
+   * - corner
+     - ``scan_in`` may change from
+     - ``scan_in`` stable by
+     - ``scan_out`` strobe from
+     - ``scan_out`` strobe until
+   * - slow
+     - 2.57
+     - 18.57
+     - 26.57
+     - 42.57
+   * - typical
+     - 1.64
+     - 17.64
+     - 25.64
+     - 41.64
+   * - fast
+     - 1.13
+     - 17.13
+     - 25.13
+     - 41.13
+   * - all corners
+     - 2.57
+     - 17.13
+     - 26.57
+     - 41.13
 
-* The neighbours are clocked at our mean arrival, as above.
-* The ``TopMetal2`` strap ends at the west and east edges are fed by the chip grid, and the block keeps its own static drop under 1.0% from them. The chip's own drop adds to it.
-* The sample pad capture registers abut the south edge, under the sector that each interface serves.
-* Scan is shifted at 40 ns on every clock pin from one source, with ``scan_en`` and ``test_mode`` high.
-  The sample pins keep their 1 ns minimum input delay in ``shift`` too, because the same pad capture registers drive them.
+The strobe may thus fall just after the next rising edge at the pin, because the chain does not move until that edge reaches its flip-flops.
+
+Power
+-----
+
+The static drop limit of 3% per rail is shared as 2.0% inside each partition and 1.0% at the top, because the two drops add.
+The chip's own drop to our feed points adds to both.
+
+.. list-table:: Feed points and static drop (runs edt_sector_route_2 and edt_top_route_3)
+   :header-rows: 1
+
+   * - level
+     - fed at
+     - share
+     - ``VDD``
+     - ``VSS``
+   * - ``edt_sector``
+     - its ``TopMetal1`` straps, which are its supply pins (36 ``VDD`` and 39 ``VSS`` shapes)
+     - 2.0%
+     - 0.091% (1.09 mV)
+     - 0.099% (1.19 mV)
+   * - ``edt_top``
+     - the ends of its ``TopMetal2`` straps at the west and east edges, x = 3.0 and 4126.44 um (42 ``VDD`` and 44 ``VSS`` points)
+     - 1.0%
+     - 0.439% (5.26 mV)
+     - 0.400% (4.80 mV)
+
+The top is joined to the partitions from ``TopMetal2`` to their ``TopMetal1`` straps, so the partition drop in the table counts from those straps.
+The chip grid must feed both ends of every ``TopMetal2`` strap, since the top's figure assumes no other feed.
+
+Hand-off views
+--------------
+
+``make handoff`` fills one folder for each level, ``build/handoff/edt_sector`` and ``build/handoff/edt_top``, from the routed databases and from the sign-off run of each level.
+The target fails when a database, GDS, partition view or constraint file differs from the one that the level's sign-off run read, so that only what was signed off is handed over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - corner and mode
+   * - ``LEVEL.gds``
+     - layout, with the SRAMs and, at the top, the partitions
+     -
+   * - ``LEVEL.lef``
+     - abstract with pins and obstructions up to ``TopMetal1`` (partition) or ``TopMetal2`` (top)
+     -
+   * - ``LEVEL_CORNER.lib``
+     - timing view, written from the final database one corner a session, with the sign-off SPEF of its corner (top) or the flow's extraction (partition)
+     - slow, typical, fast, mode ``func``
+   * - ``LEVEL.v``
+     - routed netlist with scan, hold and antenna cells, as sign-off exported it, without supplies
+     -
+   * - ``LEVEL_CORNER.spef``
+     - sign-off's extraction of the routed database
+     - slow, typical, fast
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - standalone constraints, as sign-off read them
+     - each corner, ``func`` and ``shift``
+   * - ``LEVEL.MODE.CORNER.hold.rpt``
+     - hold report of the standalone constraints on the hand-off netlist and SPEF
+     - each corner, ``func`` and ``shift``
+   * - ``LEVEL.clocks.CORNER.txt``
+     - clock arrival, as in the clock table
+     - each corner
+   * - ``sdc_check.txt``, ``view_check.txt``
+     - the comparisons below
+     -
+   * - ``MANIFEST``
+     - size and SHA-256 of every file of the folder
+     -
+
+The constraints are written by ``write_sdc`` from a session that reads the sign-off netlist, SPEF and Liberty and sources the project's SDC as sign-off does.
+Every budget stands there as a number with its reference register (``-reference_pin``), so the file needs no helper script.
+Each corner has its own file, because the register nearest the mean arrival, which the budgets count from, differs between corners.
+The constraints assume the following.
+
+* The netlist, the SPEF of the same corner and the Liberty files that sign-off used: the IHP standard cells as the ORFS platform ships them, the kit's SRAM views (the fast one at -55 C) and, at the top, the partition views of the same corner.
+* On-chip variation, which the file sets, and recovery, removal and clock-gating checks, which are settings of the timer.
+* Propagated clocks from the clock pins, with the tree of the block.
+
+A fresh OpenSTA session that reads only the hand-off files must time every endpoint as sign-off did, within 1 ps, or the hand-off fails.
+The two sessions run the same timer on the same netlist, SPEF and Liberty and agree to the femtosecond in these runs, so the tolerance of 1 ps allows only for rounding, and any larger difference is a constraint that was lost or changed.
+
+.. list-table:: Worst slack in ns of sign-off and of the standalone constraints, alike at every endpoint (runs edt_sector_route_2 and edt_top_route_3)
+   :header-rows: 1
+
+   * - level and mode
+     - setup slow
+     - setup typical
+     - setup fast
+     - hold slow
+     - hold typical
+     - hold fast
+   * - ``edt_sector`` ``func``
+     - 0.792
+     - 2.778
+     - 3.061
+     - 0.103
+     - 0.063
+     - 0.028
+   * - ``edt_sector`` ``shift``
+     - 2.010
+     - 2.709
+     - 3.096
+     - 0.103
+     - 0.063
+     - 0.028
+   * - ``edt_top`` ``func``
+     - 0.279
+     - 1.225
+     - 1.747
+     - 0.150
+     - 0.078
+     - 0.035
+   * - ``edt_top`` ``shift``
+     - 0.628
+     - 1.830
+     - 2.549
+     - 0.150
+     - 0.078
+     - 0.035
+
+The timing views hold mode ``func`` only (``scan_en`` and ``test_mode`` low), and their arcs count from the edge at the clock pin, with the block's own tree inside them.
+The top's views are written with every port undriven, because ``write_timing_model`` would otherwise fold the driver's delay into every arc and the chip would add its own driver again.
+The partition's views leave only the clock ports undriven, so their input arcs carry the delay of the ``sg13g2_buf_4`` that the partition's constraints put on every data input.
+``write_timing_model`` leaves out the 5% OCV derate, so the setup and hold arcs at the inputs are nominal, while the clock-to-output arcs are derated like any cell by the chip's timer.
+
+The top's views are compared with flat timing of the same port paths, with both levels' netlists and SPEF and the top's mission constraints, each budget counted from the edge at the clock pin.
+The hierarchical column times the top's netlist with the partition views, as the top's sign-off does.
+The table gives, for each class of port, the slack of the view less that of flat timing where they differ most, positive where the view is optimistic.
+
+.. list-table:: Top view against flat timing in ns (run edt_top_route_3)
+   :header-rows: 1
+
+   * - ports
+     - slow
+     - typical
+     - fast
+     - hierarchical less flat, slow
+   * - top outputs (``tag_ready``, ``trig_valid``, ``trig_record``)
+     - -0.029
+     - -0.011
+     - -0.008
+     - 0.000
+   * - top inputs (``tag_valid``, ``tag_desc``, ``trig_ready``)
+     - +0.213
+     - +0.131
+     - +0.089
+     - 0.000
+   * - ring ports
+     - +0.890
+     - +0.572
+     - +0.383
+     - +0.876
+   * - sample inputs
+     - +0.675
+     - +0.458
+     - +0.342
+     - +0.684
+   * - scan ports
+     - +1.535
+     - +0.990
+     - +0.658
+     - +1.527
+
+At the top's own inputs the view is optimistic by the OCV derate that ``write_timing_model`` leaves out.
+On paths through the partitions the partition views add the larger part, because they take an ideal edge at their clock pins and the driver of their data pins into their arcs.
+The reset ports are left out, because their bound ignores clock latency, which a view folds into its recovery arcs.
+Until the views agree with flat timing within the 50 ps of hold uncertainty, the chip must time the block flat from the netlists and SPEF files, and use the views only for planning.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.
 Fast-corner figures that involve a macro therefore mix two temperatures.
-
-None of these views exists yet.
-They are built by the project's Makefile from the routed databases, and each figure above is checked by the sign-off run of its level.

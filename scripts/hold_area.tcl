@@ -8,25 +8,49 @@ read_db $odb_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# AREAS
-# Standard-cell area leaves out fill and decap cells and the partitions and macros. A hold cell is a delay cell,
-# or any cell that hold repair named hold*.
+# HOLD CELLS
+# repair_timing -hold names its cells hold<N> at every stage that runs it (clock tree, shift-mode repair, global
+# route and the ECO), and the ECO names the delay cells that it puts on single pins eco_hold_*. Every delay
+# cell counts too, whatever its name.
+set hold_names {hold* eco_hold*}
+set delay_masters {sg13g2_dlygate*}
+
+# STANDARD-CELL AREA
+# Every cell of class CORE, tie cells among them. Fill and decap (CORE SPACER), well taps, antenna diodes, end
+# caps, pads, the SRAM macros and the partitions are left out.
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
-set hold_masters [dict create]
+set hold_kinds [dict create]
+set left_out [dict create]
 set routed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
-  if {[$master isBlock] || ![string match CORE* $type] || $type eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock] || $type ne "CORE"} {
+    set class [expr {[$master isBlock] ? "BLOCK" : $type}]
+    dict set left_out $class [expr {[dict exists $left_out $class] ? [dict get $left_out $class] + $area : $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
-  set name [$master getName]
-  if {[string match sg13g2_dlygate* $name] || [string match hold* [$inst getName]]} {
+  set name [$inst getName]
+  set master_name [$master getName]
+  set matched ""
+  foreach pattern $hold_names {
+    if {[string match $pattern $name]} {
+      set matched $pattern
+    }
+  }
+  foreach pattern $delay_masters {
+    if {$matched eq "" && [string match $pattern $master_name]} {
+      set matched "other names"
+    }
+  }
+  if {$matched ne ""} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
-    dict incr hold_masters $name
+    dict incr hold_kinds [list $matched $master_name]
   }
 }
 foreach net [$block getNets] {
@@ -45,8 +69,25 @@ puts [format "design %s, database %s" [$block getName] $odb_file]
 if {$routed == 0} {
   puts "note: no net is routed, so hold repair may not have run on this database yet"
 }
-dict for {name count} $hold_masters {
-  puts [format "  %-24s %6d" $name $count]
+puts "hold cells, by name and master:"
+dict for {kind count} $hold_kinds {
+  lassign $kind pattern master_name
+  puts [format "  %-12s %-24s %6d" $pattern $master_name $count]
+}
+set totals {}
+foreach pattern [concat $hold_names [list "other names"]] {
+  set total 0
+  dict for {kind count} $hold_kinds {
+    if {[lindex $kind 0] eq $pattern} {
+      incr total $count
+    }
+  }
+  lappend totals "$pattern $total"
+}
+puts "hold cells by name: [join $totals {, }] (delay cells under other names: $delay_masters)"
+puts "left out of the standard-cell area:"
+dict for {class area} $left_out {
+  puts [format "  %-18s %12.1f um2" $class $area]
 }
 puts [format "hold cells %d, area %.1f um2" $hold_count $hold_area]
 puts [format "standard-cell area %.1f um2" $cell_area]
