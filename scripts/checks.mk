@@ -7,8 +7,8 @@ CHECKS_TOP := build/edt_top
 
 # ALL CHECKS
 # Every check runs even when one before it fails, and the closing line counts them.
-CHECKS := reset-sim reset-sim-netlist hold-area clock-report typ-hold scan-sim flat-timing
-CHECKS_BAD := $(addsuffix -bad,reset-sim hold-area clock-report typ-hold scan-sim flat-timing)
+CHECKS := reset-sim reset-sim-netlist hold-area clock-report typ-hold scan-sim flat-timing antenna check-floorplan-top scan-enable-proof
+CHECKS_BAD := $(addsuffix -bad,reset-sim hold-area clock-report typ-hold scan-sim flat-timing antenna check-floorplan-top scan-enable-proof)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # $(1) targets
@@ -68,6 +68,8 @@ reset-sim-bad:
 	$(call expect_failure,wr_live is,scripts/reset_sim.sh $(CHECKS_BUILD)/reset_sim_bad rtl tests/cases/reset_x_sector.v)
 
 # HOLD-BUFFER AREA
+# Hold cells are the delay cells and every cell that hold repair named (hold*, eco_hold*), against the area of
+# class CORE cells, without fill, decap, antenna diodes, macros and partitions.
 CHECKS_OPENROAD := openroad -exit -no_init -threads $(CHECKS_THREADS)
 HOLD_SECTOR_ODB ?= $(CHECKS_SECTOR)/final.odb
 HOLD_TOP_ODB ?= $(CHECKS_TOP)/final.odb
@@ -107,7 +109,7 @@ CLOCK_TOP_RUN = env CLOCK_LEVEL=top CLOCK_ODB=$(CLOCK_TOP_ODB) CLOCK_SPEF=$(CLOC
   CLOCK_SDC=constraints/edt_top.func.sdc CLOCK_OUT=$(CHECKS_BUILD)/clock \
   CLOCK_PARTITION=$(CHECKS_BUILD)/clock/clock_sector.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl
 
-.PHONY: clock-report clock-report-sector clock-report-top clock-report-bad
+.PHONY: clock-report clock-report-sector clock-report-top clock-report-bad clock-sinks
 
 clock-report:
 	@status=0; \
@@ -120,6 +122,12 @@ clock-report-sector:
 
 clock-report-top:
 	$(CLOCK_TOP_RUN)
+
+# The earliest and latest sinks of each partition clock with their tree paths, for a run record.
+CLOCK_SINKS_COUNT ?= 20
+clock-sinks:
+	env SINKS_ODB=$(CLOCK_SECTOR_ODB) SINKS_SPEF=$(CLOCK_SECTOR_SPEF) SINKS_SDC=constraints/edt_sector.func.sdc \
+	  SINKS_OUT=$(CHECKS_BUILD)/clock_sinks SINKS_COUNT=$(CLOCK_SINKS_COUNT) $(CHECKS_OPENROAD) scripts/clock_sinks.tcl
 
 # The bad input is the placed partition, whose clocks have no tree yet.
 clock-report-bad:
@@ -179,8 +187,75 @@ scan-sim-bad:
 	$(call expect_failure,SCAN-SIM sector FAIL: [0-9]* mismatches,\
 	  scripts/scan_sim.sh $(CHECKS_BUILD)/scan_bad $(CHECKS_BUILD)/scan_bad/enable_lost.odb)
 
+# ANTENNA
+# The kit's antenna deck, made stricter at run time, on both levels' GDS, one KLayout process at a time. The
+# partition takes about 6 minutes and the top about 20.
+ANTENNA_SECTOR_GDS ?= $(CHECKS_SECTOR)/final.gds
+ANTENNA_TOP_GDS ?= $(CHECKS_TOP)/final.gds
+ANTENNA_SECTOR_ODB ?= $(CHECKS_SECTOR)/final.odb
+ANTENNA_TOP_ODB ?= $(CHECKS_TOP)/final.odb
+ANTENNA_BAD := $(CHECKS_BUILD)/antenna_bad
+
+.PHONY: antenna antenna-bad
+
+antenna:
+	@status=0; \
+	scripts/antenna_check.sh sector $(ANTENNA_SECTOR_GDS) edt_sector $(CHECKS_BUILD)/antenna_sector \
+	  $(ANTENNA_SECTOR_ODB) || status=1; \
+	scripts/antenna_check.sh top $(ANTENNA_TOP_GDS) edt_top $(CHECKS_BUILD)/antenna_top \
+	  $(ANTENNA_TOP_ODB) $(ANTENNA_SECTOR_ODB) || status=1; \
+	exit $$status
+
+# The bad input is a GDS of inverters whose inputs carry bare Metal2 wires: one far over the limit, one that may
+# stand, and one that reaches its driver only on Metal3, which the kit's own deck takes as protected. A cut copy of
+# its report must fail as unreadable.
+antenna-bad:
+	@mkdir -p $(ANTENNA_BAD)
+	python3 tests/cases/antenna_long_wire.py $(ANTENNA_BAD)/long_wire.gds
+	$(call expect_failure,antenna long_wire over: net 1 in antenna_long_wire,\
+	  scripts/antenna_check.sh long_wire $(ANTENNA_BAD)/long_wire.gds antenna_long_wire $(ANTENNA_BAD))
+	@for line in 'over: net 0 in antenna_long_wire, ratio 1241' 'over: net 1 in antenna_long_wire, ratio 745' \
+	  'stands: net 2 in antenna_long_wire, ratio 209'; do \
+	  grep "antenna long_wire $$line" $(CHECKS_BUILD)/$@.log || { echo "$@: no line with '$$line'"; exit 1; }; \
+	done
+	head -c 4000 $(ANTENNA_BAD)/antenna_long_wire.lyrdb > $(ANTENNA_BAD)/cut.lyrdb
+	$(call expect_failure,ANTENNA cut FAIL: the report,\
+	  python3 scripts/antenna_report.py cut $(ANTENNA_BAD)/cut.lyrdb $(ANTENNA_BAD)/cut.txt)
+
+# TOP FLOORPLAN
+# The placed and the routed top are held to the floorplan stage's settings and the specification's floorplan.
+FLOORPLAN_TOP_ODBS ?= $(CHECKS_TOP)/place.odb $(CHECKS_TOP)/final.odb
+FLOORPLAN_TOP_BASE ?= $(CHECKS_TOP)/place.odb
+FLOORPLAN_TOP_BAD := $(CHECKS_BUILD)/floorplan_top_bad
+FLOORPLAN_TOP_RUN = $(CHECKS_OPENROAD) scripts/check_floorplan_top.tcl
+
+.PHONY: check-floorplan-top check-floorplan-top-bad
+
+check-floorplan-top:
+	@status=0; \
+	for odb in $(FLOORPLAN_TOP_ODBS); do \
+	  env FLOORPLAN_ODB=$$odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN) || status=1; \
+	done; \
+	exit $$status
+
+# Two bad inputs from the placed top: the weight table moved west and mirrored, and u_sector2 moved east with
+# ring_out on the north edge.
+check-floorplan-top-bad:
+	@mkdir -p $(FLOORPLAN_TOP_BAD)
+	for case in table channel; do \
+	  env FLOORPLAN_BAD_BASE=$(FLOORPLAN_TOP_BASE) FLOORPLAN_BAD_ODB=$(FLOORPLAN_TOP_BAD)/$$case.odb \
+	    $(CHECKS_OPENROAD) tests/cases/floorplan_top_$$case.tcl > $(FLOORPLAN_TOP_BAD)/make_$$case.log 2>&1 || \
+	    { tail -n 20 $(FLOORPLAN_TOP_BAD)/make_$$case.log; exit 1; }; \
+	done
+	$(call expect_failure,FAIL table/orientation: u_weight_ram.u_macro is MX,\
+	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/table.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
+	$(call expect_failure,FAIL channels/u_sector1-u_sector2: 37.60 um,\
+	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/channel.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
+
 # FLAT TIMING
-# The sign-off output folders of both levels: OUT/layout/final.v and OUT/parasitics/CORNER.spef.
+# The sign-off output folders of both levels: OUT/layout/final.v and OUT/parasitics/CORNER.spef. At slow and
+# fast each run also writes the worst paths across the partition edges beside the top's sign-off slack, which it
+# reads from OUT/timing/MODE/CORNER/sta.tsv of the top.
 FLAT_SECTOR_OUT ?= build/signoff/edt_sector
 FLAT_TOP_OUT ?= build/signoff/edt_top
 FLAT_CORNERS ?= slow typical fast
@@ -195,7 +270,7 @@ flat-timing:
 	  for mode in func shift; do \
 	    env FLAT_SECTOR_OUT=$(FLAT_SECTOR_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
 	      FLAT_OUT=$(CHECKS_BUILD)/flat $(FLAT_RUN) > $(CHECKS_BUILD)/flat_$${corner}_$$mode.log 2>&1 || status=1; \
-	    grep -e '^flat ' -e '^FLAT-TIMING' $(CHECKS_BUILD)/flat_$${corner}_$$mode.log || \
+	    grep -e '^flat ' -e '^partition edges:' -e '^FLAT-TIMING' $(CHECKS_BUILD)/flat_$${corner}_$$mode.log || \
 	      { echo "FLAT-TIMING $$corner $$mode FAIL: no result, see $(CHECKS_BUILD)/flat_$${corner}_$$mode.log"; status=1; }; \
 	  done; \
 	done; \
@@ -212,3 +287,24 @@ flat-timing-bad:
 	$(call expect_failure,FLAT-TIMING slow func FAIL: negative setup slack,\
 	  env FLAT_SECTOR_OUT=$(FLAT_BAD_OUT)/sector FLAT_TOP_OUT=$(FLAT_BAD_OUT)/top FLAT_CORNER=slow FLAT_MODE=func \
 	  FLAT_OUT=$(FLAT_BAD_OUT)/report $(FLAT_RUN))
+
+# SCAN ENABLE PROOF
+# The partition's shift constraints cut the D hold check of the write-time synchronizers' first stages. The
+# proof reads the routed partition netlist under those constraints and finds SCE at 1 on every flop they name.
+SCAN_ENABLE_OUT := $(CHECKS_BUILD)/scan_enable
+SCAN_ENABLE_RUN = sta -no_init -no_splash -threads 1 -exit scripts/scan_enable_proof.tcl
+
+.PHONY: scan-enable-proof scan-enable-proof-bad
+
+scan-enable-proof:
+	env PROOF_NETLIST=$(FLAT_SECTOR_OUT)/layout/final.v PROOF_OUT=$(SCAN_ENABLE_OUT) $(SCAN_ENABLE_RUN)
+
+# The bad input is the routed partition with the SCE pin of one named flop moved to the net on its D pin.
+scan-enable-proof-bad:
+	@mkdir -p $(SCAN_ENABLE_OUT)_bad
+	env SCAN_ENABLE_BAD_BASE=$(FLAT_SECTOR_OUT)/layout/final.odb \
+	  SCAN_ENABLE_BAD_NETLIST=$(SCAN_ENABLE_OUT)_bad/final.v \
+	  $(CHECKS_OPENROAD) tests/cases/scan_enable_bad.tcl > $(SCAN_ENABLE_OUT)_bad/make.log 2>&1 || \
+	  { tail -n 20 $(SCAN_ENABLE_OUT)_bad/make.log; exit 1; }
+	$(call expect_failure,SCAN-ENABLE-PROOF FAIL: 1 of,\
+	  env PROOF_NETLIST=$(SCAN_ENABLE_OUT)_bad/final.v PROOF_OUT=$(SCAN_ENABLE_OUT)_bad $(SCAN_ENABLE_RUN))

@@ -80,6 +80,9 @@ if {$side eq "view"} {
   }
 }
 read_sdc $port_sdc
+# A view folds the paths behind a port into its setup and hold checks, which no derate reaches, so the
+# agreement is measured without the 5% on-chip variation on every side. The integration notes give its size.
+unset_timing_derate
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 

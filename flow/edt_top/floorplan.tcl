@@ -95,6 +95,11 @@ set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
 set ram_x [expr {floor(($die_width - $ram_width) / 2 / $site_width) * $site_width}]
 set ram_y [expr {floor(($core_top - $ram_halo - $ram_height) / 0.42) * 0.42}]
 place_macro -macro_name [$ram_inst getName] -location [list $ram_x $ram_y] -orientation R0
+# place_macro snaps the macro to its own grid (0.42 um east of the asked x), so the halo is built from where
+# the table landed.
+set ram_box [$ram_inst getBBox]
+set ram_x [expr {[$ram_box xMin] / double($dbu)}]
+set ram_y [expr {[$ram_box yMin] / double($dbu)}]
 puts [format "placed %s at %.2f %.2f" [$ram_inst getName] $ram_x $ram_y]
 
 check_macros {edt_sector R0 RM_IHPSG13_1P_256x16_c2_bm_bist R0} $channel
