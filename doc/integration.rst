@@ -156,6 +156,8 @@ Scan
 
 In mode ``shift`` the tester drives every clock pin (``clk_core``, ``clk_fe0`` to ``clk_fe3``, ``clk_cfg``) from one source with a period of 40 ns, and holds ``scan_en`` and ``test_mode`` high.
 ``test_mode`` bypasses the reset synchronizers, so the tester drives the reset pins directly and must hold them released while it shifts.
+The tester changes the resets between 0 and 16 ns after a rising edge of the shift clock, like the other test inputs.
+``rst_cfg_n`` also clears the falling-edge ring flops, which recover 4 ns after that window closes, so its wire from the pin is kept short in both levels.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +176,9 @@ In mode ``shift`` the tester drives every clock pin (``clk_core``, ``clk_fe0`` t
      - chain c of ``u_sector0`` to ``u_sector3`` in series, for c = 0 to 3
 
 Every scan port is timed with 16 ns maximum and 0 ns minimum input and output delay, counted from the mean ``clk_core`` arrival at the top's registers.
-With the arrivals of the clock table, the tester must keep to these windows, measured from the rising edge at the ``clk_core`` pin.
+``scan_out[1]`` to ``scan_out[4]`` change after the falling edge of the shift clock, because their chains end on the falling-edge flop of the top's ring segment or on lockup latches that open on that edge.
+The tester therefore strobes them on the falling edge, half a period (20 ns) after it strobes ``scan_out[0]`` and ``scan_out[5]`` on the rising edge, and the bits come out in the same order.
+With the arrivals of the clock table, the tester must keep to these windows, measured from the rising edge at the ``clk_core`` pin, and adds 20 ns to the strobe columns for ``scan_out[1]`` to ``scan_out[4]``.
 
 .. list-table:: Tester windows in ns after the rising edge at ``clk_core`` (run edt_top_route_3)
    :header-rows: 1

@@ -339,7 +339,9 @@ Clock trees
 * The IHP fanout limit of 8 applies to the trees as well, and sets their depth.
 * The four ``B_CLK`` pins are hung on the register tree after it is built, about 0.3 ns early. This gives the 6.6 ns read access more time and helps hold at the read address pins.
 * ``A_CLK`` is placed early by as much as the skew target allows, to help hold at the write pins.
-* The top tree reaches each partition pin about 2.4 ns after the block pin, so that the partitions' 2.7 ns lands their registers at the same 5.1 ns as the top's own.
+* At the top, the tree is built for the top's own registers alone. The partition pins get a branch of their own from the block pin, and a delay at the root of the register tree makes the top registers' mean arrival equal the latest partition pin plus the partitions' mean register insertion. Earlier partition pins are then delayed to the same mean, so the block figure is the union of two spreads around one mean.
+* The partitions' mean register insertion at each corner is written beside their timing views, because a view gives only the earliest and latest arrival, and the earliest is a macro clock pin.
+* A top clock gate whose registers span more than 400 um of the band is cloned, one copy for each 400 um column, each fed by the same enable and clock, so no gated leaf runs along the band.
 * Clock gates sit on the gain pipeline, the tap lanes and the configuration copies.
 
 Port budgets count from the mean arrival of the clock at our own port registers, at each corner.
@@ -574,6 +576,11 @@ Scan flops replace every flop before the grid is built, and chains are stitched 
 * Shift is timed at 40 ns on all clocks in mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1).
 
 Scan ports are timed in ``shift`` with 16 ns maximum and 0 ns minimum input and output delay, as 40% of the period like the ring.
+Scan outputs whose chains end on a falling-edge flop or on a lockup latch that opens on the falling edge are timed from that edge, in both modes.
+The resets are timed in ``shift`` like the other tester inputs, with recovery and removal at the shift clock.
+``rst_cfg_n`` then reaches the falling-edge ring flop of every ring segment 4 ns after the tester's 16 ns, less recovery and uncertainty.
+The flows split that time: the top's wire from the pin to each partition pin gets 1.0 ns, and the partition's own path from its pin to the falling-edge flop gets 1.2 ns, both at the slow corner before routing.
+The first stages of the write-time synchronizers load their scan input in ``shift``, so their D hold check is cut there, and a script shows ``SCE`` held at 1 on every pin the cut names.
 The sample ports keep their 1 ns minimum in ``shift``, because the abutting pad capture registers give it in every mode.
 ``scan_en`` and ``test_mode`` are constant in each mode and set by case analysis.
 

@@ -57,13 +57,17 @@ route-sector: cts-sector
 	$(call sector_stage,route,$(SECTOR_BUILD)/cts.stamp flow/scripts/route.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/route.tcl)
 
-# HOLD ECO
-# Hold is repaired on the extracted routed database, in mission mode and then in shift mode, each in a session
-# of its own, and only the touched nets are routed again.
+# CLOCK BALANCE AND HOLD ECO
+# The clock trees are balanced on the extracted routed database, in two rounds. Hold is then repaired in
+# mission mode and in shift mode, each in a session of its own, and only the touched nets are routed again.
 eco-sector: route-sector
-	$(call sector_stage,eco,$(SECTOR_BUILD)/route.stamp flow/scripts/extract.tcl flow/scripts/eco.tcl flow/common/eco.tcl \
-	  $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	$(call sector_stage,eco,$(SECTOR_BUILD)/route.stamp flow/scripts/extract.tcl flow/scripts/balance.tcl \
+	  flow/scripts/eco.tcl flow/common/eco.tcl flow/common/clock_tree.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/extract.tcl && \
+	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/balance.tcl && \
+	  $(SECTOR_ENV) EXTRACT_STAGE=balance $(SECTOR_OPENROAD) flow/scripts/extract.tcl && \
+	  $(SECTOR_ENV) BALANCE_FROM=balance $(SECTOR_OPENROAD) flow/scripts/balance.tcl && \
+	  $(SECTOR_ENV) EXTRACT_STAGE=balance $(SECTOR_OPENROAD) flow/scripts/extract.tcl && \
 	  $(SECTOR_ENV) ECO_MODE=func $(SECTOR_OPENROAD) flow/scripts/eco.tcl && \
 	  $(SECTOR_ENV) ECO_MODE=shift $(SECTOR_OPENROAD) flow/scripts/eco.tcl)
 
@@ -89,7 +93,7 @@ SECTOR_VIEW_SOURCE = $(firstword $(foreach stage,final eco route cts place, \
   $(if $(wildcard $(SECTOR_BUILD)/$(stage).stamp),$(stage))) place)
 
 views-sector: place-sector
-	$(call sector_stage,views,$(SECTOR_BUILD)/$(SECTOR_VIEW_SOURCE).stamp flow/scripts/views.tcl $(SECTOR_SETTINGS) \
+	$(call sector_stage,views,$(SECTOR_BUILD)/$(SECTOR_VIEW_SOURCE).stamp flow/scripts/views.tcl flow/common/clock_tree.tcl $(SECTOR_SETTINGS) \
 	  $(SECTOR_SDC), \
 	  for corner in slow typ fast; do \
 	    $(SECTOR_ENV) VIEW_SOURCE=$(SECTOR_VIEW_SOURCE) VIEW_CORNER=$$corner $(SECTOR_OPENROAD) \

@@ -79,6 +79,14 @@ set read_clock_lead 0.30             ;# ns, B_CLK ahead of the mean clk_core reg
 set write_clock_window 0.50          ;# ns, A_CLK no earlier than this before the latest clk_fe register
 set clock_insertion_limit 2.7
 set clock_skew_limit 0.6
+
+# Delay cells that lift early branches after routing, and each clock's register window below its latest
+# register. B_CLK's lead below the mean leaves clk_core 0.30 ns of the skew limit, and A_CLK's window leaves
+# clk_fe 0.50 ns, less the margin that hanging a pin and routing can miss by.
+set clock_balance_cells {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set clock_flop_window(clk_core) 0.30
+set clock_flop_window(clk_fe) 0.40
+set clock_skew_margin 0.05
 set hold_margin 0.08
 set hold_cell sg13g2_dlygate4sd3_1
 

@@ -61,11 +61,21 @@ proc next_size {master_name} {
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set capacitance_report [sta::redirect_string_end]
+# A macro output cannot grow, so its loads get a buffer of their own instead.
 set upsized 0
+set buffered 0
 foreach line [split $capacitance_report "\n"] {
   if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-  set cell [get_cells -of_objects [get_pins $pin_name]]
+  set pin [get_pins $pin_name]
+  set cell [get_cells -of_objects $pin]
   set master [[sta::sta_to_db_inst $cell] getMaster]
+  if {[$master isBlock]} {
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_load_buffer_${eco_mode}_$buffered \
+      -net_name eco_load_net_${eco_mode}_$buffered
+    incr buffered
+    continue
+  }
   set bigger [next_size [$master getName]]
   if {$bigger eq ""} {
     error "load limit: no larger cell than [$master getName] for $pin_name"
@@ -73,7 +83,7 @@ foreach line [split $capacitance_report "\n"] {
   replace_cell $cell $bigger
   incr upsized
 }
-puts "drivers upsized for their load: $upsized"
+puts "drivers upsized for their load: $upsized, macro outputs buffered: $buffered"
 
 place_and_route_change $masters $reports/eco_$eco_mode sg13g2_antennanp
 

@@ -39,8 +39,10 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 
 # REPAIR
-# Both corners stay loaded, so each repair sees the worse of slow and fast.
-repair_design -slew_margin 20 -cap_margin 20
+# Both corners stay loaded, so each repair sees the worse of slow and fast. Wires are cut at 1 mm, because the
+# raw ring reset crossed the band on three single-drive buffers with 1.2 to 1.6 ns slew, which no slew limit
+# caught.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 1000
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 
 # REBUFFER CHAINS

@@ -1,5 +1,5 @@
 TOP_BUILD := build/edt_top
-TOP_THREADS := 4
+TOP_THREADS := 8
 TOP_FLOW := flow/edt_top
 TOP_CONFIG_MK := $(TOP_FLOW)/config.mk
 TOP_SOURCES := $(addprefix rtl/,edt_sync.sv edt_reset_sync.sv edt_clock_gate.sv edt_ring_segment.sv \
@@ -13,7 +13,8 @@ TOP_ORFS_REPORTS := $(TOP_ORFS)/reports/ihp-sg13g2/edt_top/base
 
 # PARTITION ABSTRACT
 SECTOR_VIEWS ?= build/edt_sector/views
-TOP_VIEWS := $(SECTOR_VIEWS)/edt_sector.lef $(addprefix $(SECTOR_VIEWS)/edt_sector_,slow.lib fast.lib)
+TOP_VIEWS := $(SECTOR_VIEWS)/edt_sector.lef \
+  $(addprefix $(SECTOR_VIEWS)/edt_sector_,slow.lib typ.lib fast.lib clock_slow.txt clock_fast.txt)
 
 # Hold is repaired to this margin in ns, at every corner and in both modes.
 TOP_HOLD_MARGIN := 0.08
@@ -69,7 +70,7 @@ place-top: floorplan-top
 # The top's own two chains are stitched by location, then every endpoint is checked under the shift constraints.
 stitch-top: place-top
 	$(call top_stage,stitch,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/shift.tcl flow/common/scan.tcl \
-	  $(TOP_COMMON), \
+	  flow/common/clock_tree.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/stitch.tcl && \
 	  $(TOP_ENV) TOP_STAGE=stitch $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 

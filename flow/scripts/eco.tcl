@@ -4,11 +4,12 @@ set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set eco_hold_margin 0.03             ;# ns, it left nothing at sign-off on other blocks of this kit
 
-# The mission session starts from the routed database, the shift session from the mission ECO's database.
-# Both use the flow's own extraction, because the sign-off extraction needs the final database this stage makes.
+# The mission session starts from the balanced routed database, the shift session from the mission ECO's
+# database. Both use the flow's own extraction, because the sign-off extraction needs the final database this
+# stage makes.
 read_corners
 if {$eco_mode eq "func"} {
-  read_db $build_dir/route.odb
+  read_db $build_dir/balance.odb
 } else {
   read_db $build_dir/eco.odb
 }
@@ -21,7 +22,7 @@ file mkdir $report_dir
 
 # PARASITICS
 if {$eco_mode eq "func"} {
-  read_spef $build_dir/route.spef
+  read_spef $build_dir/balance.spef
 } else {
   read_spef $build_dir/eco.spef
 }

@@ -2,8 +2,9 @@ source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 
 # The routed database is extracted in a session of its own, because the extraction's wire segments stop the
 # incremental detailed route of the ECO session that follows.
+set extract_stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "route"}]
 read_corners
-read_db $build_dir/route.odb
+read_db $build_dir/$extract_stage.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/route.spef
+write_spef $build_dir/$extract_stage.spef

@@ -12,6 +12,20 @@ source $platform_dir/setRC.tcl
 read_constraints $project_dir/constraints/edt_sector.shift.sdc
 set_flow_dont_use
 estimate_parasitics -placement
+
+# RING RESET TO THE FALLING-EDGE FLOP
+# In shift the tester releases rst_cfg_n up to 16 ns after a rising edge, and test_mode takes it straight to
+# the clear pin of the falling-edge ring flop, which recovers 4 ns later. The top's wire to our pin shares those
+# 4 ns, so our part gets a budget of its own, counted from the clock edge like the port's input delay.
+set ring_reset_budget 1.2           ;# ns, slow corner, before routing
+set reference_pin [lindex [at_mean_arrival clk_cfg] end]
+set release [expr {16.0 + [clock_arrival [get_full_name $reference_pin] clk_cfg]}]
+set falling_resets [get_pins -of_objects [all_registers -fall_clock clk_cfg -cells] -filter "lib_pin_name == RESET_B"]
+set_max_delay [expr {$release + $ring_reset_budget}] -ignore_clock_latency -from [get_ports rst_cfg_n] \
+  -to $falling_resets
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+report_checks -to $falling_resets -digits 3 -fields {slew cap} > $build_dir/reports/cts_shift_reset.rpt
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

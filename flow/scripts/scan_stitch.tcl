@@ -38,7 +38,7 @@ proc end_off_first_stage {members} {
 
 # The nearest such flop of the chain's last run of one clock is moved to its end, so no clock change is added.
 proc end_on_known_flop {members} {
-  global domain_of
+  global domain_of sta_cell_of reset_cone_limit
   set last_domain [dict get $domain_of [[lindex $members end] getName]]
   for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
     set inst [lindex $members $index]

@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
+source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
 
 # ONE CORNER A SESSION
 # With several corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the top.
@@ -49,6 +50,17 @@ if {$source in {route final}} {
 
 # TIMING VIEW
 write_timing_model -library_name edt_sector_$corner -cell_name $design_name $views_dir/${design_name}_$corner.lib
+
+# REGISTER INSERTION
+# The top aligns the mean arrival of our registers with its own, so each clock's register latencies from our
+# pin, without derate, go beside the view: clock, corner, minimum, mean and maximum in ns. Macro clock pins are
+# not registers and are left out.
+unset_timing_derate
+set insertion [open $views_dir/${design_name}_clock_$corner.txt w]
+foreach clock {clk_core clk_fe clk_cfg} {
+  puts $insertion [format "%s %s %.4f %.4f %.4f" $clock $corner {*}[register_latencies $clock $corner]]
+}
+close $insertion
 
 # ABSTRACT
 if {$corner eq "slow"} {

@@ -1,0 +1,28 @@
+source [file dirname [info script]]/load_level.tcl
+set level $::env(PICTURE_LEVEL)
+set odb_file $::env(PICTURE_ODB)
+set sdc_file $::env(PICTURE_SDC)
+set spef_file $::env(PICTURE_SPEF)
+set out_dir $::env(PICTURE_OUT)
+set clocks $::env(PICTURE_CLOCKS)
+file mkdir $out_dir
+
+# DESIGN AT THE SLOW CORNER
+foreach file [list $odb_file $sdc_file $spef_file] {
+  require_file CLOCK-PICTURES $file
+}
+read_level_libraries CLOCK-PICTURES $level slow
+read_db $odb_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+read_spef $spef_file
+
+# PICTURES
+# The tree viewer draws each sink at its arrival, and the layout shows the clock nets alone.
+foreach clock $clocks {
+  save_clocktree_image -clock $clock -width 1200 -height 700 $out_dir/${level}_${clock}_tree.png
+  puts "clock pictures: $out_dir/${level}_${clock}_tree.png"
+}
+save_image -width 800 -display_option {{Nets/Signal} false} -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} $out_dir/${level}_clock_nets.png
+puts "clock pictures: $out_dir/${level}_clock_nets.png"
