@@ -338,7 +338,9 @@ Clock trees
 
 * The IHP fanout limit of 8 applies to the trees as well, and sets their depth.
 * The four ``B_CLK`` pins are hung on the register tree after it is built, about 0.3 ns early. This gives the 6.6 ns read access more time and helps hold at the read address pins.
-* ``A_CLK`` is placed early by as much as the skew target allows, to help hold at the write pins.
+* ``A_CLK`` is placed 0.5 ns before the latest ``clk_fe`` register, to help hold at the write pins.
+* The skew figure counts the macro clock pins too, so each offset spends part of the 0.6 ns. With ``B_CLK`` 0.30 ns before the mean, no ``clk_core`` register may sit more than 0.30 ns above the mean, and the registers are balanced into a window of 0.30 ns below the latest one. With ``A_CLK`` 0.50 ns before the latest ``clk_fe`` register, the ``clk_fe`` registers must spread less than 0.50 ns, and they are balanced into 0.40 ns. The margins of 0.05 and 0.10 ns cover the hanging miss.
+* The trees lose their balance in routing, because nets across the macro column route round it at 2 to 4 times their estimated length, so the partition balances them once more on its extracted routed database before the hold ECO.
 * At the top, the tree is built for the top's own registers alone. The partition pins get a branch of their own from the block pin, and a delay at the root of the register tree makes the top registers' mean arrival equal the latest partition pin plus the partitions' mean register insertion. Earlier partition pins are then delayed to the same mean, so the block figure is the union of two spreads around one mean.
 * The partitions' mean register insertion at each corner is written beside their timing views, because a view gives only the earliest and latest arrival, and the earliest is a macro clock pin.
 * A top clock gate whose registers span more than 400 um of the band is cloned, one copy for each 400 um column, each fed by the same enable and clock, so no gated leaf runs along the band.

@@ -6,3 +6,5 @@ edt_top_route_1,edt_top,clock tree (global route stopped),-0.002,-0.002,0.083 (f
 edt_top_route_2,edt_top,global route (50 rounds; overflow left),-0.007,-0.007,0.152 (fast 0.080),3839,not run,332824,23019 and 5 macros,edt_top_route_2.rst
 edt_sector_route_2,edt_sector,GDS after hold ECO and sign-off run (SIGNOFF PASS),0.792,0,0.103 (fast 0.028),0,0,296968,15776 and 4 macros,edt_sector_route_2.rst
 edt_top_route_3,edt_top,GDS after hold ECO and full sign-off run (SIGNOFF PASS),0.279,0,0.150 (fast 0.035),0,0,332447,23918 and 5 macros,edt_top_route_3.rst
+edt_sector_route_3,edt_sector,GDS after clock balance and hold ECO and sign-off run (SIGNOFF PASS),0.810,0,0.022 (fast 0.023; shift fast 0.009),0,0,299692,15964 and 4 macros,edt_sector_route_3.rst
+edt_top_route_4,edt_top,GDS after ECO and full sign-off run (SIGNOFF FAIL: slack),-0.122,-0.230,0.185 (fast 0.049),0,0,329381,23900 and 5 macros,edt_top_route_4.rst

@@ -11,7 +11,10 @@ top_cell=$3
 out_dir=$4
 odb=${5:-}
 partition_odb=${6:-}
+# KLayout takes a relative report path from the GDS's own folder, so every path it gets is absolute.
 mkdir -p "$out_dir"
+out_dir=$(cd "$out_dir" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 deck_dir=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 deck=$out_dir/antenna_strict.drc
 report=$out_dir/antenna_$level.lyrdb

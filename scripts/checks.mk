@@ -313,12 +313,17 @@ scan-enable-proof-bad:
 # The tree viewer's picture of each clock and the routed clock nets of both levels, at the slow corner on the
 # sign-off parasitics, for the run records.
 PICTURE_OUT ?= $(CHECKS_BUILD)/clock_pictures
-PICTURE_RUN = env QT_QPA_PLATFORM=offscreen PICTURE_OUT=$(PICTURE_OUT) $(CHECKS_OPENROAD) scripts/clock_pictures.tcl
+PICTURE_RUN = env QT_QPA_PLATFORM=offscreen PICTURE_OUT=$(PICTURE_OUT) $(CHECKS_OPENROAD)
 
 .PHONY: clock-pictures
 
 clock-pictures:
-	env PICTURE_LEVEL=sector PICTURE_ODB=$(CHECKS_SECTOR)/final.odb PICTURE_SDC=constraints/edt_sector.func.sdc \
-	  PICTURE_SPEF=$(FLAT_SECTOR_OUT)/parasitics/slow_1p08V_125C.spef PICTURE_CLOCKS="clk_core clk_fe" $(PICTURE_RUN)
-	env PICTURE_LEVEL=top PICTURE_ODB=$(CHECKS_TOP)/final.odb PICTURE_SDC=constraints/edt_top.func.sdc \
-	  PICTURE_SPEF=$(FLAT_TOP_OUT)/parasitics/slow_1p08V_125C.spef PICTURE_CLOCKS="clk_core" $(PICTURE_RUN)
+	for kind in tree nets; do \
+	  gui=$$([ $$kind = tree ] && echo -gui); \
+	  env PICTURE_KIND=$$kind PICTURE_LEVEL=sector PICTURE_ODB=$(CHECKS_SECTOR)/final.odb \
+	    PICTURE_SDC=constraints/edt_sector.func.sdc PICTURE_SPEF=$(FLAT_SECTOR_OUT)/parasitics/slow_1p08V_125C.spef \
+	    PICTURE_CLOCKS="clk_core clk_fe" $(PICTURE_RUN) $$gui scripts/clock_pictures.tcl || exit 1; \
+	  env PICTURE_KIND=$$kind PICTURE_LEVEL=top PICTURE_ODB=$(CHECKS_TOP)/final.odb \
+	    PICTURE_SDC=constraints/edt_top.func.sdc PICTURE_SPEF=$(FLAT_TOP_OUT)/parasitics/slow_1p08V_125C.spef \
+	    PICTURE_CLOCKS="clk_core" $(PICTURE_RUN) $$gui scripts/clock_pictures.tcl || exit 1; \
+	done

@@ -18,11 +18,19 @@ read_sdc $sdc_file
 read_spef $spef_file
 
 # PICTURES
-# The tree viewer draws each sink at its arrival, and the layout shows the clock nets alone.
-foreach clock $clocks {
-  save_clocktree_image -clock $clock -width 1200 -height 700 $out_dir/${level}_${clock}_tree.png
-  puts "clock pictures: $out_dir/${level}_${clock}_tree.png"
+# The tree viewer draws each sink at its arrival and needs the GUI session, and the layout of the clock nets
+# alone needs the batch one.
+if {$::env(PICTURE_KIND) eq "tree"} {
+  foreach clock $clocks {
+    set file $out_dir/${level}_${clock}_tree.png
+    save_clocktree_image -clock $clock -width 1200 -height 700 $file
+    require_file CLOCK-PICTURES $file
+    puts "clock pictures: $file"
+  }
+} else {
+  set file $out_dir/${level}_clock_nets.png
+  save_image -width 800 -display_option {{Nets/Signal} false} -display_option {{Nets/Power} false} \
+    -display_option {{Nets/Ground} false} $file
+  require_file CLOCK-PICTURES $file
+  puts "clock pictures: $file"
 }
-save_image -width 800 -display_option {{Nets/Signal} false} -display_option {{Nets/Power} false} \
-  -display_option {{Nets/Ground} false} $out_dir/${level}_clock_nets.png
-puts "clock pictures: $out_dir/${level}_clock_nets.png"
