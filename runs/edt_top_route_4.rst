@@ -92,7 +92,10 @@ Sign-off and the remaining miss
 The path starts at ``trig_ready``, whose 0.4 ns minimum input delay put a 0.61 ns delay cell (``hold8623``, ``sg13g2_dlygate4sd3_1``) at the port.
 The ECO's mission session repairs setup by sizing and buffering only, so that it never takes a hold cell out, and on the flow's extraction it read +0.131 ns after repair, 0.25 ns more than sign-off; that gap was not explained in this run.
 Flat timing misses the same path by 0.092 ns; its reference for the port budget is the flat mean arrival, 3.285 ns against sign-off's 3.315 ns.
-The fix is an ECO that swaps that delay cell for a smaller one where hold allows, on the routed database, and it was not run.
+On sign-off's parasitics the delay cell has room to shrink: with ``sg13g2_dlygate4sd1_1`` in its place, setup reads +0.302 ns at slow and hold through it +0.453 ns at fast.
+We tried that as a rule in the ECO's mission session, after its hold repair: every delay cell in the fan-in of an endpoint within 0.3 ns of setup takes the smallest delay cell that keeps hold above the margin.
+The session found no such delay cell on its own extraction, so the rule changed nothing, and the run was restored to the committed ECO.
+Why the ECO's extraction reads this path 0.25 ns better than sign-off is not explained, and the fix stays open.
 
 The project's checks on this run, each run as its own target:
 
@@ -112,6 +115,6 @@ The project's checks on this run, each run as its own target:
    * - scan shift, reset simulation, top floorplan, scan-enable proof
      - pass
    * - antenna (stricter deck)
-     - partition fails (one net at 224.9); top ANTENNA_TOP
+     - partition fails (one net at 224.9); the top has no net of its own at 200 or more and shows the same partition net
    * - hand-off
      - all 12 standalone SDC files match sign-off at every endpoint; the top's views agree with flat timing within 0.055 ns at slow, 0.051 ns at typical and 0.050 ns at fast, over the 50 ps tolerance at the first two

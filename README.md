@@ -69,7 +69,7 @@ One `make signoff` from a fresh clone has not been run as a single command.
 | utilization 52% in the partition (floorplan goal 1,300,000 um2) | die 1,300,000 um2 | die 6,696,382 um2 (goal 6,700,000) | sign-off runs |
 | static IR drop, 2.0% partition and 1.0% top share | 0.103% | 0.683% | sign-off runs |
 | DRC and LVS | clean | clean (the kit's extra rules run on the partition only) | sign-off runs |
-| antenna, stricter deck (own check) | **one net at 224.9** | RESULT_TOP_ANTENNA | `make antenna` |
+| antenna, stricter deck (own check) | **one net at 224.9** | none of its own; the same partition net, read in the top GDS | `make antenna` |
 | `signoff run` | SIGNOFF PASS, 29 checks | **SIGNOFF FAIL**, 29 passed, `slack` failed | edt_sector_route_3, edt_top_route_4 |
 | flat timing across the hierarchy, three corners, both modes (own check) | | **fails** in `func` at slow, -0.092 ns on the same `trig_ready` path; `shift` passes; hold passes everywhere | `make flat-timing` |
 | scan shift, four-state reset, floorplan, scan-enable proof (own checks) | pass | pass | `make scan-sim`, `make reset-sim-netlist`, `make check-floorplan-top`, `make scan-enable-proof` |
