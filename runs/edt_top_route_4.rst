@@ -118,3 +118,21 @@ The project's checks on this run, each run as its own target:
      - partition fails (one net at 224.9); the top has no net of its own at 200 or more and shows the same partition net
    * - hand-off
      - all 12 standalone SDC files match sign-off at every endpoint; the top's views agree with flat timing within 0.055 ns at slow, 0.051 ns at typical and 0.050 ns at fast, over the 50 ps tolerance at the first two
+
+Partition edges
+---------------
+
+``make flat-timing`` writes the worst paths that cross a partition edge beside the top's sign-off slack at the same endpoint (``build/checks/flat/edges_*.txt``). The first rows at slow in ``func``::
+
+    func slow setup: flat slack and top sign-off slack at the same endpoint (ns, * above 20 ps apart)
+        flat sign-off     diff  sign-off start               sign-off end                 flat start -> end
+       1.131    0.611  +0.521*  tag_valid (other start)      u_arbiter.tag_ready$_DFF_PN0_/D u_sector3/u_write_time.wr_time[7]$_DFF_PN0_/Q -> u_arbiter.tag_ready$_DFF_PN0_/D
+       1.185    1.273  -0.088*  u_sector3/wr_time[7]         u_arbiter.ready_head$_DFF_PN0_/D u_sector3/u_write_time.wr_time[7]$_DFF_PN0_/Q -> u_arbiter.ready_head$_DFF_PN0_/D
+       1.230    1.299  -0.069*  u_sector0/sum_b_shared[2]    u_lane_b.shared_saved[2]$_DFF_P_/D u_sector0/u_lane_b.sum_shared[2]$_DFF_PN0_/Q -> u_lane_b.shared_saved[2]$_DFF_P_/D
+       1.306    0.762  +0.544*  tag_valid (other start)      u_arbiter.ready_look$_DFF_PN0_/D u_sector1/u_write_time.wr_time[2]$_DFF_PN0_/Q -> u_arbiter.ready_look$_DFF_PN0_/D
+       1.379    1.456  -0.077*  u_sector0/sum_b_shared[5]    u_lane_b.shared_saved[5]$_DFF_P_/D u_sector0/u_lane_b.sum_shared[5]$_DFF_PN0_/Q -> u_lane_b.shared_saved[5]$_DFF_P_/D
+       1.387    1.456  -0.069*  u_sector0/sum_b_shared[2]    u_lane_b.shared_saved[22]$_DFF_P_/D u_sector0/u_lane_b.sum_shared[2]$_DFF_PN0_/Q -> u_lane_b.shared_saved[22]$_DFF_P_/D
+       1.529    1.605  -0.077*  u_sector0/sum_b_shared[5]    u_lane_b.shared_saved[25]$_DFF_P_/D u_sector0/u_lane_b.sum_shared[5]$_DFF_PN0_/Q -> u_lane_b.shared_saved[25]$_DFF_P_/D
+       1.707    1.771  -0.063*  u_sector0/sum_b_shared[1]    u_lane_b.shared_saved[1]$_DFF_P_/D u_sector0/u_lane_b.sum_shared[1]$_DFF_PN0_/Q -> u_lane_b.shared_saved[1]$_DFF_P_/D
+
+Where both start at the same partition pin, flat timing reads 0.06 to 0.09 ns less slack than the views. That is the clock slew at the partition pin, which a view's clock-to-output arc cannot carry. Rows marked "other start" compare different paths to the same endpoint, so their difference is not a view error. The table was made for every mode at slow and fast, and only this excerpt is recorded here.
