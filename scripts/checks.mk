@@ -244,7 +244,7 @@ check-floorplan-top-bad:
 	@mkdir -p $(FLOORPLAN_TOP_BAD)
 	for case in table channel; do \
 	  env FLOORPLAN_BAD_BASE=$(FLOORPLAN_TOP_BASE) FLOORPLAN_BAD_ODB=$(FLOORPLAN_TOP_BAD)/$$case.odb \
-	    $(CHECKS_OPENROAD) tests/cases/floorplan_top_$$case.tcl > $(FLOORPLAN_TOP_BAD)/make_$$case.log 2>&1 || \
+	    $(CHECKS_OPENROAD) tests/cases/edt_top_floorplan_$$case.tcl > $(FLOORPLAN_TOP_BAD)/make_$$case.log 2>&1 || \
 	    { tail -n 20 $(FLOORPLAN_TOP_BAD)/make_$$case.log; exit 1; }; \
 	done
 	$(call expect_failure,FAIL table/orientation: u_weight_ram.u_macro is MX,\
