@@ -8,14 +8,14 @@ set clocks $::env(PICTURE_CLOCKS)
 file mkdir $out_dir
 
 # DESIGN AT THE SLOW CORNER
-foreach file [list $odb_file $sdc_file $spef_file] {
+foreach file [list $odb_file $sdc_file] {
   require_file CLOCK-PICTURES $file
 }
 read_level_libraries CLOCK-PICTURES $level slow
 read_db $odb_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
-read_spef $spef_file
+read_level_parasitics CLOCK-PICTURES $spef_file $out_dir/$level
 
 # PICTURES
 # The tree viewer draws each sink at its arrival and needs the GUI session, and the layout of the clock nets
