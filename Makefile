@@ -37,17 +37,36 @@ early-top: synth-top
 
 # SIGN-OFF
 # Every level is built to GDS in order: the partition, its views from the routed database, then the top.
-# The full runs write to build/signoff/NAME, where the top's levels check finds the partition's verdict.
-# The hand-off views are made even when a check fails, so that integration can start from the best database.
-.PHONY: signoff handoff
+# The full runs write to build/signoff/NAME, where the top's levels check finds the partition's verdict, so the
+# partition's run goes on beside the top's build and ends before the top's run starts. The project's checks and
+# the hand-off views run side by side last, and both run even when a sign-off check fails, so that integration
+# can start from the best database. SIGNOFF_FLAGS=--release applies the release bars to both sign-off runs.
+.PHONY: signoff handoff results
+
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) final-sector
 	$(MAKE) views-sector
-	$(MAKE) final-top
-	signoff run $(SECTOR_CONFIG)
-	signoff run $(TOP_CONFIG)
-	@status=0; $(MAKE) checks || status=1; $(MAKE) handoff || status=1; exit $$status
+	@mkdir -p build/signoff
+	@status=0; \
+	( signoff run $(SECTOR_CONFIG) $(SIGNOFF_FLAGS) > build/signoff/edt_sector.log 2>&1 ) & sector=$$!; \
+	$(MAKE) final-top || status=2; \
+	wait $$sector || status=1; \
+	tail -n 40 build/signoff/edt_sector.log; \
+	if [ $$status -eq 2 ]; then echo "signoff: the top did not build"; exit 1; fi; \
+	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	( $(MAKE) checks > build/checks.log 2>&1 ) & checks=$$!; \
+	$(MAKE) handoff || status=1; \
+	wait $$checks || status=1; \
+	tail -n 60 build/checks.log; \
+	exit $$status
+
+# MEASURED RESULTS
+# doc/results.rst is generated from the sign-off runs and the checks' outputs of one run: make results RUN=name.
+RUN ?= unnamed
+results:
+	scripts/results.py $(RUN) $$(git rev-parse --short HEAD) > doc/results.rst
 
 # HAND-OFF VIEWS
 # One folder a level for chip integration, made from the signed-off databases and the sign-off runs' netlists

@@ -87,3 +87,242 @@ proc place_and_route_change {masters report_stem antenna_cell} {
     incr rounds
   }
 }
+
+# MACRO PIN ANTENNAS
+# OpenROAD's antenna check leaves out a macro pin's own wire inside the macro (its LEF's ANTENNAPARTIALMETALAREA),
+# which the layout's antenna deck counts. Each macro input's ratio is read as the check's cumulative ratio on the
+# unprotected layers plus that pin's own area over its gate area.
+proc macro_pin_ratios {lef_file} {
+  set channel [open $lef_file]
+  set ratios [dict create]
+  set pin ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      set input 0
+      set metal ""
+      set gate ""
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^\s*DIRECTION INPUT} $line]} {
+      set input 1
+    } elseif {[regexp {^\s*ANTENNAPARTIALMETALAREA ([0-9.]+) LAYER} $line -> metal]} {
+    } elseif {[regexp {^\s*ANTENNAGATEAREA ([0-9.]+)} $line -> gate]} {
+    } elseif {[string trim $line] eq "END $pin"} {
+      if {$input && $metal ne "" && $gate ne "" && $gate > 0} {
+        dict set ratios $pin [expr {$metal / $gate}]
+      }
+      set pin ""
+    }
+  }
+  close $channel
+  if {![dict size $ratios]} {
+    error "macro antennas: no input pin with antenna values in $lef_file"
+  }
+  return $ratios
+}
+
+# Worst cumulative ratio of the net at the given macro pin on the layers that no diffusion protects yet (those
+# whose required cumulative ratio is the plain limit), from the verbose check. A net without a wire reads 0.
+proc net_pin_ratio {net pin_label} {
+  utl::redirectStringBegin
+  check_antennas -net [$net getName] -verbose
+  set text [utl::redirectStringEnd]
+  set worst 0.0
+  set seen 0
+  set in_pin 0
+  set layer ""
+  set last_cumulative ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> label]} {
+      set in_pin [expr {$label eq $pin_label}]
+      set seen [expr {$seen || $in_pin}]
+      continue
+    }
+    if {!$in_pin} continue
+    if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} continue
+    if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
+      set last_cumulative $value
+      continue
+    }
+    if {[regexp {Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> required] && $last_cumulative ne ""} {
+      if {$required > 0 && $required < 1000} {
+        set worst [expr {max($worst, $last_cumulative)}]
+      }
+      set last_cumulative ""
+    }
+  }
+  if {!$seen && [$net getWire] ne "NULL"} {
+    error "macro antennas: the antenna check gave no ratio for $pin_label on the routed net [$net getName]"
+  }
+  return $worst
+}
+
+# Ratio of every macro input pin that has antenna values: {instance/pin net ratio iterm}.
+proc macro_pin_antennas {lef_files} {
+  set own [dict create]
+  foreach lef_file $lef_files {
+    set own [dict merge $own [macro_pin_ratios $lef_file]]
+  }
+  set found [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![dict exists $own $pin] || $net eq "NULL"} continue
+      set label "[$inst getName]/$pin"
+      lappend found [list $label $net [expr {[net_pin_ratio $net $label] + [dict get $own $pin]}] $iterm]
+    }
+  }
+  return $found
+}
+
+# A macro input whose ratio is over the limit gets a diode beside its pin, left for place_and_route_change to
+# legalise and route. Returns the number of diodes.
+proc add_macro_pin_diodes {lef_files antenna_cell limit} {
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $antenna_cell]
+  set added 0
+  foreach entry [macro_pin_antennas $lef_files] {
+    lassign $entry label net ratio iterm
+    if {$ratio <= $limit} continue
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master "macro_pin_diode_$added"]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    puts [format "macro antenna: %s on %s at ratio %.1f gets %s" $label [$net getName] $ratio [$diode getName]]
+    incr added
+  }
+  puts "macro pin diodes: $added"
+  return $added
+}
+
+# Every macro input left over the limit after routing, as a warning line each; the layout's antenna deck judges.
+proc report_macro_pin_antennas {lef_files limit} {
+  set over 0
+  foreach entry [macro_pin_antennas $lef_files] {
+    lassign $entry label net ratio
+    if {$ratio > $limit} {
+      puts [format "macro antenna: %s on %s still at ratio %.1f, over %.1f" $label [$net getName] $ratio $limit]
+      incr over
+    }
+  }
+  puts "macro pins over the antenna limit: $over"
+}
+
+# SETUP BUDGET ACROSS MODES
+# A hold cell added in one mode lengthens the other mode's setup paths through the same pin, which that session
+# cannot time: the shift session's hold repair put a 0.61 ns delay cell on trig_ready, which cost the mission
+# mode 0.23 ns of setup. The mission session therefore writes the setup slack of every input pin and output
+# port below the limit, in ns, and the shift session's hold cells spend no more of it than the margin leaves.
+proc write_setup_budget {file limit} {
+  set channel [open $file w]
+  set written 0
+  foreach object [concat [get_pins -hierarchical * -filter "direction == input"] [all_outputs]] {
+    set slack [get_property $object slack_max]
+    if {[string is double -strict $slack] && $slack < $limit} {
+      puts $channel "[get_full_name $object] $slack"
+      incr written
+    }
+  }
+  close $channel
+  puts "setup budget: $written pins below $limit ns in $file"
+}
+
+proc read_setup_budget {file} {
+  set budget [dict create]
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "setup budget: unreadable line in $file: $line"
+    }
+    dict set budget {*}$line
+  }
+  close $channel
+  return $budget
+}
+
+# Worst delay of an inserted cell's A to X arc over the loaded corners, in ns.
+proc inserted_delay {name} {
+  set delay 0.0
+  foreach edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/X]] {
+    foreach property {delay_max_rise delay_max_fall} {
+      set delay [expr {max($delay, [get_property $edge $property])}]
+    }
+  }
+  return $delay
+}
+
+# Takes out a cell that insert_buffer added, and gives its loads back to its input net.
+proc remove_inserted_cell {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm X] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+# HOLD CELLS WITHIN THE SETUP BUDGET
+# Every endpoint still below the hold margin gets one delay cell of its own at its pin, so that no other
+# endpoint's paths are lengthened. The cells are tried from the shortest delay up, and a cell is kept only while
+# this session's setup slack at the pin and the other mode's budget less its delay both stay at the setup margin
+# or above. A pin that the budget leaves short is listed, and sign-off judges it.
+proc insert_budgeted_hold_cells {hold_margin setup_margin cells budget prefix} {
+  set hold_pins [list]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend hold_pins [get_full_name [get_property $path endpoint]]
+  }
+  set extra 0
+  set short 0
+  foreach pin_name [lsort -unique $hold_pins] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      puts "hold cell: $pin_name is a port, left to sign-off"
+      incr short
+      continue
+    }
+    set allowed [expr {[dict exists $budget $pin_name] ? [dict get $budget $pin_name] - $setup_margin : 1e9}]
+    set name ${prefix}_$extra
+    set kept ""
+    foreach cell $cells {
+      if {$kept eq ""} {
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${prefix}_net_$extra
+        # insert_buffer may add a suffix to the name that it is given, so the cell is found as the pin's driver.
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set name [get_full_name [get_cells -of_objects $driver]]
+      } else {
+        replace_cell [get_cells $name] $cell
+      }
+      if {[inserted_delay $name] > $allowed || [get_property $pin slack_max] < $setup_margin} {
+        if {$kept eq ""} {
+          remove_inserted_cell $name
+        } else {
+          replace_cell [get_cells $name] $kept
+        }
+        break
+      }
+      set kept $cell
+      if {[get_property $pin slack_min] >= $hold_margin} break
+    }
+    if {$kept eq ""} {
+      puts [format "hold cell: none fits the setup budget of %s (%.3f ns), left to sign-off" $pin_name $allowed]
+      incr short
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    puts [format "hold cell: %s %s at %s, hold slack %.3f ns, delay %.3f ns of %.3f allowed" $name $kept $pin_name \
+      $hold [inserted_delay $name] $allowed]
+    if {$hold < $hold_margin} {
+      incr short
+    }
+    incr extra
+  }
+  puts "delay cells inserted by pin: $extra, pins left below the hold margin: $short"
+}

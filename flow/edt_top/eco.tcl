@@ -4,7 +4,9 @@ source $::env(FLOW_DIR)/../common/eco.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set eco_hold_margin 0.03             ;# ns
-set hold_cell sg13g2_dlygate4sd3_1
+set eco_setup_margin 0.03            ;# ns
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set budget_file $top_build/eco_func_budget.txt
 
 # The mission session starts from the routed database, the shift session from the mission ECO's database, and
 # both read the flow's own extraction. The earlier repairs loaded only the slow and fast corners, and the
@@ -34,14 +36,20 @@ global_route -start_incremental
 # loaded, so slew and load are repaired once more on the extracted wires first. Setup is repaired by sizing and
 # buffering only, so that no hold cell is taken out: extraction put the trig_ready path, which carries a hold
 # cell for its 0.4 ns minimum input delay, 0.138 ns short at slow.
+# In shift, hold is repaired only by a delay cell at each endpoint's own pin, within the mission mode's setup
+# budget, because repair_timing -hold puts its cells where they serve most endpoints, on paths that mission mode
+# times with less slack than shift does.
 if {$eco_mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer"
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set budget [dict create]
+} else {
+  set budget [read_setup_budget $budget_file]
 }
-repair_timing -hold -hold_margin $eco_hold_margin
 
 # In shift the repair added nothing to the eight scale copy pins at -0.005 ns, though it reported them repaired.
-insert_hold_cells $eco_hold_margin $hold_cell eco_hold_$eco_mode
+insert_budgeted_hold_cells $eco_hold_margin $eco_setup_margin $hold_cells $budget eco_hold_$eco_mode
 
 # LOAD LIMITS ON THE EXTRACTED WIRES
 # repair_design estimates the nets that it builds without wires (EST-0027), and sign-off found three drivers over
@@ -85,7 +93,16 @@ foreach line [split $capacitance_report "\n"] {
 }
 puts "drivers upsized for their load: $upsized, macro outputs buffered: $buffered"
 
+# MACRO PIN ANTENNAS
+# The router's antenna check leaves out the weight table's own wire inside each input pin, which the layout's
+# antenna deck counts, so a pin over the limit with that wire added gets a diode beside it (as in the partition).
+set macro_lefs [list $sram/lef/$weight_ram.lef]
+set macro_antenna_limit 180.0
+if {$eco_mode eq "func"} {
+  add_macro_pin_diodes $macro_lefs sg13g2_antennanp $macro_antenna_limit
+}
 place_and_route_change $masters $reports/eco_$eco_mode sg13g2_antennanp
+report_macro_pin_antennas $macro_lefs $macro_antenna_limit
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -100,4 +117,7 @@ extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_corner_spefs $top_build/eco
 read_corner_spefs $top_build/eco
 report_slack "$eco_mode after ECO" {slow typ fast}
+if {$eco_mode eq "func"} {
+  write_setup_budget $budget_file 5.0
+}
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_after.rpt

@@ -19,8 +19,9 @@ if {$stage ne "stitch"} {
   # RING RESET ACROSS THE BAND
   # In shift the tester releases rst_cfg_n up to 16 ns after a rising edge, and test_mode takes it straight to
   # the clear pin of each partition's falling-edge ring flop, 4 ns later. The partition's own wire to that flop
-  # takes about 1.9 ns, and the partition views carry only the path to the reset synchronizer, so this session
-  # gives the top's wire to each partition pin a budget of its own and repairs it.
+  # has a budget of 1.2 ns (0.83 ns in edt_sector_route_3), and the partition views carry only the path to the
+  # reset synchronizer, so this session gives the top's wire to each partition pin a budget of its own and
+  # repairs it.
   # The bound counts from the clock edge, so it adds the tester's 16 ns and the mean clk_cfg arrival that the
   # shift constraints put on the port.
   set reset_budget 1.0             ;# ns, slow corner, before routing

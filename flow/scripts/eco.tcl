@@ -42,7 +42,18 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 
 insert_hold_cells $eco_hold_margin $hold_cell eco_hold_$eco_mode
+
+# MACRO PIN ANTENNAS
+# The router's antenna check leaves out each sample macro pin's own wire inside the macro, which the layout's
+# antenna deck counts: u_ram0's A_ADDR[4] read 148.8 in the flow and 224.9 on the stricter deck. Pins over the
+# limit with that wire added get a diode beside them in the mission session, routed with the hold cells.
+set macro_lefs [list $sram_dir/lef/$sample_ram_master.lef]
+set macro_antenna_limit 180.0        ;# the stricter deck read 1% over this sum
+if {$eco_mode eq "func"} {
+  add_macro_pin_diodes $macro_lefs $antenna_cell $macro_antenna_limit
+}
 place_and_route_change $masters $report_dir/eco_$eco_mode $antenna_cell
+report_macro_pin_antennas $macro_lefs $macro_antenna_limit
 
 # FILL
 filler_placement $fill_cells
