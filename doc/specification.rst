@@ -550,6 +550,18 @@ A partition has 172 write pins (address, data and enables of four macros), which
 The 44 read address and enable pins need about 0.85 ns at slow and get at most one cell each with the early ``B_CLK`` (about 700 um2).
 The rest of the 10% covers the tagger inputs (0.4 ns minimum delay), the ring hops and the lockup points in shift.
 
+Hold cells added in one mode lengthen the other mode's setup paths, which that mode's session cannot time.
+In edt_top_route_4 the top ECO's shift session put a 0.61 ns delay cell on ``trig_ready`` to fix 31 ps of shift hold at ``trig_valid``, and mission setup lost 0.23 ns on three other endpoints behind the same port.
+The top ECO therefore repairs shift hold only with one delay cell at each failing endpoint's own pin, the shortest of ``sg13g2_dlygate4sd1_1``, ``sd2`` and ``sd3`` that meets the margin, and only within the mission setup slack that the mission session writes for every pin below 5 ns, less a 30 ps margin.
+A pin that no cell fits is listed in the ECO log and left to sign-off.
+
+Antennas at macro pins
+----------------------
+
+OpenROAD's antenna check counts only the wires of the layout it routes, while the kit's deck also counts each SRAM input's own Metal2 inside the macro, which the macro's LEF gives as ``ANTENNAPARTIALMETALAREA``: up to 81.5 times the gate area on the sample SRAM's address pins.
+In edt_sector_route_3 u_ram0's ``A_ADDR[4]`` read 148.8 in the flow and 224.9 on the stricter deck.
+The mission ECO at both levels adds that own ratio to the routed one for every macro input, and puts a diode beside each pin over 180, which it then routes with the hold cells.
+
 Scan
 ----
 
