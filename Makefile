@@ -63,10 +63,13 @@ signoff:
 	exit $$status
 
 # MEASURED RESULTS
-# doc/results.rst is generated from the sign-off runs and the checks' outputs of one run: make results RUN=name.
+# doc/results.rst is generated from the sign-off runs and the checks' outputs of one run: make results RUN=name,
+# with RESULTS_SIGNOFF naming another folder of sign-off runs, such as a release run's --out.
 RUN ?= unnamed
+RESULTS_SIGNOFF ?= build/signoff
 results:
-	scripts/results.py $(RUN) $$(git rev-parse --short HEAD) > doc/results.rst
+	scripts/results.py $(RUN) $$(git rev-parse --short HEAD) build $(RESULTS_SIGNOFF) > doc/results.rst.new
+	mv doc/results.rst.new doc/results.rst
 
 # HAND-OFF VIEWS
 # One folder a level for chip integration, made from the signed-off databases and the sign-off runs' netlists

@@ -294,7 +294,7 @@ The constraints assume the following.
 A fresh OpenSTA session that reads only the hand-off files must time every endpoint as sign-off did, within 1 ps, or the hand-off fails.
 The two sessions run the same timer on the same netlist, SPEF and Liberty and agree to the femtosecond in these runs, so the tolerance of 1 ps allows only for rounding, and any larger difference is a constraint that was lost or changed.
 
-.. list-table:: Worst slack in ns of sign-off and of the standalone constraints, alike at every endpoint (runs edt_sector_route_2 and edt_top_route_3)
+.. list-table:: Worst slack in ns of sign-off and of the standalone constraints, alike at every endpoint (runs edt_sector_route_4 and edt_top_route_5, release 1.0)
    :header-rows: 1
 
    * - level and mode
@@ -305,33 +305,33 @@ The two sessions run the same timer on the same netlist, SPEF and Liberty and ag
      - hold typical
      - hold fast
    * - ``edt_sector`` ``func``
-     - 0.792
-     - 2.778
-     - 3.061
-     - 0.103
-     - 0.063
-     - 0.028
+     - 0.810
+     - 2.767
+     - 3.035
+     - 0.022
+     - 0.021
+     - 0.023
    * - ``edt_sector`` ``shift``
-     - 2.010
-     - 2.709
-     - 3.096
-     - 0.103
-     - 0.063
-     - 0.028
+     - 2.550
+     - 2.983
+     - 3.222
+     - 0.022
+     - 0.015
+     - 0.008
    * - ``edt_top`` ``func``
-     - 0.279
-     - 1.225
-     - 1.747
-     - 0.150
-     - 0.078
-     - 0.035
+     - 0.046
+     - 1.071
+     - 1.630
+     - 0.241
+     - 0.135
+     - 0.073
    * - ``edt_top`` ``shift``
-     - 0.628
-     - 1.830
-     - 2.549
-     - 0.150
-     - 0.078
-     - 0.035
+     - 1.117
+     - 2.201
+     - 2.739
+     - 0.241
+     - 0.135
+     - 0.073
 
 The timing views hold mode ``func`` only (``scan_en`` and ``test_mode`` low), and their arcs count from the edge at the clock pin, with the block's own tree inside them.
 The top's views are written with every port undriven, because ``write_timing_model`` would otherwise fold the driver's delay into every arc and the chip would add its own driver again.
@@ -342,44 +342,46 @@ The top's views are compared with flat timing of the same port paths, with both 
 The hierarchical column times the top's netlist with the partition views, as the top's sign-off does.
 The table gives, for each class of port, the slack of the view less that of flat timing where they differ most, positive where the view is optimistic.
 
-.. list-table:: Top view against flat timing in ns (run edt_top_route_3)
+.. list-table:: Top view against flat timing in ns, worst port of each class (run edt_top_route_5, release 1.0)
    :header-rows: 1
 
    * - ports
      - slow
      - typical
      - fast
-     - hierarchical less flat, slow
+     - view less hierarchical, slow
    * - top outputs (``tag_ready``, ``trig_valid``, ``trig_record``)
-     - -0.029
      - -0.011
+     - -0.005
      - -0.008
-     - 0.000
+     - -0.011
    * - top inputs (``tag_valid``, ``tag_desc``, ``trig_ready``)
-     - +0.213
-     - +0.131
-     - +0.089
-     - 0.000
+     - +0.028
+     - +0.037
+     - +0.030
+     - +0.028
    * - ring ports
-     - +0.890
-     - +0.572
-     - +0.383
-     - +0.876
+     - -0.057
+     - +0.028
+     - +0.026
+     - +0.023
    * - sample inputs
-     - +0.675
-     - +0.458
-     - +0.342
-     - +0.684
+     - +0.056
+     - +0.013
+     - +0.005
+     - +0.019
    * - scan ports
-     - +1.535
-     - +0.990
-     - +0.658
-     - +1.527
+     - -0.102
+     - -0.043
+     - +0.027
+     - -0.035
 
-At the top's own inputs the view is optimistic by the OCV derate that ``write_timing_model`` leaves out.
-On paths through the partitions the partition views add the larger part, because they take an ideal edge at their clock pins and the driver of their data pins into their arcs.
+In run edt_top_route_3 the view was optimistic by up to 1.5 ns on paths through the partitions, nearly all of it from the hierarchical timing, because the partition views then had no wire load.
+With that fixed, the view follows the hierarchical timing of the top's sign-off within 37 ps at every corner.
+What remains against flat timing comes from the partition views, whose clock-to-output arcs at slow are 60 to 81 ps early on the partition's outputs against flat timing (cause not isolated); typical and fast agree within 50 ps.
+
 The reset ports are left out, because their bound ignores clock latency, which a view folds into its recovery arcs.
-Until the views agree with flat timing within the 50 ps of hold uncertainty, the chip must time the block flat from the netlists and SPEF files, and use the views only for planning.
+Until the views agree with flat timing within the 50 ps of hold uncertainty at slow as well, the chip should time paths to and from the block flat from the netlists and SPEF files at the slow corner, or allow 0.11 ns on them.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.
 Fast-corner figures that involve a macro therefore mix two temperatures.

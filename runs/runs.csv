@@ -8,3 +8,5 @@ edt_sector_route_2,edt_sector,GDS after hold ECO and sign-off run (SIGNOFF PASS)
 edt_top_route_3,edt_top,GDS after hold ECO and full sign-off run (SIGNOFF PASS),0.279,0,0.150 (fast 0.035),0,0,332447,23918 and 5 macros,edt_top_route_3.rst
 edt_sector_route_3,edt_sector,GDS after clock balance and hold ECO and sign-off run (SIGNOFF PASS),0.810,0,0.022 (fast 0.023; shift fast 0.009),0,0,299692,15964 and 4 macros,edt_sector_route_3.rst
 edt_top_route_4,edt_top,GDS after ECO and full sign-off run (SIGNOFF FAIL: slack),-0.122,-0.230,0.185 (fast 0.049),0,0,329381,23900 and 5 macros,edt_top_route_4.rst
+edt_sector_route_4,edt_sector,GDS after clock balance and hold ECO with macro-pin diodes; release 1.0 sign-off (SIGNOFF PASS),0.810,0,0.022 (fast 0.023; shift fast 0.008),0,0,299675,15963 and 4 macros,release_1_0.rst
+edt_top_route_5,edt_top,GDS after ECO with budgeted shift hold cells; release 1.0 sign-off (SIGNOFF PASS),0.046,0,0.241 (fast 0.073),0,0,329551,23909 and 5 macros,release_1_0.rst

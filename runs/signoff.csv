@@ -16,16 +16,16 @@ edt_sector,timed_endpoints,12154
 edt_sector,wire_length_um,995116
 edt_top,bench_electron_cycles,8
 edt_top,bench_latency_cycles,32
-edt_top,cell_area_um2,329381
+edt_top,cell_area_um2,329551
 edt_top,core_area_um2,6.63262e+06
 edt_top,die_area_um2,6.69638e+06
 edt_top,excepted_endpoints,200
 edt_top,exceptions,10
-edt_top,hold_slack_ns,0.048526
+edt_top,hold_slack_ns,0.073151
 edt_top,max_delays_ns,8.333
 edt_top,period_ns,8.333
-edt_top,power_mw,72.2959
-edt_top,setup_slack_ns,-0.122043
+edt_top,power_mw,72.2268
+edt_top,setup_slack_ns,0.045995
 edt_top,synth_cells,18896
 edt_top,timed_endpoints,10109
-edt_top,wire_length_um,1.47644e+06
+edt_top,wire_length_um,1.4829e+06
