@@ -230,7 +230,8 @@ Project checks
     FLOORPLAN-TOP CHECK place PASS, final PASS
     SCAN-ENABLE-PROOF PASS: SCE is 1 in shift on all 14 flops whose D the false paths name
 
-The summary lines above are condensed from the log; ``checks-bad`` was not run in this release run.
+The summary lines above are condensed from the log.
+``make checks-bad``, run afterwards in the same clone, passed 9 of 9: each check failed on its own bad input, with the expected reason.
 ``make signoff`` itself ended with status 1, from the top's first sign-off run and the hand-off's view check.
 
 Weaknesses seen in this run
@@ -240,3 +241,4 @@ Weaknesses seen in this run
 * The partition's hold at fast in ``shift`` is +8 ps and in ``func`` +22 ps at every corner.
 * The top's IR drop is 0.94% against its 1.0% share.
 * The partition views are 60 to 81 ps early at slow on the partition's outputs.
+* The partition's stage digests keep its ``PROJECT_DIR``, the checkout's path without a trailing slash, which the stage runner strips only with the slash, so the same build copied under another checkout path runs the partition's stages again. The stage runner's comment says the path is taken out.
