@@ -49,12 +49,12 @@ signoff:
 	$(MAKE) final-sector
 	$(MAKE) views-sector
 	@mkdir -p build/signoff
-	@status=0; \
+	@status=0; top_built=1; \
 	( signoff run $(SECTOR_CONFIG) $(SIGNOFF_FLAGS) > build/signoff/edt_sector.log 2>&1 ) & sector=$$!; \
-	$(MAKE) final-top || status=2; \
+	$(MAKE) final-top || top_built=0; \
 	wait $$sector || status=1; \
 	tail -n 40 build/signoff/edt_sector.log; \
-	if [ $$status -eq 2 ]; then echo "signoff: the top did not build"; exit 1; fi; \
+	if [ $$top_built -eq 0 ]; then echo "signoff: the top did not build"; exit 1; fi; \
 	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	( $(MAKE) checks > build/checks.log 2>&1 ) & checks=$$!; \
 	$(MAKE) handoff || status=1; \
