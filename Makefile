@@ -64,11 +64,13 @@ signoff:
 
 # MEASURED RESULTS
 # doc/results.rst is generated from the sign-off runs and the checks' outputs of one run: make results RUN=name,
-# with RESULTS_SIGNOFF naming another folder of sign-off runs, such as a release run's --out.
+# with RESULTS_SIGNOFF naming another folder of sign-off runs, such as a release run's --out, and RESULTS_COMMIT
+# the commit that the run built, which is the checkout's own unless named.
 RUN ?= unnamed
 RESULTS_SIGNOFF ?= build/signoff
+RESULTS_COMMIT ?= $(shell git rev-parse --short HEAD)
 results:
-	scripts/results.py $(RUN) $$(git rev-parse --short HEAD) build $(RESULTS_SIGNOFF) > doc/results.rst.new
+	scripts/results.py "$(RUN)" $(RESULTS_COMMIT) build $(RESULTS_SIGNOFF) > doc/results.rst.new
 	mv doc/results.rst.new doc/results.rst
 
 # HAND-OFF VIEWS
