@@ -55,7 +55,7 @@ Build results go to `build/`, and every stage is redone only when the content of
 
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0` (annotated), the commit that adds this table and the release record.
+Release 1.0 is the commit tagged `v1.0` (annotated); it holds this table, the release record and the make targets as the run used them, with two later mends to `make signoff` and `make results` that change no build stage.
 Its figures come from one `make signoff` in a fresh clone of commit 9deba17 with an empty `build/` (runs edt_sector_route_4 and edt_top_route_5, record `runs/release_1_0.rst`), on the RTL of commit c1466bd, which is frozen.
 No later commit changes a file that a build stage reads.
 Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results with the worst hold paths.
