@@ -10,6 +10,19 @@ proc clock_arrival {pin_name clock} {
   return [sta::time_sta_ui [dict get $edges $key]]
 }
 
+# RESET RELEASE IN SHIFT
+# In shift the tester releases rst_cfg_n up to 16 ns after a rising edge, and test_mode takes it straight to
+# the clear pin of each falling-edge ring flop, which recovers 4 ns later. Each level's wire gets a budget of
+# its own out of those 4 ns, counted from the clock edge like the port's input delay, so the bound adds the
+# tester's 16 ns and the mean clk_cfg register arrival that the shift constraints put on the port. Setup is then
+# repaired against the bound.
+proc bound_reset_release {budget to_pins} {
+  set reference_pin [lindex [at_mean_arrival clk_cfg] end]
+  set release [expr {16.0 + [clock_arrival [get_full_name $reference_pin] clk_cfg]}]
+  set_max_delay [expr {$release + $budget}] -ignore_clock_latency -from [get_ports rst_cfg_n] -to $to_pins
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+}
+
 # Register latencies of one clock at one corner, ns: minimum, mean and maximum.
 proc register_latencies {clock corner} {
   set values {}
@@ -53,6 +66,26 @@ proc tree_nets {port} {
   return $found
 }
 
+# SPLICE A CLOCK CELL
+# A new cell beside a clock pin, fed from in_net, drives a new net that the pin moves to. The new net takes the
+# clock signal type unless the caller leaves it out. Returns the cell and its output net.
+proc splice_clock_cell {iterm in_net master_name name out_net_name {clock_type 1}} {
+  set block [ord::get_db_block]
+  lassign [$iterm getAvgXY] found x y
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  set out_net [odb::dbNet_create $block $out_net_name]
+  if {$clock_type} {
+    $out_net setSigType CLOCK
+  }
+  $iterm disconnect
+  [$cell findITerm A] connect $in_net
+  [$cell findITerm X] connect $out_net
+  $iterm connect $out_net
+  return [list $cell $out_net]
+}
+
 # HANG A MACRO CLOCK PIN
 # The pin gets its own buffer beside it, fed from the tree net that lands its arrival nearest the target.
 # Candidates are tried nearest the prediction first, and the best one measured is kept. Returns the miss in ns.
@@ -63,7 +96,6 @@ proc hang_clock_pin {iterm clock port target buffer_master name_prefix} {
   }
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster $buffer_master]
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   lassign [$iterm getAvgXY] found pin_x pin_y
 
@@ -86,13 +118,7 @@ proc hang_clock_pin {iterm clock port target buffer_master name_prefix} {
     set net [lindex $candidate 1]
     set name "${name_prefix}_$hang_count"
     incr hang_count
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set out_net [odb::dbNet_create $block "${name}_out"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $out_net
-    $iterm connect $out_net
+    lassign [splice_clock_cell $iterm $net $buffer_master $name "${name}_out" 0] buffer out_net
     estimate_parasitics -placement
     set arrival [clock_arrival $pin_name $clock]
     set miss [expr {abs($arrival - $target)}]
@@ -137,22 +163,10 @@ proc named_cell_area {pattern} {
 # Buffers are put in front of the pin, one at a time beside it, until its arrival at the slow corner reaches
 # the target. Returns the arrival less the target, in ns.
 proc delay_clock_pin {iterm clock target buffer_master name_prefix {limit 16}} {
-  set block [ord::get_db_block]
   set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  lassign [$iterm getAvgXY] found pin_x pin_y
   set arrival [clock_arrival $pin_name $clock]
   for {set count 0} {$count < $limit && $arrival < $target - 0.02} {incr count} {
-    set name "${name_prefix}_$count"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] $name]
-    set in_net [$iterm getNet]
-    set out_net [odb::dbNet_create $block "${name}_out"]
-    $out_net setSigType CLOCK
-    $iterm disconnect
-    [$buffer findITerm A] connect $in_net
-    [$buffer findITerm X] connect $out_net
-    $iterm connect $out_net
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    splice_clock_cell $iterm [$iterm getNet] $buffer_master "${name_prefix}_$count" "${name_prefix}_${count}_out"
     estimate_parasitics -placement
     set arrival [clock_arrival $pin_name $clock]
   }
@@ -283,16 +297,7 @@ proc balance_clock_tree {clock windows delay_cells prefix arrivals_name {step 0.
       incr balance_count
       if {[$block findInst $name] ne "NULL"} continue
       set net [$iterm getNet]
-      lassign [$iterm getAvgXY] found x y
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_cells 0]] $name]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      set out_net [odb::dbNet_create $block "${name}_net"]
-      $out_net setSigType CLOCK
-      $iterm disconnect
-      [$cell findITerm A] connect $net
-      [$cell findITerm X] connect $out_net
-      $iterm connect $out_net
+      lassign [splice_clock_cell $iterm $net [lindex $delay_cells 0] $name "${name}_net"] cell out_net
       set input [expr {[llength $chain] ? [lindex $chain 0] : $name}]/A
       set kept ""
       foreach master_name $delay_cells {

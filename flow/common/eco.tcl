@@ -17,15 +17,20 @@ proc record_masters {} {
 }
 
 # HOLD PINS LEFT BY THE REPAIR
+# Every endpoint below the hold margin, each once.
+proc hold_endpoints {margin} {
+  set pins [list]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $pins]
+}
+
 # repair_timing -hold can report an endpoint repaired and leave it below the margin, so every endpoint still
 # below it gets a delay cell of its own.
 proc insert_hold_cells {margin hold_cell prefix} {
-  set hold_pins [list]
-  foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max $margin] {
-    lappend hold_pins [get_full_name [get_property $path endpoint]]
-  }
   set extra 0
-  foreach pin [lsort -unique $hold_pins] {
+  foreach pin [hold_endpoints $margin] {
     insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $pin] -buffer_name ${prefix}_$extra \
       -net_name ${prefix}_net_$extra
     incr extra
@@ -91,7 +96,10 @@ proc place_and_route_change {masters report_stem antenna_cell} {
 # MACRO PIN ANTENNAS
 # OpenROAD's antenna check leaves out a macro pin's own wire inside the macro (its LEF's ANTENNAPARTIALMETALAREA),
 # which the layout's antenna deck counts. Each macro input's ratio is read as the check's cumulative ratio on the
-# unprotected layers plus that pin's own area over its gate area.
+# unprotected layers plus that pin's own area over its gate area. Both levels give a diode to each pin over
+# the limit: on u_ram0's A_ADDR[4] the flow read 148.8 and the stricter deck 224.9, about 1% over this sum.
+set ::macro_antenna_limit 180.0
+
 proc macro_pin_ratios {lef_file} {
   set channel [open $lef_file]
   set ratios [dict create]
@@ -130,7 +138,6 @@ proc net_pin_ratio {net pin_label} {
   set worst 0.0
   set seen 0
   set in_pin 0
-  set layer ""
   set last_cumulative ""
   foreach line [split $text \n] {
     if {[regexp {^\s*Pin:\s+(\S+)} $line -> label]} {
@@ -139,7 +146,6 @@ proc net_pin_ratio {net pin_label} {
       continue
     }
     if {!$in_pin} continue
-    if {[regexp {^\s*Layer:\s+(\S+)} $line -> layer]} continue
     if {[regexp {Cumulative area ratio:\s+([0-9.]+)} $line -> value]} {
       set last_cumulative $value
       continue
@@ -179,7 +185,8 @@ proc macro_pin_antennas {lef_files} {
 
 # A macro input whose ratio is over the limit gets a diode beside its pin, left for place_and_route_change to
 # legalise and route. Returns the number of diodes.
-proc add_macro_pin_diodes {lef_files antenna_cell limit} {
+proc add_macro_pin_diodes {lef_files antenna_cell} {
+  set limit $::macro_antenna_limit
   set block [ord::get_db_block]
   set diode_master [[ord::get_db] findMaster $antenna_cell]
   set added 0
@@ -199,7 +206,8 @@ proc add_macro_pin_diodes {lef_files antenna_cell limit} {
 }
 
 # Every macro input left over the limit after routing, as a warning line each; the layout's antenna deck judges.
-proc report_macro_pin_antennas {lef_files limit} {
+proc report_macro_pin_antennas {lef_files} {
+  set limit $::macro_antenna_limit
   set over 0
   foreach entry [macro_pin_antennas $lef_files] {
     lassign $entry label net ratio
@@ -213,9 +221,10 @@ proc report_macro_pin_antennas {lef_files limit} {
 
 # SETUP BUDGET ACROSS MODES
 # A hold cell added in one mode lengthens the other mode's setup paths through the same pin, which that session
-# cannot time: the shift session's hold repair put a 0.61 ns delay cell on trig_ready, which cost the mission
-# mode 0.23 ns of setup. The mission session therefore writes the setup slack of every input pin and output
-# port below the limit, in ns, and the shift session's hold cells spend no more of it than the margin leaves.
+# cannot time: in edt_top_route_5 an earlier shift-mode repair had put a 0.59 ns delay cell on trig_ready, the
+# mission mode's worst path. Each mission session therefore writes the setup slack of every input pin and
+# output port below the limit, in ns, and the shift session after it spends no more of it on hold cells than
+# the margin leaves.
 proc write_setup_budget {file limit} {
   set channel [open $file w]
   set written 0
@@ -269,60 +278,92 @@ proc remove_inserted_cell {name} {
   odb::dbNet_destroy $output_net
 }
 
-# HOLD CELLS WITHIN THE SETUP BUDGET
-# Every endpoint still below the hold margin gets one delay cell of its own at its pin, so that no other
-# endpoint's paths are lengthened. The cells are tried from the shortest delay up, and a cell is kept only while
-# this session's setup slack at the pin and the other mode's budget less its delay both stay at the setup margin
-# or above. A pin that the budget leaves short is listed, and sign-off judges it.
-proc insert_budgeted_hold_cells {hold_margin setup_margin cells budget prefix} {
-  set hold_pins [list]
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    lappend hold_pins [get_full_name [get_property $path endpoint]]
+# Puts a delay cell in front of an endpoint, a pin or an output port, and returns the cell's name. An output
+# port takes the cell on its whole net, which is allowed only where the port is that net's one load.
+proc insert_endpoint_cell {endpoint cell name net_name} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin ne ""} {
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $net_name
+    set net [get_nets -of_objects $pin]
+  } else {
+    set port_net [[[ord::get_db_block] findBTerm $endpoint] getNet]
+    set net [get_nets [$port_net getName]]
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      return ""
+    }
+    insert_buffer -buffer_cell $cell -net $net -buffer_name $name -net_name $net_name
+    set net [get_nets [[[[ord::get_db_block] findBTerm $endpoint] getNet] getName]]
   }
+  # insert_buffer may add a suffix to the name that it is given, so the cell is found as the endpoint's driver.
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+# HOLD CELLS WITHIN THE SETUP BUDGET
+# Both levels use the same delay cells, shortest first. Before routing, a shift cell may leave a mission path
+# no less than the tree margin of the setup slack that the tree stage reads, because routing still moves it.
+set ::shift_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::tree_setup_margin 0.3          ;# ns
+# Every endpoint still below the hold margin gets delay cells of its own at its pin, so that no other
+# endpoint's paths are lengthened. Each cell is tried from the shortest delay up, and it is kept only while this
+# session's setup slack at the endpoint and the other mode's budget less the delay added there both stay at the
+# setup margin or above. An endpoint takes up to max_cells in a row. An endpoint that the budget leaves short is
+# listed, and sign-off judges it.
+proc insert_budgeted_hold_cells {hold_margin setup_margin cells budget prefix {max_cells 3}} {
   set extra 0
   set short 0
-  foreach pin_name [lsort -unique $hold_pins] {
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      puts "hold cell: $pin_name is a port, left to sign-off"
-      incr short
-      continue
-    }
-    set allowed [expr {[dict exists $budget $pin_name] ? [dict get $budget $pin_name] - $setup_margin : 1e9}]
-    set name ${prefix}_$extra
-    set kept ""
-    foreach cell $cells {
-      if {$kept eq ""} {
-        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${prefix}_net_$extra
-        # insert_buffer may add a suffix to the name that it is given, so the cell is found as the pin's driver.
-        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set name [get_full_name [get_cells -of_objects $driver]]
-      } else {
-        replace_cell [get_cells $name] $cell
-      }
-      if {[inserted_delay $name] > $allowed || [get_property $pin slack_max] < $setup_margin} {
+  foreach endpoint [hold_endpoints $hold_margin] {
+    set allowed [expr {[dict exists $budget $endpoint] ? [dict get $budget $endpoint] - $setup_margin : 1e9}]
+    set added 0.0
+    set count 0
+    set hold ""
+    while {$count < $max_cells} {
+      set name ${prefix}_$extra
+      set kept ""
+      foreach cell $cells {
         if {$kept eq ""} {
-          remove_inserted_cell $name
+          set name [insert_endpoint_cell $endpoint $cell $name ${prefix}_net_$extra]
+          if {$name eq ""} break
         } else {
-          replace_cell [get_cells $name] $kept
+          replace_cell [get_cells $name] $cell
         }
-        break
+        if {$added + [inserted_delay $name] > $allowed || [get_property [endpoint_object $endpoint] slack_max] < $setup_margin} {
+          if {$kept eq ""} {
+            remove_inserted_cell $name
+          } else {
+            replace_cell [get_cells $name] $kept
+          }
+          break
+        }
+        set kept $cell
+        if {[get_property [endpoint_object $endpoint] slack_min] >= $hold_margin} break
       }
-      set kept $cell
-      if {[get_property $pin slack_min] >= $hold_margin} break
+      if {$kept eq ""} break
+      set delay [inserted_delay $name]
+      set added [expr {$added + $delay}]
+      set hold [get_property [endpoint_object $endpoint] slack_min]
+      puts [format "hold cell: %s %s at %s, hold slack %.3f ns, delay %.3f ns, %.3f of %.3f ns allowed" $name $kept \
+        $endpoint $hold $delay $added $allowed]
+      incr extra
+      incr count
+      if {$hold >= $hold_margin} break
     }
-    if {$kept eq ""} {
-      puts [format "hold cell: none fits the setup budget of %s (%.3f ns), left to sign-off" $pin_name $allowed]
+    if {$count == 0} {
+      puts [format "hold cell: none fits %s (setup budget %.3f ns), left to sign-off" $endpoint $allowed]
       incr short
-      continue
-    }
-    set hold [get_property $pin slack_min]
-    puts [format "hold cell: %s %s at %s, hold slack %.3f ns, delay %.3f ns of %.3f allowed" $name $kept $pin_name \
-      $hold [inserted_delay $name] $allowed]
-    if {$hold < $hold_margin} {
+    } elseif {$hold < $hold_margin} {
+      puts [format "hold cell: %s left at %.3f ns after %d cells" $endpoint $hold $count]
       incr short
     }
-    incr extra
   }
   puts "delay cells inserted by pin: $extra, pins left below the hold margin: $short"
+}
+
+# The timer's object for an endpoint name: a pin, or else a port.
+proc endpoint_object {endpoint} {
+  set pin [get_pins -quiet $endpoint]
+  if {$pin ne ""} {
+    return $pin
+  }
+  return [get_ports $endpoint]
 }

@@ -49,7 +49,7 @@ place-sector: pdn-sector
 
 cts-sector: place-sector
 	$(call sector_stage,cts,$(SECTOR_BUILD)/place.stamp flow/scripts/cts.tcl flow/scripts/hold_shift.tcl \
-	  flow/common/clock_tree.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  flow/common/clock_tree.tcl flow/common/eco.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/cts.tcl && \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/hold_shift.tcl)
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/../common/clock_tree.tcl
+source $::env(FLOW_DIR)/../common/eco.tcl
 load_stage stitch {slow fast}
 
 set block [ord::get_db_block]
@@ -273,4 +274,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 check_endpoints
 check_supplies
+
+# MISSION SETUP BUDGET FOR THE SHIFT SESSION
+write_setup_budget $top_build/cts_func_budget.txt 5.0
 write_db $top_build/cts.odb

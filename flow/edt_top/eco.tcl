@@ -5,7 +5,6 @@ set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set eco_hold_margin 0.03             ;# ns
 set eco_setup_margin 0.03            ;# ns
-set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set budget_file $top_build/eco_func_budget.txt
 
 # The mission session starts from the routed database, the shift session from the mission ECO's database, and
@@ -49,7 +48,7 @@ if {$eco_mode eq "func"} {
 }
 
 # In shift the repair added nothing to the eight scale copy pins at -0.005 ns, though it reported them repaired.
-insert_budgeted_hold_cells $eco_hold_margin $eco_setup_margin $hold_cells $budget eco_hold_$eco_mode
+insert_budgeted_hold_cells $eco_hold_margin $eco_setup_margin $::shift_hold_cells $budget eco_hold_$eco_mode
 
 # LOAD LIMITS ON THE EXTRACTED WIRES
 # repair_design estimates the nets that it builds without wires (EST-0027), and sign-off found three drivers over
@@ -95,14 +94,16 @@ puts "drivers upsized for their load: $upsized, macro outputs buffered: $buffere
 
 # MACRO PIN ANTENNAS
 # The router's antenna check leaves out the weight table's own wire inside each input pin, which the layout's
-# antenna deck counts, so a pin over the limit with that wire added gets a diode beside it (as in the partition).
+# antenna deck counts, so in the mission session a pin over the limit with that wire added gets a diode beside
+# it (as in the partition), and the pins are read again once routed.
 set macro_lefs [list $sram/lef/$weight_ram.lef]
-set macro_antenna_limit 180.0
 if {$eco_mode eq "func"} {
-  add_macro_pin_diodes $macro_lefs sg13g2_antennanp $macro_antenna_limit
+  add_macro_pin_diodes $macro_lefs sg13g2_antennanp
 }
 place_and_route_change $masters $reports/eco_$eco_mode sg13g2_antennanp
-report_macro_pin_antennas $macro_lefs $macro_antenna_limit
+if {$eco_mode eq "func"} {
+  report_macro_pin_antennas $macro_lefs
+}
 
 # FILL
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -70,7 +70,7 @@ place-top: floorplan-top
 # The top's own two chains are stitched by location, then every endpoint is checked under the shift constraints.
 stitch-top: place-top
 	$(call top_stage,stitch,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/shift.tcl flow/common/scan.tcl \
-	  flow/common/clock_tree.tcl $(TOP_COMMON), \
+	  flow/common/clock_tree.tcl flow/common/eco.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/stitch.tcl && \
 	  $(TOP_ENV) TOP_STAGE=stitch $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 
@@ -79,7 +79,7 @@ stitch-top: place-top
 # Hold is repaired in mission mode and then once more in shift.
 cts-top: stitch-top
 	$(call top_stage,cts,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl flow/common/clock_tree.tcl \
-	  $(TOP_COMMON), \
+	  flow/common/eco.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
 	  $(TOP_ENV) TOP_STAGE=cts $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 

@@ -18,10 +18,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 report_slack "before clock balance" {slow fast}
 
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_resources
 remove_fillers
 set masters [record_masters]
 global_route -start_incremental

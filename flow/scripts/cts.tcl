@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
+source $::env(PROJECT_DIR)/flow/common/eco.tcl
 read_stage place
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -100,5 +101,8 @@ foreach corner {slow fast} {
     [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+
+# MISSION SETUP BUDGET FOR THE SHIFT SESSION
+write_setup_budget $build_dir/cts_func_budget.txt 5.0
 
 write_stage cts

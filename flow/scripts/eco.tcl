@@ -2,7 +2,11 @@ source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/common/eco.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
-set eco_hold_margin 0.03             ;# ns, it left nothing at sign-off on other blocks of this kit
+# In edt_sector_route_4 a margin of 0.03 ns left the worst hold at +0.008 ns at sign-off (shift, fast), so
+# the flow's extraction read that path about 0.02 ns more hopefully than sign-off's; this margin leaves 0.02 ns.
+set eco_hold_margin 0.04             ;# ns
+set eco_setup_margin 0.03            ;# ns
+set budget_file $build_dir/eco_func_budget.txt
 
 # The mission session starts from the balanced routed database, the shift session from the mission ECO's
 # database. Both use the flow's own extraction, because the sign-off extraction needs the final database this
@@ -31,29 +35,34 @@ report_slack "$eco_mode before ECO" {slow fast}
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/eco_${eco_mode}_hold_before.rpt
 
 # HOLD REPAIR
-# Only hold is repaired, so that the change stays small enough for an incremental route.
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# Only hold is repaired, so that the change stays small enough for an incremental route. In shift, hold is
+# repaired only by delay cells at each endpoint's own pin, within the mission session's setup budget, because
+# repair_timing -hold puts its cells where they serve most endpoints, on paths that mission mode may time with
+# less slack than shift does.
+set_routing_resources
 remove_fillers
 set masters [record_masters]
 global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin
-
-insert_hold_cells $eco_hold_margin $hold_cell eco_hold_$eco_mode
+if {$eco_mode eq "func"} {
+  repair_timing -hold -hold_margin $eco_hold_margin
+  insert_hold_cells $eco_hold_margin $hold_cell eco_hold_$eco_mode
+} else {
+  insert_budgeted_hold_cells $eco_hold_margin $eco_setup_margin $::shift_hold_cells [read_setup_budget $budget_file] \
+    eco_hold_$eco_mode
+}
 
 # MACRO PIN ANTENNAS
-# The router's antenna check leaves out each sample macro pin's own wire inside the macro, which the layout's
-# antenna deck counts: u_ram0's A_ADDR[4] read 148.8 in the flow and 224.9 on the stricter deck. Pins over the
-# limit with that wire added get a diode beside them in the mission session, routed with the hold cells.
+# Pins over the limit with the macro's own wire added get a diode beside them in the mission session, routed
+# with the hold cells, and the pins are read again once routed. The shift session adds no diode and so scans
+# none.
 set macro_lefs [list $sram_dir/lef/$sample_ram_master.lef]
-set macro_antenna_limit 180.0        ;# the stricter deck read 1% over this sum
 if {$eco_mode eq "func"} {
-  add_macro_pin_diodes $macro_lefs $antenna_cell $macro_antenna_limit
+  add_macro_pin_diodes $macro_lefs $antenna_cell
 }
 place_and_route_change $masters $report_dir/eco_$eco_mode $antenna_cell
-report_macro_pin_antennas $macro_lefs $macro_antenna_limit
+if {$eco_mode eq "func"} {
+  report_macro_pin_antennas $macro_lefs
+}
 
 # FILL
 filler_placement $fill_cells
@@ -67,4 +76,7 @@ extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
 report_slack "$eco_mode after ECO" {slow fast}
+if {$eco_mode eq "func"} {
+  write_setup_budget $budget_file 5.0
+}
 report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/eco_${eco_mode}_hold_after.rpt

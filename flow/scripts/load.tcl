@@ -74,6 +74,15 @@ proc read_stage {name {corners {slow fast}}} {
   set_flow_dont_use
 }
 
+# Signal and clock layers, with the tracks kept back on the crowded lower layers for the detailed router.
+proc set_routing_resources {} {
+  global signal_layer_min signal_layer_max layer_adjustment
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+  foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
 proc write_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

@@ -5,10 +5,7 @@ set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
-foreach {layer adjustment} $layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_routing_resources
 
 # INPUT DIODES
 # The abstract that the top reads has no antenna values, so the top's wires into our pins are not counted
