@@ -343,6 +343,29 @@ Clock trees
 * The trees lose their balance in routing, because nets across the macro column route round it at 2 to 4 times their estimated length, so the partition balances them once more on its extracted routed database before the hold ECO.
 * At the top, the tree is built for the top's own registers alone. The partition pins get a branch of their own from the block pin, and a delay at the root of the register tree makes the top registers' mean arrival equal the latest partition pin plus the partitions' mean register insertion. Earlier partition pins are then delayed to the same mean, so the block figure is the union of two spreads around one mean.
 * The partitions' mean register insertion at each corner is written beside their timing views, because a view gives only the earliest and latest arrival, and the earliest is a macro clock pin.
+* Each partition ``clk_core`` and ``clk_cfg`` pin has its own ``sg13g2_buf_16`` beside it at the end of its branch, and the branch delays go in front of that driver, so the transition at the pin follows the driver and the pin's load alone.
+* The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The views are therefore written at the clock transition budget below, which the top must meet at every partition clock pin, and the top's final stage checks each pin against it at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
+
+.. list-table:: Clock transition budget at the partition clock pins (ns)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``
+     - ``clk_fe``
+     - ``clk_cfg``
+   * - slow
+     - 0.080
+     - 0.330
+     - 0.380
+   * - typical
+     - 0.050
+     - 0.200
+     - 0.310
+   * - fast
+     - 0.035
+     - 0.120
+     - 0.260
+
 * A top clock gate whose registers span more than 400 um of the band is cloned, one copy for each 400 um column, each fed by the same enable and clock, so no gated leaf runs along the band.
 * Clock gates sit on the gain pipeline, the tap lanes and the configuration copies.
 
@@ -552,8 +575,12 @@ The rest of the 10% covers the tagger inputs (0.4 ns minimum delay), the ring ho
 
 Hold cells added in one mode lengthen the other mode's setup paths, which that mode's session cannot time.
 In edt_top_route_4 the top ECO's shift session put a 0.61 ns delay cell on ``trig_ready`` to fix 31 ps of shift hold at ``trig_valid``, and mission setup lost 0.23 ns on three other endpoints behind the same port.
-The top ECO therefore repairs shift hold only with one delay cell at each failing endpoint's own pin, the shortest of ``sg13g2_dlygate4sd1_1``, ``sd2`` and ``sd3`` that meets the margin, and only within the mission setup slack that the mission session writes for every pin below 5 ns, less a 30 ps margin.
-A pin that no cell fits is listed in the ECO log and left to sign-off.
+In edt_top_route_5 the worst mission path still ran through ``hold8596``, a 0.59 ns ``sg13g2_dlygate4sd3_1`` on the ``trig_ready`` port net that the tree stage's shift session had put there for 0.138 ns of shift hold at the D pin of ``u_records.trig_valid``.
+Shift hold is therefore repaired at every stage of both levels (the tree stage and the ECO) only by delay cells at each failing endpoint's own pin, up to three in a row, each the shortest of ``sg13g2_dlygate4sd1_1``, ``sd2`` and ``sd3`` that meets the margin.
+They may spend only the mission setup slack that the mission session before them writes for every pin and output port below 5 ns, less a margin: 0.3 ns at the tree stage, whose slack routing still moves, and 30 ps in the ECO.
+An output port takes its cell on its own net.
+An endpoint that no cell fits is listed in the stage's log and left to sign-off.
+Mission-mode sessions keep ``repair_timing -hold``.
 
 Antennas at macro pins
 ----------------------

@@ -327,3 +327,15 @@ clock-pictures:
 	    PICTURE_SDC=constraints/edt_top.func.sdc PICTURE_SPEF=$(FLAT_TOP_OUT)/parasitics/slow_1p08V_125C.spef \
 	    PICTURE_CLOCKS="clk_core" $(PICTURE_RUN) $$gui scripts/clock_pictures.tcl || exit 1; \
 	done
+
+# DELAY CELLS ON TIGHT MISSION PATHS
+# A report for the run records: each level's delay cells on mission paths with under 0.3 ns of setup slack at
+# slow, with the mode that asked for each, on the sign-off SPEF of the slow corner where one is named.
+DELAY_SECTOR_SPEF ?=
+DELAY_TOP_SPEF ?=
+.PHONY: delay-cells
+delay-cells:
+	env DELAY_LEVEL=sector DELAY_ODB=$(CHECKS_SECTOR)/final.odb DELAY_SPEF=$(DELAY_SECTOR_SPEF) \
+	  DELAY_OUT=$(CHECKS_BUILD)/delay_cells $(CHECKS_OPENROAD) scripts/delay_cells.tcl
+	env DELAY_LEVEL=top DELAY_ODB=$(CHECKS_TOP)/final.odb DELAY_SPEF=$(DELAY_TOP_SPEF) \
+	  DELAY_OUT=$(CHECKS_BUILD)/delay_cells $(CHECKS_OPENROAD) scripts/delay_cells.tcl

@@ -107,7 +107,10 @@ for level in edt_sector edt_top; do
     cp $signoff_root/$level/parasitics/${corner_names[$corner]}.spef $out/$level/${level}_$corner.spef
   done
 done
-cp $sector_build/views/edt_sector.lef $sector_build/views/edt_sector_{slow,typ,fast}.lib $out/edt_sector/
+# The partition views hold at the clock transition budget beside them, which the top's final stage checks at
+# every partition clock pin.
+cp $sector_build/views/edt_sector.lef $sector_build/views/edt_sector_{slow,typ,fast}.lib \
+  $sector_build/views/edt_sector_transition_{slow,typ,fast}.txt $out/edt_sector/
 
 # TOP VIEWS
 # One corner a session, from the top's final database with sign-off's SPEF of that corner.

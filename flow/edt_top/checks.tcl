@@ -118,3 +118,61 @@ proc check_supplies {} {
   }
   puts "supplies connected"
 }
+
+# CLOCK TRANSITION AT THE PARTITION PINS
+# The partition's timing views are characterized at the clock transition that the top must deliver at each
+# partition clock pin, which the views folder gives per clock and corner. A pin above it would make the views
+# optimistic, so every partition clock pin at every named corner is reported, and one over its budget stops
+# the stage. The worst of rise and fall counts.
+proc check_partition_clock_transitions {corners report_file} {
+  global views
+  set lines {}
+  set over {}
+  foreach corner $corners {
+    set file $views/edt_sector_transition_$corner.txt
+    if {![file exists $file]} {
+      error "clock transition: no budget file $file"
+    }
+    set budget [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      if {[llength $line] != 3 || [lindex $line 1] ne $corner || ![string is double -strict [lindex $line 2]]} {
+        error "clock transition: unreadable line in $file: $line"
+      }
+      dict set budget [lindex $line 0] [lindex $line 2]
+    }
+    close $channel
+    set scene [sta::find_scene $corner]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne "edt_sector"} continue
+      dict for {clock limit} $budget {
+        set pin [sta::find_pin "[$inst getName]/$clock"]
+        if {$pin eq "NULL" || $pin eq ""} {
+          error "clock transition: no pin [$inst getName]/$clock"
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set slew 0.0
+        foreach edge {rise fall} {
+          set value [$vertex slew_scenes_string $edge [list $scene] max 0 4]
+          if {![string is double -strict $value]} {
+            error "clock transition: no slew at [$inst getName]/$clock ($value)"
+          }
+          set slew [expr {max($slew, $value)}]
+        }
+        set line [format "clock transition %s %s/%s: %.3f ns, budget %.3f ns" $corner [$inst getName] $clock \
+          $slew $limit]
+        lappend lines $line
+        if {$slew > $limit} {
+          lappend over $line
+        }
+      }
+    }
+  }
+  set channel [open $report_file w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts [join $lines \n]
+  if {[llength $over]} {
+    error "[llength $over] partition clock pins over their transition budget:\n[join $over \n]"
+  }
+}

@@ -124,6 +124,21 @@ dict for {clock iterms} $partition_clocks {
     $iterm connect $branch_net
   }
 }
+
+# PARTITION PIN DRIVERS
+# The partition's views are characterized at the clock transition that the top delivers at each partition pin,
+# so every pin gets a strong driver beside it, and the transition follows that cell and the pin's load alone.
+# Driven from the branch, clk_cfg read up to 0.75 ns at slow and the last clk_core pin 0.28 ns against 0.20 ns
+# at the others, after placement of the tree; with this driver, 0.35 and 0.07 ns.
+set pin_drivers [dict create]
+dict for {clock iterms} $partition_clocks {
+  foreach iterm $iterms {
+    set inst_name [[$iterm getInst] getName]
+    lassign [splice_clock_cell $iterm [$iterm getNet] sg13g2_buf_16 ${inst_name}_${clock}_driver \
+      ${inst_name}_${clock}_driver_net] driver
+    dict set pin_drivers $inst_name/$clock [$driver findITerm A]
+  }
+}
 detailed_placement
 
 # WIRE LENGTH
@@ -195,8 +210,9 @@ dict for {clock iterms} $partition_clocks {
   }
   set mean [lindex [register_latencies $clock slow] 1]
   foreach iterm $iterms {
-    delay_clock_pin $iterm $clock [expr {$mean - $partition_mean}] sg13g2_buf_4 \
-      "[[$iterm getInst] getName]_${clock}_delay"
+    set pin_name "[[$iterm getInst] getName]/$clock"
+    delay_clock_pin [dict get $pin_drivers $pin_name] $clock [expr {$mean - $partition_mean}] sg13g2_buf_4 \
+      "[[$iterm getInst] getName]_${clock}_delay" 16 $pin_name
   }
 }
 lassign [register_latencies clk_core slow] core_min core_mean core_max

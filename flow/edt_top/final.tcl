@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/spef.tcl
 set ::clock_tree_built 1
-load_stage eco {slow fast}
+load_stage eco {slow typ fast}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,6 +31,11 @@ foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay max -group_path_count 10 -format end -digits 3 > $reports/final_setup_$corner.rpt
   report_checks -scenes $corner -path_delay min -group_path_count 10 -format end -digits 3 > $reports/final_hold_$corner.rpt
 }
+
+# CLOCK TRANSITION AT THE PARTITION PINS
+# Read on the ECO's extraction of this database, scaled per corner as sign-off scales it.
+read_corner_spefs $top_build/eco
+check_partition_clock_transitions {slow typ fast} $reports/final_clock_transition.rpt
 
 # PICTURE
 save_image -width 900 $reports/final.png

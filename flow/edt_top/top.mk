@@ -14,7 +14,8 @@ TOP_ORFS_REPORTS := $(TOP_ORFS)/reports/ihp-sg13g2/edt_top/base
 # PARTITION ABSTRACT
 SECTOR_VIEWS ?= build/edt_sector/views
 TOP_VIEWS := $(SECTOR_VIEWS)/edt_sector.lef \
-  $(addprefix $(SECTOR_VIEWS)/edt_sector_,slow.lib typ.lib fast.lib clock_slow.txt clock_fast.txt)
+  $(addprefix $(SECTOR_VIEWS)/edt_sector_,slow.lib typ.lib fast.lib clock_slow.txt clock_fast.txt \
+  transition_slow.txt transition_typ.txt transition_fast.txt)
 
 # Hold is repaired to this margin in ns, at every corner and in both modes.
 TOP_HOLD_MARGIN := 0.08
@@ -113,7 +114,7 @@ eco-top: route-top
 	  $(TOP_ENV) ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 
 final-top: eco-top
-	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
+	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/spef.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 	$(call top_stage,gds,$(TOP_BUILD)/final.stamp $(TOP_GDS), \
 	  rm -rf $(TOP_ORFS_RESULTS)/6_* && mkdir -p $(TOP_ORFS_RESULTS) $(TOP_ORFS)/logs/ihp-sg13g2/edt_top/base && \

@@ -9,13 +9,33 @@ set views_dir $build_dir/views
 file mkdir $views_dir
 
 # The clock ports stay undriven in this session, because write_timing_model would add the driver's delay to
-# every arc of the view. No arc of the view can follow the clock's slew at the partition pin either, so the
-# top's slew there is left to flat timing.
+# every arc of the view.
 set ::sector_views 1
 if {$source ne "place"} {
   set ::clock_tree_built 1
 }
 read_stage $source [list $corner]
+
+# CLOCK TRANSITION AT THE PARTITION PINS
+# The view's tables follow only the output load, so every clock arc keeps the delay of our tree at the clock
+# transition that the port has in this session. Undriven, that was 0, and the slow view's outputs came 60 to
+# 81 ps earlier than flat timing of edt_top_route_5; on the partition of release 1.0 the slow clock-to-output of
+# sum_a_valid reads 134 ps later at 0.3 ns than at 0. The ports therefore take the transition that the top
+# delivers at each partition clock pin, which is the specification's clock budget (ns); set_input_transition
+# adds no driver delay. clk_core and clk_cfg come from the top's pin drivers (sg13g2_buf_16 beside each pin),
+# clk_fe from the chip's driver through the top's port, as the top's constraints model it. The budget goes
+# beside the view, and the top's final stage checks every partition pin against it.
+set clock_transition_budget {
+  slow {clk_core 0.080 clk_fe 0.330 clk_cfg 0.380}
+  typ {clk_core 0.050 clk_fe 0.200 clk_cfg 0.310}
+  fast {clk_core 0.035 clk_fe 0.120 clk_cfg 0.260}
+}
+set transition_file [open $views_dir/${design_name}_transition_$corner.txt w]
+dict for {clock transition} [dict get $clock_transition_budget $corner] {
+  set_input_transition $transition [get_ports $clock]
+  puts $transition_file [format "%s %s %.3f" $clock $corner $transition]
+}
+close $transition_file
 
 # PARASITICS
 # A routed database is extracted, and an earlier one is estimated from placement.
