@@ -160,10 +160,10 @@ proc named_cell_area {pattern} {
 }
 
 # DELAY A CLOCK PIN
-# Buffers are put in front of the pin, one at a time beside it, until the arrival at the slow corner reaches
-# the target, at the pin or at the measured pin that it feeds. Returns the arrival less the target, in ns.
-proc delay_clock_pin {iterm clock target buffer_master name_prefix {limit 16} {measured ""}} {
-  set pin_name [expr {$measured ne "" ? $measured : "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+# Buffers are put in front of the pin, one at a time beside it, until its arrival at the slow corner reaches
+# the target. Returns the arrival less the target, in ns.
+proc delay_clock_pin {iterm clock target buffer_master name_prefix {limit 16}} {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   set arrival [clock_arrival $pin_name $clock]
   for {set count 0} {$count < $limit && $arrival < $target - 0.02} {incr count} {
     splice_clock_cell $iterm [$iterm getNet] $buffer_master "${name_prefix}_$count" "${name_prefix}_${count}_out"

@@ -209,10 +209,13 @@ dict for {clock iterms} $partition_clocks {
       ${clock}_register_delay 24
   }
   set mean [lindex [register_latencies $clock slow] 1]
+  # The delay goes ahead of each pin's driver, whose own delay the target there leaves out.
   foreach iterm $iterms {
     set pin_name "[[$iterm getInst] getName]/$clock"
-    delay_clock_pin [dict get $pin_drivers $pin_name] $clock [expr {$mean - $partition_mean}] sg13g2_buf_4 \
-      "[[$iterm getInst] getName]_${clock}_delay" 16 $pin_name
+    set driver_input [dict get $pin_drivers $pin_name]
+    set driver_delay [expr {[clock_arrival $pin_name $clock] - [clock_arrival "[[$iterm getInst] getName]_${clock}_driver/A" $clock]}]
+    delay_clock_pin $driver_input $clock [expr {$mean - $partition_mean - $driver_delay}] sg13g2_buf_4 \
+      "[[$iterm getInst] getName]_${clock}_delay"
   }
 }
 lassign [register_latencies clk_core slow] core_min core_mean core_max
