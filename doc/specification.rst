@@ -354,17 +354,17 @@ Clock trees
      - ``clk_fe``
      - ``clk_cfg``
    * - slow
-     - 0.080
-     - 0.330
-     - 0.380
+     - 0.065
+     - 0.300
+     - 0.225
    * - typical
-     - 0.050
-     - 0.200
-     - 0.310
+     - 0.043
+     - 0.180
+     - 0.167
    * - fast
-     - 0.035
-     - 0.120
-     - 0.260
+     - 0.030
+     - 0.110
+     - 0.130
 
 * A top clock gate whose registers span more than 400 um of the band is cloned, one copy for each 400 um column, each fed by the same enable and clock, so no gated leaf runs along the band.
 * Clock gates sit on the gain pipeline, the tap lanes and the configuration copies.

@@ -25,10 +25,13 @@ read_stage $source [list $corner]
 # adds no driver delay. clk_core and clk_cfg come from the top's pin drivers (sg13g2_buf_16 beside each pin),
 # clk_fe from the chip's driver through the top's port, as the top's constraints model it. The budget goes
 # beside the view, and the top's final stage checks every partition pin against it.
+# The values lie 5 to 13 ps above the largest transition of any partition pin in the routed top of
+# edt_top_route_6, the first with these drivers (0.060, 0.289, 0.212 ns at slow), so the views are at most about
+# 6 ps late.
 set clock_transition_budget {
-  slow {clk_core 0.080 clk_fe 0.330 clk_cfg 0.380}
-  typ {clk_core 0.050 clk_fe 0.200 clk_cfg 0.310}
-  fast {clk_core 0.035 clk_fe 0.120 clk_cfg 0.260}
+  slow {clk_core 0.065 clk_fe 0.300 clk_cfg 0.225}
+  typ {clk_core 0.043 clk_fe 0.180 clk_cfg 0.167}
+  fast {clk_core 0.030 clk_fe 0.110 clk_cfg 0.130}
 }
 set transition_file [open $views_dir/${design_name}_transition_$corner.txt w]
 dict for {clock transition} [dict get $clock_transition_budget $corner] {
