@@ -60,6 +60,16 @@ foreach inst [$block getInsts] {
 puts "clock gate clones: $clones"
 detailed_placement
 
+# A clone's test enable joins its gate's net, which the stitch stage buffered for the gate alone, and mission mode
+# holds that net constant, which repair_design skips: in edt_top_route_6 one scan-enable net (driven by
+# fanout8219) with four clones of u_lane_b's and u_config's gates on it read 2.89 ns of slew at slow on 13 SCE
+# pins, over their 2.51 ns limit. The case analysis is lifted while the nets are repaired.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
 # TABLE AND PARTITION CLOCKS OFF THE TREE
 # The tree builder would give the table a tree of its own, and it would balance each partition pin by the latest
 # insertion of its view with chains of twenty or more buffers, which spread the top's registers by 0.6 ns. Both
