@@ -113,20 +113,11 @@ cp $sector_build/views/edt_sector.lef $sector_build/views/edt_sector_{slow,typ,f
   $sector_build/views/edt_sector_transition_{slow,typ,fast}.txt $out/edt_sector/
 
 # TOP VIEWS
-# One corner a session, from the top's final database with sign-off's SPEF of that corner, at the clock port
-# transitions that a session before it reads with the constraints' driving cell.
+# One corner a session, from the top's final database with sign-off's SPEF of that corner.
 export HANDOFF_SECTOR_VIEWS=$out/edt_sector
 for corner in $corners; do
-  run_session clock_port_slews_$corner env HANDOFF_CORNER=$corner HANDOFF_TOP_ODB=$top_build/final.odb \
-    HANDOFF_SIGNOFF=$signoff_root/edt_top HANDOFF_SLEWS=$out/edt_top/edt_top_clock_transition_$corner.txt \
-    openroad -exit -no_init -threads 1 scripts/clock_port_slews.tcl
-done
-wait
-for corner in $corners; do
-  session_result clock_port_slews_$corner
   run_session top_views_$corner env HANDOFF_CORNER=$corner HANDOFF_TOP_ODB=$top_build/final.odb \
     HANDOFF_SIGNOFF=$signoff_root/edt_top HANDOFF_DIR=$out/edt_top \
-    HANDOFF_SLEWS=$out/edt_top/edt_top_clock_transition_$corner.txt \
     openroad -exit -no_init -threads 1 scripts/top_views.tcl
 done
 

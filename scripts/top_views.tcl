@@ -29,26 +29,6 @@ source $sdc_file
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
-
-# The clock ports take the transition that the driving cell gives them, which a session of its own has read
-# (set_input_transition adds no driver delay), because the view's clock arcs hold at the ports' transition.
-set slews_file $::env(HANDOFF_SLEWS)
-require_file $name $slews_file
-set channel [open $slews_file]
-set set_ports 0
-while {[gets $channel line] >= 0} {
-  if {[llength $line] != 4 || [lindex $line 1] ne $corner} {
-    check_fail $name "unreadable line in $slews_file: $line"
-  }
-  lassign $line port - rise fall
-  set_input_transition -rise $rise [get_ports $port]
-  set_input_transition -fall $fall [get_ports $port]
-  incr set_ports
-}
-close $channel
-if {$set_ports == 0} {
-  check_fail $name "no clock port transition in $slews_file"
-}
 set_operating_conditions -analysis_type on_chip_variation
 
 # TIMING VIEW
