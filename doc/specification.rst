@@ -344,7 +344,8 @@ Clock trees
 * At the top, the tree is built for the top's own registers alone. The partition pins get a branch of their own from the block pin, and a delay at the root of the register tree makes the top registers' mean arrival equal the latest partition pin plus the partitions' mean register insertion. Earlier partition pins are then delayed to the same mean, so the block figure is the union of two spreads around one mean.
 * The partitions' mean register insertion at each corner is written beside their timing views, because a view gives only the earliest and latest arrival, and the earliest is a macro clock pin.
 * Each partition ``clk_core`` and ``clk_cfg`` pin has its own ``sg13g2_buf_16`` beside it at the end of its branch, and the branch delays go in front of that driver, so the transition at the pin follows the driver and the pin's load alone.
-* The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The views are therefore written at the clock transition budget below, which the top must meet at every partition clock pin, and the top's final stage checks each pin against it at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
+* The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The top must deliver at most the budget below at every partition clock pin, as its own flow times the pin with the partition's load lumped, and its final stage checks each pin at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
+* The views are written at a second figure, the ramp set on each clock port. A ramp equal to the budget left the views up to 50 ps (``clk_fe``) and 140 ps (``clk_cfg``) late against flat timing at slow in edt_top_route_6, because flat timing drives the partition's own wire from the top's driver and not from a lumped load. The ramps are fitted to the hand-off's view check (the views stage of the flow gives the fit); ``clk_core`` fits at its delivered transition.
 
 .. list-table:: Clock transition budget at the partition clock pins (ns)
    :header-rows: 1
@@ -365,6 +366,26 @@ Clock trees
      - 0.030
      - 0.110
      - 0.130
+
+.. list-table:: Clock ramp that the partition views are written at (ns)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core``
+     - ``clk_fe``
+     - ``clk_cfg``
+   * - slow
+     - 0.060
+     - 0.180
+     - 0.060
+   * - typical
+     - 0.038
+     - 0.060
+     - 0.020
+   * - fast
+     - 0.025
+     - 0.010
+     - 0.000
 
 * A top clock gate whose registers span more than 400 um of the band is cloned, one copy for each 400 um column, each fed by the same enable and clock, so no gated leaf runs along the band.
 * Clock gates sit on the gain pipeline, the tap lanes and the configuration copies.
