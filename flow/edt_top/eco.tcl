@@ -31,6 +31,43 @@ remove_fillers
 set masters [record_masters]
 global_route -start_incremental
 
+# PARTITION DATA PINS
+# The partition's views hold at the transition that their own constraints give each data pin, from an
+# sg13g2_buf_4, so a weak or distant top driver at a partition input makes flat timing slower inside the
+# partition than the views say: in edt_top_route_6 the sg13g2_buf_1 after scan_in[2] gave u_sector0/scan_in[0]
+# 0.288 ns at slow, and flat timing read 0.088 ns less setup slack there than the views; the read address and tap
+# nets from the arbiter's registers reached the partitions at 0.5 to 0.95 ns. Each partition input above the
+# limit at slow gets an sg13g2_buf_4 of its own beside the pin, as the views assume.
+proc buffer_partition_inputs {limit} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set scene [sta::find_scene slow]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "edt_sector"} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[string match clk_* [[$iterm getMTerm] getName]]} continue
+      set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+      set slew 0.0
+      foreach edge {rise fall} {
+        set value [$vertex slew_scenes_string $edge [list $scene] max 0 4]
+        if {[string is double -strict $value]} {
+          set slew [expr {max($slew, $value)}]
+        }
+      }
+      if {$slew <= $limit} continue
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name partition_input_$added -net_name partition_input_net_$added
+      incr added
+    }
+  }
+  puts "partition data pins over $limit ns at slow: $added, each given an sg13g2_buf_4"
+}
+
 # The typical corner has its own pin limits (64 fF on the table's read data), which the earlier repairs never
 # loaded, so slew and load are repaired once more on the extracted wires first. Setup is repaired by sizing and
 # buffering only, so that no hold cell is taken out: extraction put the trig_ready path, which carries a hold
@@ -40,6 +77,7 @@ global_route -start_incremental
 # times with less slack than shift does.
 if {$eco_mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
+  buffer_partition_inputs 0.15
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $eco_hold_margin
   set budget [dict create]
