@@ -1,31 +1,31 @@
 name,figure,value
 edt_sector,bench_electron_cycles,8
 edt_sector,bench_latency_cycles,32
-edt_sector,cell_area_um2,299692
+edt_sector,cell_area_um2,299182
 edt_sector,core_area_um2,1.25168e+06
 edt_sector,die_area_um2,1.3e+06
 edt_sector,excepted_endpoints,818
 edt_sector,exceptions,16
-edt_sector,hold_slack_ns,0.00921
+edt_sector,hold_slack_ns,0.029476
 edt_sector,max_delays_ns,8.333
 edt_sector,period_ns,8.333
-edt_sector,power_mw,15.4719
-edt_sector,setup_slack_ns,0.810219
+edt_sector,power_mw,15.4649
+edt_sector,setup_slack_ns,0.77163
 edt_sector,synth_cells,12662
 edt_sector,timed_endpoints,12154
-edt_sector,wire_length_um,995116
+edt_sector,wire_length_um,993774
 edt_top,bench_electron_cycles,8
 edt_top,bench_latency_cycles,32
-edt_top,cell_area_um2,329551
+edt_top,cell_area_um2,336078
 edt_top,core_area_um2,6.63262e+06
 edt_top,die_area_um2,6.69638e+06
-edt_top,excepted_endpoints,200
+edt_top,excepted_endpoints,202
 edt_top,exceptions,10
-edt_top,hold_slack_ns,0.073151
+edt_top,hold_slack_ns,0.031077
 edt_top,max_delays_ns,8.333
 edt_top,period_ns,8.333
-edt_top,power_mw,72.2268
-edt_top,setup_slack_ns,0.045995
+edt_top,power_mw,72.3049
+edt_top,setup_slack_ns,0.17201
 edt_top,synth_cells,18896
-edt_top,timed_endpoints,10109
-edt_top,wire_length_um,1.4829e+06
+edt_top,timed_endpoints,10110
+edt_top,wire_length_um,1.4955e+06
