@@ -294,7 +294,7 @@ The constraints assume the following.
 A fresh OpenSTA session that reads only the hand-off files must time every endpoint as sign-off did, within 1 ps, or the hand-off fails.
 The two sessions run the same timer on the same netlist, SPEF and Liberty and agree to the femtosecond in these runs, so the tolerance of 1 ps allows only for rounding, and any larger difference is a constraint that was lost or changed.
 
-.. list-table:: Worst slack in ns of sign-off and of the standalone constraints, alike at every endpoint (runs edt_sector_route_4 and edt_top_route_5, release 1.0)
+.. list-table:: Worst slack in ns of sign-off and of the standalone constraints, alike at every endpoint (runs edt_sector_route_5 and edt_top_route_8, release 1.1)
    :header-rows: 1
 
    * - level and mode
@@ -305,44 +305,47 @@ The two sessions run the same timer on the same netlist, SPEF and Liberty and ag
      - hold typical
      - hold fast
    * - ``edt_sector`` ``func``
-     - 0.810
-     - 2.767
-     - 3.035
-     - 0.022
-     - 0.021
-     - 0.023
+     - 0.772
+     - 2.915
+     - 3.137
+     - 0.069
+     - 0.047
+     - 0.032
    * - ``edt_sector`` ``shift``
-     - 2.550
-     - 2.983
-     - 3.222
-     - 0.022
-     - 0.015
-     - 0.008
+     - 2.210
+     - 2.835
+     - 3.180
+     - 0.069
+     - 0.044
+     - 0.029
    * - ``edt_top`` ``func``
-     - 0.046
-     - 1.071
-     - 1.630
-     - 0.241
-     - 0.135
-     - 0.073
+     - 0.172
+     - 1.178
+     - 1.724
+     - 0.086
+     - 0.118
+     - 0.063
    * - ``edt_top`` ``shift``
-     - 1.117
-     - 2.201
-     - 2.739
-     - 0.241
-     - 0.135
-     - 0.073
+     - 2.040
+     - 2.696
+     - 3.011
+     - 0.086
+     - 0.068
+     - 0.031
 
 The timing views hold mode ``func`` only (``scan_en`` and ``test_mode`` low), and their arcs count from the edge at the clock pin, with the block's own tree inside them.
 The top's views are written with every port undriven, because ``write_timing_model`` would otherwise fold the driver's delay into every arc and the chip would add its own driver again.
-The partition's views leave only the clock ports undriven, so their input arcs carry the delay of the ``sg13g2_buf_4`` that the partition's constraints put on every data input.
+The partition's views leave only the clock ports undriven, so their input arcs carry the delay of the ``sg13g2_buf_4`` that the partition's constraints put on every data input; the top gives each partition data pin above 0.15 ns of transition at slow an ``sg13g2_buf_4`` beside it, so that the pins see about the transition that the views assume.
+The partition's clock ports carry, instead of a driver, a ramp per clock and corner (``set_input_transition``, which adds no delay), because a view's tables follow only the output load and so hold its clock arcs at one transition: 0.060, 0.180 and 0.060 ns at slow on ``clk_core``, ``clk_fe`` and ``clk_cfg`` (the specification's clock section gives every corner).
+The top delivers at most the budget beside each view at every partition clock pin (``edt_sector_transition_CORNER.txt`` in the partition's folder, 0.065, 0.300 and 0.225 ns at slow), and its final stage checks every pin against it.
+``clk_fe`` reaches the partitions straight from the top's ports ``clk_fe0`` to ``clk_fe3``, so its budget holds for a chip driver no weaker than the ``sg13g2_buf_4`` that the top's constraints model; a weaker one needs its own check against flat timing.
 ``write_timing_model`` leaves out the 5% OCV derate, so the setup and hold arcs at the inputs are nominal, while the clock-to-output arcs are derated like any cell by the chip's timer.
 
 The top's views are compared with flat timing of the same port paths, with both levels' netlists and SPEF and the top's mission constraints, each budget counted from the edge at the clock pin.
 The hierarchical column times the top's netlist with the partition views, as the top's sign-off does.
 The table gives, for each class of port, the slack of the view less that of flat timing where they differ most, positive where the view is optimistic.
 
-.. list-table:: Top view against flat timing in ns, worst port of each class (run edt_top_route_5, release 1.0)
+.. list-table:: Top view against flat timing in ns, worst port of each class (run edt_top_route_8, release 1.1)
    :header-rows: 1
 
    * - ports
@@ -351,37 +354,35 @@ The table gives, for each class of port, the slack of the view less that of flat
      - fast
      - view less hierarchical, slow
    * - top outputs (``tag_ready``, ``trig_valid``, ``trig_record``)
-     - -0.011
-     - -0.005
-     - -0.008
-     - -0.011
+     - -0.014
+     - -0.004
+     - -0.007
+     - -0.014
    * - top inputs (``tag_valid``, ``tag_desc``, ``trig_ready``)
-     - +0.028
-     - +0.037
-     - +0.030
-     - +0.028
+     - +0.034
+     - +0.040
+     - +0.032
+     - +0.034
    * - ring ports
-     - -0.057
-     - +0.028
      - +0.026
-     - +0.023
+     - -0.026
+     - -0.020
+     - +0.026
    * - sample inputs
-     - +0.056
-     - +0.013
-     - +0.005
-     - +0.019
+     - -0.049
+     - -0.024
+     - -0.010
+     - +0.020
    * - scan ports
-     - -0.102
-     - -0.043
-     - +0.027
-     - -0.035
+     - +0.044
+     - +0.041
+     - +0.028
+     - -0.039
 
 In run edt_top_route_3 the view was optimistic by up to 1.5 ns on paths through the partitions, nearly all of it from the hierarchical timing, because the partition views then had no wire load.
-With that fixed, the view follows the hierarchical timing of the top's sign-off within 37 ps at every corner.
-What remains against flat timing comes from the partition views, whose clock-to-output arcs at slow are 60 to 81 ps early on the partition's outputs against flat timing (cause not isolated); typical and fast agree within 50 ps.
-
+In release 1.0 the view missed flat timing by up to 0.105 ns at slow, from partition views written with a clock transition of 0.
+In release 1.1 it agrees with flat timing within 50 ps at every corner, with 1 ps to spare at slow (``feN_data`` hold), so the chip can time the block through its views.
 The reset ports are left out, because their bound ignores clock latency, which a view folds into its recovery arcs.
-Until the views agree with flat timing within the 50 ps of hold uncertainty at slow as well, the chip should time paths to and from the block flat from the netlists and SPEF files at the slow corner, or allow 0.11 ns on them.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.
 Fast-corner figures that involve a macro therefore mix two temperatures.

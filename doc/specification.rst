@@ -345,7 +345,7 @@ Clock trees
 * The partitions' mean register insertion at each corner is written beside their timing views, because a view gives only the earliest and latest arrival, and the earliest is a macro clock pin.
 * Each partition ``clk_core`` and ``clk_cfg`` pin has its own ``sg13g2_buf_16`` beside it at the end of its branch, and the branch delays go in front of that driver, so the transition at the pin follows the driver and the pin's load alone.
 * The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The top must deliver at most the budget below at every partition clock pin, as its own flow times the pin with the partition's load lumped, and its final stage checks each pin at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
-* The views are written at a second figure, the ramp set on each clock port. A ramp equal to the budget left the views up to 50 ps (``clk_fe``) and 140 ps (``clk_cfg``) late against flat timing at slow in edt_top_route_6, because flat timing drives the partition's own wire from the top's driver and not from a lumped load. The ramps are fitted to the hand-off's view check (the views stage of the flow gives the fit); ``clk_core`` fits at its delivered transition.
+* The views are written at a second figure, the ramp set on each clock port. A ramp equal to the budget left the views up to 50 ps (``clk_fe``) and 140 ps (``clk_cfg``) late against flat timing at slow in edt_top_route_6. The top's own timing lumps the partition's wire into the pin's load, where flat timing drives that wire from the top's driver, which is a likely reason but was not proven. The ramps are fitted to the hand-off's view check (the views stage of the flow gives the fit); ``clk_core`` fits at its delivered transition.
 
 .. list-table:: Clock transition budget at the partition clock pins (ns)
    :header-rows: 1

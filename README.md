@@ -4,7 +4,7 @@ Pornic-EDT is the per-electron calorimeter energy-deficit engine of a missing-en
 For every electron that the tagger reports, it sums the calorimeter energy of an 8-sample window, splits energy shared with an overlapping electron by a likelihood weight, and flags the electron when the energy falls short of the tagger's expectation by more than a programmable threshold.
 One sector partition (`edt_sector`: four 512x32 two-port sample SRAMs, 16 gain lanes, the adder tree and two tap lanes) is hardened once and placed four times under the top level (`edt_top`: window arbiter, sector combine, weight split with a 256x16 weight table, deficit compare, output FIFO and configuration ring).
 
-<img src="runs/edt_top_route_5.png" width="600" alt="edt_top routed, run edt_top_route_5 of release 1.0">
+<img src="runs/edt_top_route_8.png" width="600" alt="edt_top routed, run edt_top_route_8 of release 1.1">
 
 The design is specified in `doc/`:
 
@@ -26,7 +26,7 @@ The design is specified in `doc/`:
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages for both levels |
 | `scripts/` | the project's own checks (floorplan, reset and scan simulation, hold area, clock report, typical hold, flat timing) |
-| `signoff/` | sign-off configurations, the locked limits, and `signoff/pending` |
+| `signoff/` | sign-off configurations and the locked limits; `signoff/pending` lists open items when there are any |
 | `designs/`, `design.json` | design descriptions of the partition and the top |
 | `tests/` | the checks' own benches, and bad inputs in `tests/cases/` |
 | `runs/` | run table (`runs/runs.csv`), run records with pictures and report excerpts |
@@ -50,41 +50,48 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`.
 | `make clock-sinks`, `make clock-pictures` | the partition's earliest and latest clock sinks with their tree paths, and the clock-tree pictures, for the run records |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels, the project's checks and the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make results RUN=name` | regenerates `doc/results.rst` (measured results with the worst hold paths) from a run's sign-off reports and check outputs |
+| `make delay-cells` | lists each level's delay cells on mission paths with under 0.3 ns of setup slack at slow, with the mode that asked for each, for the run records |
 
 Build results go to `build/`, and every stage is redone only when the content of its inputs changes.
 
+## Releases
+
+Each release is one commit of `main`, built by one `make signoff` in a fresh clone of it with an empty `build/`.
+Later commits only add its record and figures, and change no file that a build stage or a sign-off run reads.
+
+| release | commit | runs | record |
+|---|---|---|---|
+| 1.0 | eb11a8b (tag `v1.0`; built as 9deba17, whose build stages it keeps) | edt_sector_route_4, edt_top_route_5 | `runs/release_1_0.rst` |
+| 1.1 | 11de47d | edt_sector_route_5, edt_top_route_8 | `runs/release_1_1.rst` |
+
 ## Targets and results
 
-Release 1.0 is the commit tagged `v1.0` (annotated); it holds this table, the release record and the make targets as the run used them, with two later mends to `make signoff` and `make results` that change no build stage.
-Its figures come from one `make signoff` in a fresh clone of commit 9deba17 with an empty `build/` (runs edt_sector_route_4 and edt_top_route_5, record `runs/release_1_0.rst`), on the RTL of commit c1466bd, which is frozen.
-No later commit changes a file that a build stage reads.
+The figures are those of release 1.1, on the RTL of commit c1466bd, which is frozen.
 Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results with the worst hold paths.
 
 | target (requirements) | edt_sector | edt_top | source |
 |---|---|---|---|
-| setup at 8.333 ns, slow corner with 5% OCV and 250 ps uncertainty | +0.810 ns | +0.046 ns | sign-off |
-| hold at slow, typical and fast, 50 ps uncertainty, both modes | +0.022 / +0.021 / +0.023 ns in `func`, +0.008 ns worst (`shift`, fast) | +0.241 / +0.135 / +0.073 ns in both modes | sign-off |
-| typical-corner hold in `func` and `shift` (own check) | +0.021, +0.015 ns | +0.135, +0.135 ns; flat +0.021, +0.021 ns | `make typ-hold`, `make flat-timing` |
-| hold buffers under 10% of cell area (own check) | 2.28% | 0.54% | `make hold-area` |
-| `clk_core` insertion 2.7 ns, skew 0.6 ns in the partition (own check) | 2.323 ns, 0.460 ns | | `make clock-report` |
-| `clk_fe` insertion 2.7 ns, skew 0.6 ns (own check) | 1.654 ns, 0.448 ns | | same |
-| `clk_core` 5.1 ns from the block pin, 0.8 ns across the block (own check) | | 3.382 ns, 0.738 ns | same |
+| setup at 8.333 ns, slow corner with 5% OCV and 250 ps uncertainty | +0.772 ns | +0.172 ns | sign-off |
+| hold at slow, typical and fast, 50 ps uncertainty, both modes | +0.069 / +0.047 / +0.032 ns in `func`, +0.069 / +0.044 / +0.029 ns in `shift` | +0.086 / +0.118 / +0.063 ns in `func`, +0.086 / +0.068 / +0.031 ns in `shift` | sign-off |
+| typical-corner hold in `func` and `shift` (own check) | +0.047, +0.044 ns | +0.118, +0.068 ns; flat +0.047, +0.047 ns | `make typ-hold`, `make flat-timing` |
+| hold buffers under 10% of cell area (own check) | 2.03% | 2.13% | `make hold-area` |
+| `clk_core` insertion 2.7 ns, skew 0.6 ns in the partition (own check) | 2.219 ns, 0.427 ns | | `make clock-report` |
+| `clk_fe` insertion 2.7 ns, skew 0.6 ns (own check) | 1.625 ns, 0.461 ns | | same |
+| `clk_core` 5.1 ns from the block pin, 0.8 ns across the block (own check) | | 3.332 ns, 0.681 ns | same |
 | utilization 52% in the partition (floorplan goal 1,300,000 um2) | die 1,300,000 um2 | die 6,696,382 um2 (goal 6,700,000) | sign-off |
-| static IR drop, 2.0% partition and 1.0% top share | 0.103% | 0.939% | sign-off |
+| static IR drop, 2.0% partition and 1.0% top share | 0.100% | 0.935% | sign-off |
 | DRC and LVS | clean | clean (the kit's extra rules run on the partition only) | sign-off |
-| antenna, stricter deck (own check) | no net at 200 or more | no net at 200 or more | `make antenna` |
-| flat timing across the hierarchy, three corners, both modes (own check) | | passes: `func` setup +0.086 ns at slow, `shift` +0.292 ns, hold +0.021 ns worst | `make flat-timing` |
+| antenna, stricter deck (own check) | one net at 201.1, none over the 220 that may stand | two nets, at 201.1 (the partition's) and 200.2, none over 220 | `make antenna` |
+| flat timing across the hierarchy, three corners, both modes (own check) | | passes: `func` setup +0.319 ns at slow, `shift` +1.025 ns, hold +0.031 ns worst | `make flat-timing` |
 | scan shift, four-state reset, floorplan, scan-enable proof (own checks) | pass | pass | `make checks` (10 of 10 in the release run) |
 | hand-off: standalone SDC per mode and corner against sign-off (own check) | 6 of 6 agree | 6 of 6 agree | `make handoff` |
-| hand-off: the top's Liberty views against flat timing, 50 ps (own check) | | **fails at slow**: 7 port groups, up to 105 ps (56 ps optimistic); typical and fast pass | `make handoff` |
-| `signoff run` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks (after the pending row and the record were brought up to date) | runs/release_1_0.rst |
+| hand-off: the top's Liberty views against flat timing, 50 ps (own check) | | passes at slow, typical and fast; worst 49 ps (`feN_data` hold at slow) | `make handoff` |
+| `signoff run` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `runs/release_1_1.rst` |
 | `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | same |
-| power | 15.47 mW | 72.23 mW | sign-off |
+| power | 15.46 mW | 72.30 mW | sign-off |
 | latency 32 cycles, 8 cycles per isolated electron | 32, 8.00 | | bench, `make function-top` |
 | bench coverage 90% of lines and branches | 100%, 100% | | `make function-top` |
-| mutants 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants-sector`, `make mutants-top` |
-
-Bold figures miss their target and are listed in `signoff/pending`.
+| mutants 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make mutants-sector`, `make mutants-top` |
 
 ## Status
 
@@ -97,13 +104,9 @@ Closed:
 * Reference model and self-checking bench: twelve runs pass in about 16 s, with 100% of lines and branches covered; worst latency 32 cycles, 8.00 cycles per isolated electron.
 * Both levels from synthesis to GDS through the project's own stages, with a scripted ECO on each routed database, from one `make signoff` in a fresh clone.
 * Sign-off at both levels, clock skew at both levels, flat timing at three corners in both modes, typical-corner hold and the hold-buffer area.
-* The top's setup: the ECO's shift hold cells now stay within the mission setup budget.
-* The partition's antenna net: macro inputs get a diode where the macro's own wire puts them over the limit.
+* The partition views: each partition clock pin has a driver of its own, the views are written at a fitted clock ramp, the top checks the transition it delivers against a budget, and each partition data pin above 0.15 ns of transition gets a buffer; the top's Liberty views agree with flat timing within 50 ps at every corner.
+* The top's setup: shift hold at every stage of both levels is repaired only within the mission setup budget of each pin, and no shift cell sits on the worst mission path any more.
 * The hand-off folders of both levels (`make handoff`), whose standalone SDC files reproduce sign-off at every endpoint.
 
-Open (each is a row of `signoff/pending`):
-
-* The top's Liberty views differ from flat timing by up to 105 ps at slow (56 ps on the optimistic side), over the 50 ps tolerance; they agree with the hierarchical timing that the top's sign-off uses within 37 ps, and the gap comes from the partition views, which are 60 to 81 ps early at slow on the partition's outputs against flat timing; the cause is not isolated.
-
-`signoff run` gives SIGNOFF PASS at both levels under the release bars, and every target of the requirements is met in the release run.
-One of the project's own hand-off checks still fails, so the design is not signed off in full: the top's Liberty views miss their 50 ps agreement with flat timing at slow, and the chip should time paths to and from the block flat at slow, or allow 0.11 ns on them (`doc/integration.rst`).
+Open: nothing is listed in `signoff/pending`.
+The weaknesses seen and left are listed in `runs/release_1_1.rst`: the views' clock ramps are fitted figures, and the view check passes with 1 ps to spare; the views' input arcs leave out the 5% OCV derate, up to 0.26 ns of hold slack on the scan inputs into a partition (flat timing passes them); and one tree-stage shift cell sits on a mission path with 0.286 ns of setup slack.
