@@ -123,7 +123,7 @@ The transition that the top delivered at the partition pins in release 1.0, from
 
 What changed.
 
-* Each partition ``clk_core`` and ``clk_cfg`` pin got its own ``sg13g2_buf_16`` beside it, with the branch delays ahead of it, so the transition at the pin follows that driver and the pin's load alone. The routed top of this run delivers, at slow and at the worst partition, 0.061 ns on ``clk_core``, 0.289 ns on ``clk_fe`` and 0.211 ns on ``clk_cfg`` (``build/edt_top/reports/final_clock_transition.rpt``; excerpt below), each under its budget.
+* Each partition ``clk_core`` and ``clk_cfg`` pin got its own ``sg13g2_buf_16`` beside it, with the branch delays ahead of it, so the transition at the pin follows that driver and the pin's load alone. The routed top of this run delivers, at slow and at the worst partition, 0.061 ns on ``clk_core``, 0.289 ns on ``clk_fe`` and 0.211 ns on ``clk_cfg`` (``build/edt_top/reports/final_clock_transition.rpt``; excerpt below), each under its budget. The check stops on a bad budget: ``make check-top-cases`` (case ``clock_transition``, 1 ps at every pin, on this build's placed top) "stopped as expected: over their transition budget".
 * The views are written at a clock ramp per clock and corner. A first ramp set a little above the transitions read after placement (0.080, 0.330 and 0.380 ns at slow, run edt_top_route_6) put 18 port groups beyond 0.050 ns at slow, now late: 0.050 ns on the ``clk_fe`` inputs and 0.140 ns on the ``clk_cfg`` ring ports. The top's own timing lumps the partition's wire into its pin load while flat timing drives that wire from the top's driver, a likely reason that was not proven. The ramps were fitted: a straight line through the difference between hierarchical and flat timing of each port group at a ramp of 0 (the 1.0 rebuild) and at that first ramp (edt_top_route_6), taken where it crosses zero. ``clk_core`` fits at its delivered transition.
 * A ramp fitted so left one group beyond the tolerance on the views of edt_top_route_6, ``scan_in[*]`` (0.111 ns at slow, 0.058 ns at typical). The data pin's transition fits it: the top's ``sg13g2_buf_1`` after the port gave ``u_sector0/scan_in[0]`` 0.288 ns of transition at slow, while the view holds at the ``sg13g2_buf_4`` of the partition's own constraints. The top's ECO now gives every partition data pin above 0.15 ns at slow an ``sg13g2_buf_4`` beside it (97 pins in this run; the read address and tap nets from the arbiter's registers reached the partitions at 0.5 to 0.95 ns). With them, ``scan_in[*]`` reads within 0.044 ns at every corner.
 

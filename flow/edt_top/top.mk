@@ -125,9 +125,10 @@ final-top: eco-top
 
 # STAGE CHECKS ON BAD INPUTS
 # Each case in tests/cases must stop with its own message: a constraint that matches nothing, an untimed
-# endpoint, an illegal macro, an unconnected supply pin and a chain not yet stitched under shift.
+# endpoint, an illegal macro, an unconnected supply pin, a chain not yet stitched under shift and a partition clock
+# pin over its transition budget.
 TOP_CASES := unmatched:match.nothing unconstrained:endpoints.untimed macro_overlap:overlaps supply_open:supply.pins.unconnected \
-  unstitched:endpoints.untimed
+  unstitched:endpoints.untimed clock_transition:over.their.transition.budget
 
 check-top-cases: place-top
 	@failed=0; \
