@@ -23,7 +23,7 @@ set parasitics [read_level_parasitics $name $spef_file $out_dir/$level]
 
 proc asking_mode {cell_name} {
   foreach {pattern mode} {hold_shift_* "shift, tree stage" eco_hold_shift_* "shift, ECO" eco_hold_func_* "func, ECO" \
-    hold[0-9]* "func, repair_timing" clock_balance* "clock balance"} {
+    hold[0-9]* "func, repair_timing"} {
     if {[string match $pattern $cell_name]} {
       return $mode
     }
@@ -36,8 +36,8 @@ set counted 0
 foreach inst [[ord::get_db_block] getInsts] {
   set cell_name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![string match sg13g2_dlygate* $master] && [asking_mode $cell_name] eq "other"} continue
-  if {[string match clock_balance* $cell_name]} continue
+  set mode [asking_mode $cell_name]
+  if {[string match clock_balance* $cell_name] || (![string match sg13g2_dlygate* $master] && $mode eq "other")} continue
   set output [$inst findITerm X]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
   incr counted
@@ -46,7 +46,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set path [lindex [find_timing_paths -path_delay max -through [get_pins $cell_name/X]] 0]
   set endpoint [get_full_name [get_property $path endpoint]]
   lappend lines [list $slack [format "%7.3f ns  %-28s %-22s %-22s endpoint %s" $slack $cell_name $master \
-    [asking_mode $cell_name] $endpoint]]
+    $mode $endpoint]]
 }
 set report $out_dir/${level}.rpt
 set channel [open $report w]
