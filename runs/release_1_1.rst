@@ -358,6 +358,18 @@ Delay cells on mission paths under 0.3 ns of setup slack at slow (``make delay-c
 The one cell is the tree stage's shift cell at the D pin of ``u_records.trig_valid``: the budget at that pin was 0.339 ns at the tree stage, and it took an ``sg13g2_dlygate4sd2_1`` (0.329 ns), which left the pin 0.045 ns short of the shift hold margin after placement; the routed pin met it without another cell.
 The branch of the budgeted repair that takes a cell out again, when even the shortest one breaks the budget, ran in no session of this run or of edt_top_route_6 and edt_top_route_7, so it stays unexercised.
 
+Development runs
+----------------
+
+edt_top_route_6 (commit 4115b53's stages on the partition of this release) was the first top with the partition pin drivers and views at a first clock ramp; its sign-off failed only ``electrical`` (13 ``SCE`` pins at 2.89 ns of slew), with setup +0.096 ns and hold +0.050 ns, and its hand-off view check put 18 port groups beyond 0.050 ns at slow.
+edt_top_route_7 (commit 1e04fab) added the test-enable repair; its routed top read no slew violation with the case analysis lifted and +0.202 ns of setup in the flow, and it had no sign-off run. The partition data pin buffers were tried on its routed database before they went into the ECO (97 pins over 0.15 ns).
+
+.. image:: edt_top_route_6.png
+   :width: 450
+
+.. image:: edt_top_route_7.png
+   :width: 450
+
 Build and record faults (item 3)
 --------------------------------
 

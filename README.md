@@ -66,7 +66,7 @@ Later commits only add its record and figures, and change no file that a build s
 
 ## Targets and results
 
-The figures are those of release 1.1, on the RTL of commit c1466bd, which is frozen.
+The figures are those of release 1.1: runs edt_sector_route_5 and edt_top_route_8, one `make signoff` of commit 11de47d, on the RTL of commit c1466bd, which is frozen.
 Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results with the worst hold paths.
 
 | target (requirements) | edt_sector | edt_top | source |
