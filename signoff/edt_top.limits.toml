@@ -68,5 +68,5 @@ figure = "bench_max_latency_cycles" # FIGURE latency_cycles: worst latency of a 
 max = 32
 
 [[goal]]
-figure = "die_area_um2"             # outline at RTL freeze: four partitions at 52%, three 30 um channels, the north band
-max = 6700000
+figure = "die_area_um2"             # outline at about 3:1: four partitions at 52%, three 30 um channels, the 300 um north band
+max = 6850000
