@@ -21,7 +21,7 @@ sector_stage = $(call run_stage,$(SECTOR_BUILD),$(SECTOR_STAGES),$(1),$(2),$(3))
 # SYNTHESIS
 # ORFS works under build/ only. Its date-driven make is forced by removing its results whenever our digest moves.
 synth-sector:
-	$(call sector_stage,synth,$(SECTOR_SOURCES) $(SECTOR_CONFIG_MK) constraints/edt_sector.func.sdc, \
+	$(call sector_stage,synth,$(SECTOR_SOURCES) $(SECTOR_CONFIG_MK) flow/common/synth.mk constraints/edt_sector.func.sdc, \
 	  rm -rf $(SECTOR_ORFS) && \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(SECTOR_CONFIG_MK) WORK_HOME=$(CURDIR)/$(SECTOR_ORFS) \
 	    NUM_CORES=$(SECTOR_THREADS) synth && \

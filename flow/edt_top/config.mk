@@ -23,12 +23,4 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(WEIGHT_RAM).lef
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(WEIGHT_RAM)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SAMPLE_RAM)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS = $(ADDITIONAL_LIBS)
 
-# SYNTHESIS
-# The delay script of ABC_AREA = 1 maps faster logic on this kit than the default one.
-export SYNTH_HDL_FRONTEND = slang
-export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8333
-export REMOVE_ABC_BUFFERS = 1
-export SYNTH_HIERARCHICAL = 0
-export SYNTH_REPEATABLE_BUILD = 1
-export DONT_USE_CELLS += sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/synth.mk

@@ -39,7 +39,7 @@ top_stage = $(call run_stage,$(TOP_BUILD),$(TOP_STAGES),$(1),$(2),$(3))
 # The black box keeps the parameters and loop names of its RTL, which the netlist readers refuse, so they are
 # stripped from the four partition instances. The hardened abstract has no parameters.
 synth-top:
-	$(call top_stage,synth,$(TOP_SOURCES) $(TOP_CONFIG_MK), \
+	$(call top_stage,synth,$(TOP_SOURCES) $(TOP_CONFIG_MK) flow/common/synth.mk, \
 	  rm -rf $(TOP_ORFS) && \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG_MK) WORK_HOME=$(CURDIR)/$(TOP_ORFS) \
 	    NUM_CORES=$(TOP_THREADS) $(CURDIR)/$(TOP_ORFS_RESULTS)/1_2_yosys.v && \
