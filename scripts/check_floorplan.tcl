@@ -30,13 +30,14 @@ proc um {value} {
 }
 
 # SPECIFICATION TARGETS
-# Floorplan, Partition: the macro column from the south, each macro's orientation, the 150 um pin bands,
-# u_ram1 and u_ram2 back to back, the logic strip of about 295 um, halos of 10 um and 52% utilization.
+# Floorplan, Partition: the macro column from the south, each macro's orientation, pin bands of 90 to 108 um,
+# u_ram1 and u_ram2 back to back, the logic strip of about 366 um, halos of 10 um and 52% utilization.
 set spec_orientation {u_ram0 MX u_ram1 R0 u_ram2 MX u_ram3 R0}
 set spec_halo 10.0
-set spec_band 150.0
+set spec_band 90.0
+set spec_band_max 108.0
 set spec_back_to_back_max 30.0
-set spec_strip [expr {0.9 * 295.0}]
+set spec_strip [expr {0.9 * 366.0}]
 set spec_utilization 0.52
 set spec_pin_side {
   fe_* south clk_fe south rst_fe_n south
@@ -57,8 +58,8 @@ foreach {name orient} $spec_orientation {
 if {$macro_halo < $spec_halo} {
   fail "settings/halo" "$macro_halo um is below $spec_halo um"
 }
-if {$pin_band_height < $spec_band} {
-  fail "settings/pin_band" "$pin_band_height um is below $spec_band um"
+if {$pin_band_height < $spec_band || $pin_band_height > $spec_band_max} {
+  fail "settings/pin_band" "$pin_band_height um is outside $spec_band to $spec_band_max um"
 }
 foreach {side start end patterns} $pin_groups {
   foreach pattern $patterns {
@@ -120,8 +121,8 @@ if {[lsort [dict keys $macros]] ne {u_ram0 u_ram1 u_ram2 u_ram3}} {
         } else {
           pass "channels/$previous-$name back to back, $gap um"
         }
-      } elseif {$gap < $spec_band} {
-        fail "channels/$previous-$name" "pin band of $gap um, below $spec_band um"
+      } elseif {$gap < $spec_band || $gap > $spec_band_max + 3.78} {
+        fail "channels/$previous-$name" "pin band of $gap um, outside $spec_band to $spec_band_max um and a row"
       } else {
         pass "channels/$previous-$name pin band, $gap um"
       }

@@ -8,14 +8,18 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 s
   sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
 
 # FLOORPLAN
-# The first synthesis gave 12,666 cells and 205,900 um2, below the planned 17,000 cells and 313,800 um2,
-# but the macro column fixes the height and the strip keeps the logic east of it, so the planned die stays.
-set die_width 1000.0
-set die_height 1300.0
+# Outline at about 3:1 (specification, Floorplan): the macro column sets the height, so the partition is shorter
+# and wider than release 1.1's 1,000 x 1,300 um at the same core area less the macros and their halos. Release
+# 1.1's bands of 150 um held 46,244 and 43,170 um2 of cells in 90,690 um2 of rows each, of which the registers,
+# ties and delay cells that must stay there are about 20,000 um2; their global route used 78% and 73% of the
+# derated Metal3 tracks across them (scripts/band_report.tcl on its routed database). The horizontal demand stays
+# as the bands shrink, so they are 104 um, within the 90 to 108 um that the goals allow.
+set die_width 1084.8
+set die_height 1198.0
 set core_margin 10.0
 set macro_halo 10.0
-set south_strip_height 50.0         ;# capture registers under u_ram0
-set pin_band_height 150.0           ;# u_ram0/u_ram1 and u_ram2/u_ram3 face each other across it
+set south_strip_height 40.0         ;# capture registers under u_ram0
+set pin_band_height 104.0           ;# u_ram0/u_ram1 and u_ram2/u_ram3 face each other across it
 set back_to_back_gap 20.0           ;# u_ram1 and u_ram2, halo against halo
 set east_strip_min_width 250.0      ;# adder tree, tap lanes, accumulators, ring segment
 set utilization_limit 0.52
@@ -75,6 +79,10 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 150
 set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set macro_clock_buffer sg13g2_buf_8
+set root_buffer_ports {clk_core clk_fe clk_cfg}
+set root_buffer sg13g2_buf_16
+# clk_cfg's pin faces u_ram3 on the west edge, whose halo leaves no row nearer than the upper pin band.
+set root_buffer_distance 80.0        ;# um, from the pin at most after legalization
 set read_clock_lead 0.30             ;# ns, B_CLK ahead of the mean clk_core register arrival
 set write_clock_window 0.50          ;# ns, A_CLK no earlier than this before the latest clk_fe register
 set clock_insertion_limit 2.7

@@ -27,7 +27,45 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] -no_obstruction_aware -repair_clock_nets \
   -apply_ndr none
+
+# ROOT BUFFER AT EACH CLOCK PIN
+# Each clock port drives one buffer placed at its pin, which takes every load the port had. The top then sees
+# one input and a short wire at each partition clock pin, not the partition's wire to the tree's first buffers
+# and the cells spliced onto it later (Partition views, in the specification).
+foreach port $root_buffer_ports {
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $root_buffer] clock_root_$port]
+  set root_net [odb::dbNet_create $block clock_root_${port}_net]
+  $root_net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm X] connect $root_net
+  # At the pin, drawn one row inside the core so that legalization moves it little.
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$root getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$root getMaster] getHeight])}]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  puts "root buffer of $port: [llength $loads] loads moved behind [$root getName]"
+}
 detailed_placement
+foreach port $root_buffer_ports {
+  set root [$block findInst clock_root_$port]
+  set pin_box [[$block findBTerm $port] getBBox]
+  lassign [$root getLocation] x y
+  set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double([$block getDbUnitsPerMicron])}]
+  puts [format "root buffer of %s: %.1f um from its pin" $port $distance]
+  if {$distance > $root_buffer_distance} {
+    error [format "root buffer of %s lies %.1f um from its pin, over %.1f um" $port $distance $root_buffer_distance]
+  }
+  $root setPlacementStatus FIRM
+}
 
 # PROPAGATED CLOCKS
 # The port budgets count from the mean register arrival, which exists only now.
