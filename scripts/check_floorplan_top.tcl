@@ -31,6 +31,7 @@ proc give_up {item detail} {
 set spec_channel 30.0
 set spec_band 300.0
 set spec_ram_halo 10.0
+set spec_aspect {2.9 3.1}             ;# block width over height (Outline at about 3:1)
 set spec_signal_top TopMetal1
 set spec_pin_side {
   clk_fe? south rst_fe?_n south fe?_valid south fe?_data* south
@@ -121,6 +122,20 @@ foreach side {west south east north} inset $insets expected [list $core_inset_x 
 }
 if {$failures == 0} {
   pass [format "core %.2f um inside the die west and east, %.2f um south and north" $core_inset_x $core_inset_y]
+}
+
+# OUTLINE
+# The requirements ask for a rectangle of about 3:1, and the specification holds the block's width over its
+# height between its two bounds.
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+lassign $spec_aspect aspect_low aspect_high
+if {$aspect < $aspect_low || $aspect > $aspect_high} {
+  fail "outline/aspect" [format "%.2f x %.2f um is %.3f:1, outside %.1f:1 to %.1f:1" $die_width $die_height $aspect \
+    $aspect_low $aspect_high]
+} else {
+  pass [format "outline/aspect %.2f x %.2f um, %.3f:1" $die_width $die_height $aspect]
 }
 
 # PARTITIONS

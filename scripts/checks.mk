@@ -238,11 +238,11 @@ check-floorplan-top:
 	done; \
 	exit $$status
 
-# Two bad inputs from the placed top: the weight table moved west and mirrored, and u_sector2 moved east with
-# ring_out on the north edge.
+# Three bad inputs from the placed top: the weight table moved west and mirrored, u_sector2 moved east with
+# ring_out on the north edge, and the die at release 1.1's outline of 2.55:1.
 check-floorplan-top-bad:
 	@mkdir -p $(FLOORPLAN_TOP_BAD)
-	for case in table channel; do \
+	for case in table channel outline; do \
 	  env FLOORPLAN_BAD_BASE=$(FLOORPLAN_TOP_BASE) FLOORPLAN_BAD_ODB=$(FLOORPLAN_TOP_BAD)/$$case.odb \
 	    $(CHECKS_OPENROAD) tests/cases/edt_top_floorplan_$$case.tcl > $(FLOORPLAN_TOP_BAD)/make_$$case.log 2>&1 || \
 	    { tail -n 20 $(FLOORPLAN_TOP_BAD)/make_$$case.log; exit 1; }; \
@@ -251,6 +251,8 @@ check-floorplan-top-bad:
 	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/table.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
 	$(call expect_failure,FAIL channels/u_sector1-u_sector2: 37.60 um,\
 	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/channel.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
+	$(call expect_failure,FAIL outline/aspect: 4129.44 x 1621.62 um is 2.546:1,\
+	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/outline.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
 
 # FLAT TIMING
 # The sign-off output folders of both levels: OUT/layout/final.v and OUT/parasitics/CORNER.spef. At slow and
