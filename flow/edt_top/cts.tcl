@@ -163,6 +163,7 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints $::env(TOP_SDC)
+assign_partition_budgets
 
 # Insertion of the partition's clk_core tree at one corner, from its timing view: minimum and maximum.
 proc partition_insertion {corner} {
@@ -223,7 +224,8 @@ dict for {clock iterms} $partition_clocks {
   foreach iterm $iterms {
     set pin_name "[[$iterm getInst] getName]/$clock"
     set driver_input [dict get $pin_drivers $pin_name]
-    set driver_delay [expr {[clock_arrival $pin_name $clock] - [clock_arrival "[[$iterm getInst] getName]_${clock}_driver/A" $clock]}]
+    set driver_pin "[[$driver_input getInst] getName]/[[$driver_input getMTerm] getName]"
+    set driver_delay [expr {[clock_arrival $pin_name $clock] - [clock_arrival $driver_pin $clock]}]
     delay_clock_pin $driver_input $clock [expr {$mean - $partition_mean - $driver_delay}] sg13g2_buf_4 \
       "[[$iterm getInst] getName]_${clock}_delay"
   }

@@ -41,7 +41,6 @@ global_route -start_incremental
 proc buffer_partition_inputs {limit} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set scene [sta::find_scene slow]
   set added 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "edt_sector"} continue
@@ -49,15 +48,8 @@ proc buffer_partition_inputs {limit} {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
       if {[string match clk_* [[$iterm getMTerm] getName]]} continue
-      set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-      set slew 0.0
-      foreach edge {rise fall} {
-        set value [$vertex slew_scenes_string $edge [list $scene] max 0 4]
-        if {[string is double -strict $value]} {
-          set slew [expr {max($slew, $value)}]
-        }
-      }
-      if {$slew <= $limit} continue
+      set slew [pin_slew $pin_name slow]
+      if {$slew eq "" || $slew <= $limit} continue
       lassign [$iterm getAvgXY] found x y
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/spef.tcl
 set ::clock_tree_built 1
-load_stage eco {slow typ fast}
+load_stage eco {slow typ fast} "" 0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -42,9 +42,10 @@ set pair_start [expr {$channel_centre - $tm1_width - $tm1_spacing / 2 - [$core x
 set tm1_offset [expr {round(fmod($pair_start, $tm1_pitch) * 200) / 200.0}]
 
 # TOPMETAL2
-# 6 um straps of each net every 75.6 um cover 7.9% of the block per net, against a floor of 6% for the top's
-# 1.0% share of the drop. The nets alternate evenly, so every partition strap meets both.
-set tm2_width 6.0
+# 8 um straps of each net every 75.6 um cover 10.6% of the block per net. Release 1.1's 6 um (7.9%) dropped
+# 0.935% over 4.13 mm from the fed ends, and the drop grows with length over height, to about 1.09% over the
+# 3:1 outline against the top's 1.0% share. The nets alternate evenly, so every partition strap meets both.
+set tm2_width 8.0
 set tm2_pitch 75.6
 set tm2_spacing [expr {$tm2_pitch / 2 - $tm2_width}]
 set tm2_offset 14.0

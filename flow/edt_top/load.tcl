@@ -33,9 +33,64 @@ proc read_lefs {} {
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1
   sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
 
+# PARTITION PORT BUDGETS
+# Maximum delay of each clk_core port group after the partition's mean register arrival, from the partition's
+# mission constraints, as a dict of group to direction and budget in ns.
+proc partition_port_budgets {} {
+  set file $::env(SECTOR_SDC)
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set budgets [dict create]
+  foreach {group kind variable} {rd input read_inputs sum output sum_outputs wr output write_outputs} {
+    if {![regexp -line "^set_${kind}_delay \\{\\*\\}\\\$core_clock -max (\[0-9.\]+) \\\$$variable\$" $text -> value]} {
+      error "no maximum $kind delay of \$$variable in $file"
+    }
+    dict set budgets $group [list $kind $value]
+  }
+  return $budgets
+}
+
+# The views give the partition's own delays, which lie well inside its budgets, and repair against them alone
+# left the top with 1.2 ns less than the sum budget in release 1.1. The repair sessions therefore time every
+# partition clk_core output at its budget and every read input against its budget, at the slow corner, so a
+# partition that uses its whole budget still meets the top. Output delays are assigned below the late cell
+# derate, which the timer applies to them too.
+proc assign_partition_budgets {} {
+  global views
+  set period 8.333
+  set uncertainty 0.25
+  set derate 1.05
+  set file $views/edt_sector_clock_slow.txt
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^clk_core slow \S+ (\S+) \S+$} $text -> mean_insertion]} {
+    error "no mean clk_core insertion in $file"
+  }
+  set assigned 0
+  dict for {group entry} [partition_port_budgets] {
+    lassign $entry kind budget
+    foreach inst [get_cells -filter "ref_name == edt_sector" *] {
+      set clock_pin [get_pins [get_full_name $inst]/clk_core]
+      set pins [get_pins -filter "direction == $kind" [get_full_name $inst]/${group}_*]
+      if {$kind eq "output"} {
+        set_assigned_delay -cell -scene slow -max -from $clock_pin -to $pins \
+          [expr {$mean_insertion + ($period - $uncertainty - $budget) / $derate}]
+      } else {
+        set_assigned_check -setup -scene slow -from $clock_pin -to $pins \
+          [expr {$period - $uncertainty - $mean_insertion - $budget}]
+      }
+      incr assigned [llength $pins]
+    }
+  }
+  puts "partition pins timed at their budgets: $assigned"
+}
+
 # A stage after the clock tree sets ::clock_tree_built first, so the SDC propagates the clocks and counts the
-# port budgets from the mean register arrival.
-proc load_stage {stage corners {sdc ""}} {
+# port budgets from the mean register arrival. Mission sessions that repair also time the partitions at their
+# budgets.
+proc load_stage {stage corners {sdc ""} {budgets 1}} {
   global top_build platform dont_use_cells
   if {$sdc eq ""} {
     set sdc $::env(TOP_SDC)
@@ -46,6 +101,9 @@ proc load_stage {stage corners {sdc ""}} {
   read_constraints $sdc
   foreach pattern $dont_use_cells {
     set_dont_use [get_lib_cells -quiet $pattern]
+  }
+  if {$budgets && $sdc eq $::env(TOP_SDC) && "slow" in $corners} {
+    assign_partition_budgets
   }
 }
 

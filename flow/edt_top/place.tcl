@@ -14,10 +14,98 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # Every switching port gets its own buffer, placed next to the pin.
 buffer_ports -inputs -outputs
 
+# PARTITION PORT LOGIC
+# The four-sector add, the written-window compare and the read command registers serve all four partitions, and
+# in release 1.1 the placer drew the compare registers 2.9 mm from the east partition's pins. Each cone between
+# the partition pins and its first registers is fenced in one region at the centre of those pins, along the
+# band's south edge, for global placement. Cells outside the cones must stay out of it. The placer counted
+# 35,983 um2 of a 50,400 um2 region as taken, wherever the region lay and whatever its shape, so the region is
+# sized for a quarter density. It starts east of the weight table's halo: a region under the table's east half
+# left 203 global-route overflows in the table's column, where the band's west-east traffic already squeezes
+# under the table.
+proc pin_cone {nets direction} {
+  set seen [dict create]
+  set cells [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      dict set cells [$inst getName] $inst
+      if {[$inst findITerm CLK] ne "NULL"} continue
+      foreach next [$inst getITerms] {
+        if {($direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set ram_halo 10.0
+set port_cells [dict create]
+set pin_x {}
+foreach {pattern direction} {sum_* forward wr_* forward rd_* backward} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "edt_sector"} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match $pattern [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+      lappend nets [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      lappend pin_x $x
+    }
+  }
+  foreach inst [pin_cone $nets $direction] {
+    dict set port_cells [$inst getName] $inst
+  }
+}
+set port_area 0.0
+foreach inst [dict values $port_cells] {
+  set port_area [expr {$port_area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight]) / $dbu / $dbu}]
+}
+set centre_x [expr {[tcl::mathop::+ {*}$pin_x] / double([llength $pin_x]) / $dbu}]
+set band_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "edt_sector"} {
+    set band_y [expr {max($band_y, [[$inst getBBox] yMax])}]
+  }
+}
+set region_height 240.0
+set region_width [expr {ceil($port_area / 0.25 / $region_height / 10.0) * 10.0}]
+set table_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $weight_ram} {
+    set table_east [expr {[[$inst getBBox] xMax] + round($ram_halo * $dbu)}]
+  }
+}
+set region_x0 [expr {max(round(($centre_x - $region_width / 2) * $dbu), $table_east)}]
+set region_y0 [expr {$band_y + round(5.0 * $dbu)}]
+set region [odb::dbRegion_create $block port_logic]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $region_x0 $region_y0 [expr {$region_x0 + round($region_width * $dbu)}] \
+  [expr {$region_y0 + round($region_height * $dbu)}]
+set group [odb::dbGroup_create $region port_logic]
+foreach inst [dict values $port_cells] {
+  $group addInst $inst
+}
+puts [format "port logic: %d cells, %.0f um2, in %.0f x %.0f um from x %.1f um, pins centred at x %.1f um" \
+  [dict size $port_cells] $port_area $region_width $region_height [expr {$region_x0 / double($dbu)}] $centre_x]
+
 # GLOBAL PLACEMENT
 # The logic needs about a third of the band, so a moderate target density keeps it close to the pins and the
 # partition edges instead of spreading it over the whole block.
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+# Repair buffers join no group and would be legalized outside the fence, far from their nets, so the fence
+# goes once the cells are spread.
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy $region
 estimate_parasitics -placement
 
 # TIE CELLS

@@ -24,8 +24,9 @@ TOP_OPENROAD := openroad -exit -no_init -threads $(TOP_THREADS)
 TOP_ENV := FLOW_DIR=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) \
   SECTOR_VIEWS=$(abspath $(SECTOR_VIEWS)) TOP_NETLIST=$(CURDIR)/$(TOP_BUILD)/synth.v \
   TOP_SDC=$(CURDIR)/constraints/edt_top.func.sdc TOP_SHIFT_SDC=$(CURDIR)/constraints/edt_top.shift.sdc \
+  SECTOR_SDC=$(CURDIR)/constraints/edt_sector.func.sdc \
   TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) QT_QPA_PLATFORM=offscreen
-TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_VIEWS) $(TOP_SDC)
+TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_VIEWS) $(TOP_SDC) constraints/edt_sector.func.sdc
 
 .PHONY: synth-top floorplan-top place-top stitch-top cts-top groute-top route-top eco-top final-top check-top-cases
 
