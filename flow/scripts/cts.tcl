@@ -28,6 +28,28 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_
   -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] -no_obstruction_aware -repair_clock_nets \
   -apply_ndr none
 
+# CLOCK INVERTERS AT THEIR SINKS
+# Synthesis clocks the falling-edge ring flops through an inverter, which the tree takes as a sink. The placer
+# put the clk_cfg one 280 um from its two loads, next to where the port had been, and its wire gave 240 ps of
+# clock slew at typical. Each such inverter moves to the centre of its loads.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set clock_loads [lmap iterm $loads {expr {[[$iterm getMTerm] getName] in {CLK GATE_N} ? $iterm : [continue]}}]
+  if {![llength $clock_loads] || [llength $clock_loads] != [llength $loads]} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $inst setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+  puts "clock inverter [$inst getName] moved to its [llength $loads] loads"
+}
+
 # ROOT BUFFER AT EACH CLOCK PIN
 # Each clock port drives one buffer placed at its pin, which takes every load the port had. The top then sees
 # one input and a short wire at each partition clock pin, not the partition's wire to the tree's first buffers

@@ -44,6 +44,9 @@ remove_fillers
 set masters [record_masters]
 global_route -start_incremental
 if {$eco_mode eq "func"} {
+  # Sign-off scales the slow corner's capacitance by 1.12 over this extraction, and a macro data pin behind a
+  # long wire read 0.598 ns against its 0.595 ns limit there, so slew and load are repaired with a margin first.
+  repair_design -slew_margin 15 -cap_margin 15
   repair_timing -hold -hold_margin $eco_hold_margin
   insert_hold_cells $eco_hold_margin $hold_cell eco_hold_$eco_mode
 } else {

@@ -20,32 +20,22 @@ read_stage $source [list $corner]
 # The view's tables follow only the output load, so every clock arc keeps the delay of our tree at the clock
 # transition that the port has in this session, an ideal ramp (set_input_transition adds no driver delay).
 # Undriven, that was 0, and the slow view's outputs came 60 to 81 ps earlier than flat timing of edt_top_route_5.
-# Two figures per clock and corner, in ns:
-# - the budget, the largest transition that the top may deliver at any partition clock pin as its own flow times
-#   it, with the pin's load lumped; it goes beside the view, and the top's final stage checks every pin against
-#   it. It lies 5 to 13 ps above the largest that edt_top_route_6 delivered (0.060, 0.289 and 0.212 ns at slow).
-# - the ramp that the view is written at. A ramp equal to the budget put the views 50 ps (clk_fe) and 140 ps
-#   (clk_cfg) late against flat timing at slow in edt_top_route_6, because flat timing drives the partition's
-#   own wire from the top's driver rather than from a lumped load. The ramps are fitted to the hand-off's view
-#   check: a straight line through the difference between hierarchical and flat timing of each port group at 0
-#   (a rebuild of release 1.0) and at the budget (edt_top_route_6), taken where it crosses zero; clk_cfg's
-#   ring ports cross between 0 and 0.14 ns at slow, and its ramp lies between them. clk_core, driven by an
-#   sg13g2_buf_16 beside each pin, fits at its delivered transition. With these ramps, views of edt_top_route_6
-#   put every port group within 0.050 ns of flat timing but scan_in[*] at slow and typical (0.111 ns).
+# The views are written at the budget, the largest transition that the top may deliver at any partition clock
+# pin as its own flow times it. The budget goes beside the view, and the top's final stage checks every pin
+# against it. Each clock pin drives one root buffer at the pin, so the top's lumped pin load is that buffer's
+# input and a short wire, and the top's own timing and flat timing then read the same transition there.
+# Release 1.1's top with root buffers added delivered at most 0.033, 0.075 and 0.049 ns at slow, and views
+# written at release 1.1's budgets of 0.065, 0.300 and 0.225 ns were up to 0.144 ns off flat timing, so the
+# budgets lie 10 to 15 ps above what that top delivered.
 set clock_transition_budget {
-  slow {clk_core 0.065 clk_fe 0.300 clk_cfg 0.225}
-  typ {clk_core 0.043 clk_fe 0.180 clk_cfg 0.167}
-  fast {clk_core 0.030 clk_fe 0.110 clk_cfg 0.130}
-}
-set clock_view_ramp {
-  slow {clk_core 0.060 clk_fe 0.180 clk_cfg 0.060}
-  typ {clk_core 0.038 clk_fe 0.060 clk_cfg 0.020}
-  fast {clk_core 0.025 clk_fe 0.010 clk_cfg 0.000}
+  slow {clk_core 0.045 clk_fe 0.090 clk_cfg 0.060}
+  typ {clk_core 0.032 clk_fe 0.060 clk_cfg 0.045}
+  fast {clk_core 0.025 clk_fe 0.042 clk_cfg 0.035}
 }
 set transition_file [open $views_dir/${design_name}_transition_$corner.txt w]
-dict for {clock ramp} [dict get $clock_view_ramp $corner] {
-  set_input_transition $ramp [get_ports $clock]
-  puts $transition_file [format "%s %s %.3f" $clock $corner [dict get $clock_transition_budget $corner $clock]]
+dict for {clock budget} [dict get $clock_transition_budget $corner] {
+  set_input_transition $budget [get_ports $clock]
+  puts $transition_file [format "%s %s %.3f" $clock $corner $budget]
 }
 close $transition_file
 
