@@ -110,32 +110,6 @@ foreach {group direction variable} $groups {
 # The specification's estimate of the top side: each pin's longest route to the first registers of its cone
 # (from the launching registers for the read inputs), at 0.725 ns/mm of buffered wire, with the launch, the top
 # logic, the capture setup and the block's skew of its table. The route is the Manhattan distance from the pin.
-proc pin_cone {iterm direction} {
-  set seen [dict create]
-  set registers {}
-  set nets [list [$iterm getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach other [$net getITerms] {
-      if {$direction eq "output" ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
-      set inst [$other getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      if {[$inst findITerm CLK] ne "NULL"} {
-        lappend registers $inst
-        continue
-      }
-      foreach next [$inst getITerms] {
-        if {($direction eq "output" ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
-          lappend nets [$next getNet]
-        }
-      }
-    }
-  }
-  return $registers
-}
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 set fixed [dict create rd {0.45 0.0 0.0} sum {0.0 2.0 0.15} wr {0.0 1.6 0.15}]
 set skew 0.8
@@ -148,7 +122,8 @@ foreach {group direction variable} $groups {
     foreach iterm [$inst getITerms] {
       if {![string match ${group}_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
       lassign [$iterm getAvgXY] found pin_x pin_y
-      foreach register [pin_cone $iterm $direction] {
+      set cone [pin_cone [list [$iterm getNet]] [expr {$direction eq "output" ? "forward" : "backward"}]]
+      foreach register [lmap cell $cone {expr {[$cell findITerm CLK] ne "NULL" ? $cell : [continue]}}] {
         set box [$register getBBox]
         set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / $micron}]
         if {$distance > $longest} {

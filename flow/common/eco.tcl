@@ -1,10 +1,65 @@
-# Worst setup and hold slack at each loaded corner.
+# Worst setup slack, setup TNS and worst hold slack at each named corner.
 proc report_slack {label corners} {
   foreach corner $corners {
     set scene [sta::find_scene $corner]
-    puts [format "%s %s: setup WNS %.3f ns, hold WNS %.3f ns" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
   }
+}
+
+# Extraction of the routed database with the platform's rules, nominal, into the database.
+proc extract_routed {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+}
+
+# Worst of the rise and fall transition at a pin at one corner, in ns, or "" where the timer has none.
+proc pin_slew {pin_name corner} {
+  set pin [sta::find_pin $pin_name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    return ""
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set scene [sta::find_scene $corner]
+  set slew ""
+  foreach edge {rise fall} {
+    set value [$vertex slew_scenes_string $edge [list $scene] max 0 4]
+    if {![string is double -strict $value]} {
+      return ""
+    }
+    set slew [expr {$slew eq "" ? $value : max($slew, $value)}]
+  }
+  return $slew
+}
+
+# BLOCK INPUT BUFFERS
+# Each signal input of an instance of the master that is over the limit at slow gets a buffer beside it, so a
+# long wire ends at that buffer's input rather than at the block's pin. Pins whose names match one of the skip
+# patterns are left alone. Returns the number of buffers.
+proc buffer_block_inputs {master limit buffer prefix {skip {}}} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {[llength [lmap pattern $skip {expr {[string match $pattern $pin] ? 1 : [continue]}}]]} continue
+      set pin_name "[$inst getName]/$pin"
+      set slew [pin_slew $pin_name slow]
+      if {$slew eq "" || $slew <= $limit} continue
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $buffer -load_pins [sta::find_pin $pin_name] \
+        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+      incr added
+    }
+  }
+  puts "$master inputs over $limit ns at slow: $added, each given an $buffer"
+  return $added
 }
 
 # Master name of every instance, so that the cells an ECO adds or resizes can be found afterwards.

@@ -5,7 +5,7 @@ SECTOR_SOURCES := $(addprefix rtl/,edt_sync.sv edt_reset_sync.sv edt_clock_gate.
   edt_write_time.sv edt_sample_write.sv edt_gain_lane.sv edt_adder_tree.sv edt_tap_lane.sv \
   edt_config_copy.sv edt_ring_segment.sv edt_sector.sv)
 SECTOR_SDC := constraints/edt_sector.func.sdc constraints/edt_sector.shift.sdc
-SECTOR_SETTINGS := flow/edt_sector/settings.tcl flow/scripts/load.tcl
+SECTOR_SETTINGS := flow/edt_sector/settings.tcl flow/scripts/load.tcl flow/common/eco.tcl
 SECTOR_ORFS := $(SECTOR_BUILD)/orfs
 SECTOR_ORFS_RESULTS := $(SECTOR_ORFS)/results/ihp-sg13g2/edt_sector/base
 SECTOR_OPENROAD := openroad -exit -no_init -threads $(SECTOR_THREADS)
@@ -49,7 +49,7 @@ place-sector: pdn-sector
 
 cts-sector: place-sector
 	$(call sector_stage,cts,$(SECTOR_BUILD)/place.stamp flow/scripts/cts.tcl flow/scripts/hold_shift.tcl \
-	  flow/common/clock_tree.tcl flow/common/eco.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  flow/common/clock_tree.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/cts.tcl && \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/hold_shift.tcl)
 
@@ -59,17 +59,19 @@ route-sector: cts-sector
 
 # CLOCK BALANCE AND HOLD ECO
 # The clock trees are balanced on the extracted routed database, in two rounds. Hold is then repaired in
-# mission mode and in shift mode, each in a session of its own, and only the touched nets are routed again.
+# mission mode and in shift mode at each corner, each in a session of its own, and only the touched nets are
+# routed again.
 eco-sector: route-sector
 	$(call sector_stage,eco,$(SECTOR_BUILD)/route.stamp flow/scripts/extract.tcl flow/scripts/balance.tcl \
-	  flow/scripts/eco.tcl flow/common/eco.tcl flow/common/clock_tree.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
+	  flow/scripts/eco.tcl flow/common/clock_tree.tcl $(SECTOR_SETTINGS) $(SECTOR_SDC), \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/extract.tcl && \
 	  $(SECTOR_ENV) $(SECTOR_OPENROAD) flow/scripts/balance.tcl && \
 	  $(SECTOR_ENV) EXTRACT_STAGE=balance $(SECTOR_OPENROAD) flow/scripts/extract.tcl && \
 	  $(SECTOR_ENV) BALANCE_FROM=balance $(SECTOR_OPENROAD) flow/scripts/balance.tcl && \
 	  $(SECTOR_ENV) EXTRACT_STAGE=balance $(SECTOR_OPENROAD) flow/scripts/extract.tcl && \
 	  $(SECTOR_ENV) ECO_MODE=func $(SECTOR_OPENROAD) flow/scripts/eco.tcl && \
-	  $(SECTOR_ENV) ECO_MODE=shift $(SECTOR_OPENROAD) flow/scripts/eco.tcl)
+	  $(SECTOR_ENV) ECO_MODE=shift ECO_CORNER=fast $(SECTOR_OPENROAD) flow/scripts/eco.tcl && \
+	  $(SECTOR_ENV) ECO_MODE=shift ECO_CORNER=slow $(SECTOR_OPENROAD) flow/scripts/eco.tcl)
 
 # FINAL DATABASE, NETLIST AND GDS
 # The GDS is streamed by ORFS's KLayout merge from the DEF in its results folder, because its layer map puts

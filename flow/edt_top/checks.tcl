@@ -124,25 +124,6 @@ proc check_supplies {} {
 # partition clock pin, which the views folder gives per clock and corner. A pin above it would make the views
 # optimistic, so every partition clock pin at every named corner is reported, and one over its budget stops
 # the stage. The worst of rise and fall counts.
-# Worst of the rise and fall transition at a pin at one corner, in ns, or "" where the timer has none.
-proc pin_slew {pin_name corner} {
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} {
-    return ""
-  }
-  set vertex [lindex [$pin vertices] 0]
-  set scene [sta::find_scene $corner]
-  set slew ""
-  foreach edge {rise fall} {
-    set value [$vertex slew_scenes_string $edge [list $scene] max 0 4]
-    if {![string is double -strict $value]} {
-      return ""
-    }
-    set slew [expr {$slew eq "" ? $value : max($slew, $value)}]
-  }
-  return $slew
-}
-
 proc check_partition_clock_transitions {corners report_file} {
   global views
   set lines {}

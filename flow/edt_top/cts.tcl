@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/../common/clock_tree.tcl
-source $::env(FLOW_DIR)/../common/eco.tcl
 load_stage stitch {slow fast}
 
 set block [ord::get_db_block]
@@ -291,17 +290,8 @@ close $clock_report
 
 # TIMING REPORTS
 puts [format "hold cells: %d, %.0f um2" {*}[named_cell_area hold*]]
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "cts %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -format end -digits 3 > $reports/cts_setup_$corner.rpt
-  report_checks -scenes $corner -path_delay max -group_path_count 2 -digits 3 -fields {fanout cap slew} \
-    >> $reports/cts_setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -format end -digits 3 > $reports/cts_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_slack cts {slow fast}
+write_timing_reports cts {slow fast} 2
 
 check_endpoints
 check_supplies

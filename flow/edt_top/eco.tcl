@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/spef.tcl
-source $::env(FLOW_DIR)/../common/eco.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set eco_hold_margin 0.03             ;# ns
@@ -31,35 +30,6 @@ remove_fillers
 set masters [record_masters]
 global_route -start_incremental
 
-# PARTITION DATA PINS
-# The partition's views hold at the transition that their own constraints give each data pin, from an
-# sg13g2_buf_4, so a weak or distant top driver at a partition input makes flat timing slower inside the
-# partition than the views say: in edt_top_route_6 the sg13g2_buf_1 after scan_in[2] gave u_sector0/scan_in[0]
-# 0.288 ns at slow, and flat timing read 0.088 ns less setup slack there than the views; the read address and tap
-# nets from the arbiter's registers reached the partitions at 0.5 to 0.95 ns. Each partition input above the
-# limit at slow gets an sg13g2_buf_4 of its own beside the pin, as the views assume.
-proc buffer_partition_inputs {limit} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set added 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "edt_sector"} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-      if {[string match clk_* [[$iterm getMTerm] getName]]} continue
-      set slew [pin_slew $pin_name slow]
-      if {$slew eq "" || $slew <= $limit} continue
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin_name] \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name partition_input_$added -net_name partition_input_net_$added
-      incr added
-    }
-  }
-  puts "partition data pins over $limit ns at slow: $added, each given an sg13g2_buf_4"
-}
-
 # The typical corner has its own pin limits (64 fF on the table's read data), which the earlier repairs never
 # loaded, so slew and load are repaired once more on the extracted wires first. Setup is repaired by sizing and
 # buffering only, so that no hold cell is taken out: extraction put the trig_ready path, which carries a hold
@@ -69,7 +39,13 @@ proc buffer_partition_inputs {limit} {
 # times with less slack than shift does.
 if {$eco_mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
-  buffer_partition_inputs 0.15
+  # The partition's views hold at the transition that their own constraints give each data pin, from an
+  # sg13g2_buf_4, so a weak or distant top driver at a partition input makes flat timing slower inside the
+  # partition than the views say: in edt_top_route_6 the sg13g2_buf_1 after scan_in[2] gave u_sector0/scan_in[0]
+  # 0.288 ns at slow, and flat timing read 0.088 ns less setup slack there than the views; the read address and tap
+  # nets from the arbiter's registers reached the partitions at 0.5 to 0.95 ns. Each partition input above the
+  # limit at slow gets an sg13g2_buf_4 of its own beside the pin, as the views assume.
+  buffer_block_inputs edt_sector 0.15 sg13g2_buf_4 partition_input {clk_*}
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $eco_hold_margin
   set budget [dict create]
@@ -143,8 +119,7 @@ check_supplies
 write_db $top_build/eco.odb
 
 # EXTRACTED SLACK
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed
 write_corner_spefs $top_build/eco
 read_corner_spefs $top_build/eco
 report_slack "$eco_mode after ECO" {slow typ fast}

@@ -18,19 +18,10 @@ write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fi
 # ROUTED TIMING
 report_design_area
 check_antennas -report_file $reports/final_antennas.rpt
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+extract_routed
 write_spef $top_build/final.spef
 read_spef $top_build/final.spef
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "routed %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -format end -digits 3 > $reports/final_setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -format end -digits 3 > $reports/final_hold_$corner.rpt
-}
+report_slack routed {slow fast}
 
 # CLOCK TRANSITION AT THE PARTITION PINS
 # Read on the ECO's extraction of this database, scaled per corner as sign-off scales it.

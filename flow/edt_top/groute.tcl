@@ -85,17 +85,8 @@ if {$failed} {
 save_congestion $reports/groute_congestion.png
 
 # TIMING AT GLOBAL ROUTE
-proc report_timing_summary {label} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
-}
 estimate_parasitics -global_routing
-report_timing_summary "global route"
+report_slack "global route" {slow fast}
 
 # The wire parasitics move both setup and hold, so both are repaired once more before the wires are drawn.
 # Extraction read up to 34% more load than global route on long nets (645 fF against a 600 fF limit), hence the
@@ -108,19 +99,13 @@ global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
-report_timing_summary "repaired"
+report_slack "repaired" {slow fast}
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5
 global_connect
 check_placement -verbose
 
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay max -group_path_count 10 -format end -digits 3 > $reports/groute_setup_$corner.rpt
-  report_checks -scenes $corner -path_delay max -group_path_count 1 -digits 3 -fields {fanout cap slew} \
-    >> $reports/groute_setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -group_path_count 10 -format end -digits 3 > $reports/groute_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/groute_electrical.rpt
+write_timing_reports groute {slow fast} 1
 check_supplies
 write_db $top_build/groute.odb

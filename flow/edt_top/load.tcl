@@ -6,6 +6,7 @@ set top_build $::env(TOP_BUILD)
 
 set_thread_count $::env(NUM_CORES)
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/../common/eco.tcl
 
 # Cells, weight table and partition abstract at the named corners
 proc read_corners {corners} {
@@ -32,6 +33,33 @@ proc read_lefs {} {
 # The clock gates and the lockup latch are placed on purpose only.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dllrq_1
   sg13g2_IOPad* sg13g2_Corner sg13g2_Filler*}
+
+# PORT CONES
+# The cells from the given nets forward to the first registers, or backward to the registers that launch them,
+# those registers included.
+proc pin_cone {nets direction} {
+  set seen [dict create]
+  set cells [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      dict set cells [$inst getName] $inst
+      if {[$inst findITerm CLK] ne "NULL"} continue
+      foreach next [$inst getITerms] {
+        if {($direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+          lappend nets [$next getNet]
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
 
 # PARTITION PORT BUDGETS
 # Maximum delay of each clk_core port group after the partition's mean register arrival, from the partition's
@@ -105,6 +133,20 @@ proc load_stage {stage corners {sdc ""} {budgets 1}} {
   if {$budgets && $sdc eq $::env(TOP_SDC) && "slow" in $corners} {
     assign_partition_budgets
   }
+}
+
+# TIMING REPORTS
+# Setup and hold endpoints of one stage at each corner, with the worst setup paths in full.
+proc write_timing_reports {stage corners full_paths} {
+  global top_build
+  set reports $top_build/reports
+  foreach corner $corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 10 -format end -digits 3 > $reports/${stage}_setup_$corner.rpt
+    report_checks -scenes $corner -path_delay max -group_path_count $full_paths -digits 3 -fields {fanout cap slew} \
+      >> $reports/${stage}_setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 10 -format end -digits 3 > $reports/${stage}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
 }
 
 # ROUTING LAYERS

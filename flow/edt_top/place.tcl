@@ -23,30 +23,6 @@ buffer_ports -inputs -outputs
 # sized for a quarter density. It starts east of the weight table's halo: a region under the table's east half
 # left 203 global-route overflows in the table's column, where the band's west-east traffic already squeezes
 # under the table.
-proc pin_cone {nets direction} {
-  set seen [dict create]
-  set cells [dict create]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock]} continue
-      dict set cells [$inst getName] $inst
-      if {[$inst findITerm CLK] ne "NULL"} continue
-      foreach next [$inst getITerms] {
-        if {($direction eq "forward" ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
-          lappend nets [$next getNet]
-        }
-      }
-    }
-  }
-  return [dict values $cells]
-}
-
 set dbu [$block getDbUnitsPerMicron]
 set ram_halo 10.0
 set port_cells [dict create]

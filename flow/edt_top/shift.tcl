@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/../common/clock_tree.tcl
-source $::env(FLOW_DIR)/../common/eco.tcl
 set stage $::env(TOP_STAGE)
 if {$stage ne "stitch"} {
   set ::clock_tree_built 1
@@ -37,11 +36,7 @@ if {$stage ne "stitch"} {
   estimate_parasitics -placement
 }
 
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "shift %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
+report_slack shift {slow fast}
 
 if {$stage ne "stitch"} {
   write_db $top_build/$stage.odb

@@ -144,10 +144,6 @@ check_endpoints
 check_supplies
 
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
-  puts [format "stitched %s: setup WNS %.3f ns, TNS %.3f ns" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
-}
+report_slack stitched {slow fast}
 
 write_db $top_build/stitch.odb

@@ -26,7 +26,7 @@ TOP_ENV := FLOW_DIR=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) NUM_C
   TOP_SDC=$(CURDIR)/constraints/edt_top.func.sdc TOP_SHIFT_SDC=$(CURDIR)/constraints/edt_top.shift.sdc \
   SECTOR_SDC=$(CURDIR)/constraints/edt_sector.func.sdc \
   TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) QT_QPA_PLATFORM=offscreen
-TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl $(TOP_VIEWS) $(TOP_SDC) constraints/edt_sector.func.sdc
+TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl flow/common/eco.tcl $(TOP_VIEWS) $(TOP_SDC) constraints/edt_sector.func.sdc
 
 .PHONY: synth-top floorplan-top place-top stitch-top cts-top groute-top route-top eco-top final-top check-top-cases
 
@@ -72,7 +72,7 @@ place-top: floorplan-top
 # The top's own two chains are stitched by location, then every endpoint is checked under the shift constraints.
 stitch-top: place-top
 	$(call top_stage,stitch,$(TOP_BUILD)/place.stamp $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/shift.tcl flow/common/scan.tcl \
-	  flow/common/clock_tree.tcl flow/common/eco.tcl $(TOP_COMMON), \
+	  flow/common/clock_tree.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/stitch.tcl && \
 	  $(TOP_ENV) TOP_STAGE=stitch $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 
@@ -81,7 +81,7 @@ stitch-top: place-top
 # Hold is repaired in mission mode and then once more in shift.
 cts-top: stitch-top
 	$(call top_stage,cts,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl flow/common/clock_tree.tcl \
-	  flow/common/eco.tcl $(TOP_COMMON), \
+	  $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
 	  $(TOP_ENV) TOP_STAGE=cts $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 
@@ -109,7 +109,7 @@ route-top: groute-top
 # touched nets are routed again.
 eco-top: route-top
 	$(call top_stage,eco,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/spef.tcl \
-	  flow/common/eco.tcl $(TOP_COMMON), \
+	  $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl && \
 	  $(TOP_ENV) ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 	  $(TOP_ENV) ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)

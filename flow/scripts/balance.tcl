@@ -1,6 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
-source $::env(PROJECT_DIR)/flow/common/eco.tcl
 set ::clock_tree_built 1
 
 # CLOCK BALANCE ON THE EXTRACTED DATABASE

@@ -1,6 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
-source $::env(PROJECT_DIR)/flow/common/eco.tcl
 read_stage place
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
@@ -154,12 +153,8 @@ foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay min -group_path_count 20 -format end -digits 3 \
     > $report_dir/cts_hold_$corner.rpt
   report_checks -scenes $corner -path_delay min -group_path_count 3 -digits 3 >> $report_dir/cts_hold_$corner.rpt
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]
-  puts [format "timing %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 }
+report_slack timing {slow fast}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
 
 # MISSION SETUP BUDGET FOR THE SHIFT SESSION

@@ -1,5 +1,4 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
-source $::env(PROJECT_DIR)/flow/common/eco.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 # In edt_sector_route_4 a margin of 0.03 ns left the worst hold at +0.008 ns at sign-off (shift, fast), so
@@ -8,10 +7,14 @@ set eco_hold_margin 0.04             ;# ns
 set eco_setup_margin 0.03            ;# ns
 set budget_file $build_dir/eco_func_budget.txt
 
-# The mission session starts from the balanced routed database, the shift session from the mission ECO's
-# database. Both use the flow's own extraction, because the sign-off extraction needs the final database this
-# stage makes.
-read_corners
+# The mission session starts from the balanced routed database, the shift sessions from the mission ECO's
+# database. All use the flow's own extraction, because the sign-off extraction needs the final database this
+# stage makes. Shift is repaired in one session a corner: with both corners loaded, the port budgets count from
+# the register nearest the mean over both, which at fast lay 0.067 ns after that corner's own mean, and 19 sample
+# inputs with their 0 ns minimum in shift missed hold at sign-off by up to 0.026 ns.
+set eco_corners [expr {[info exists ::env(ECO_CORNER)] ? [list $::env(ECO_CORNER)] : {slow fast}}]
+set eco_label [join [concat $eco_mode [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : {}}]] _]
+read_corners $eco_corners
 if {$eco_mode eq "func"} {
   read_db $build_dir/balance.odb
 } else {
@@ -31,8 +34,8 @@ if {$eco_mode eq "func"} {
   read_spef $build_dir/eco.spef
 }
 
-report_slack "$eco_mode before ECO" {slow fast}
-report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/eco_${eco_mode}_hold_before.rpt
+report_slack "$eco_label before ECO" $eco_corners
+report_checks -path_delay min -group_path_count 5 -format end > $report_dir/eco_${eco_label}_hold_before.rpt
 
 # HOLD REPAIR
 # Only hold is repaired, so that the change stays small enough for an incremental route. In shift, hold is
@@ -44,14 +47,16 @@ remove_fillers
 set masters [record_masters]
 global_route -start_incremental
 if {$eco_mode eq "func"} {
-  # Sign-off scales the slow corner's capacitance by 1.12 over this extraction, and a macro data pin behind a
-  # long wire read 0.598 ns against its 0.595 ns limit there, so slew and load are repaired with a margin first.
-  repair_design -slew_margin 15 -cap_margin 15
+  # repair_design has no estimate to work from in this session (EST-0027), and a write data pin of u_ram2 behind
+  # 500 um of wire from its register in the lower band read 0.611 ns against its 0.595 ns limit at sign-off, which
+  # scales the slow capacitance by 1.12 over this extraction. Every macro input over three quarters of that limit
+  # gets a buffer beside it.
+  buffer_block_inputs $sample_ram_master 0.45 sg13g2_buf_4 macro_input {A_CLK B_CLK}
   repair_timing -hold -hold_margin $eco_hold_margin
   insert_hold_cells $eco_hold_margin $hold_cell eco_hold_$eco_mode
 } else {
   insert_budgeted_hold_cells $eco_hold_margin $eco_setup_margin $::shift_hold_cells [read_setup_budget $budget_file] \
-    eco_hold_$eco_mode
+    eco_hold_$eco_label
 }
 
 # MACRO PIN ANTENNAS
@@ -62,7 +67,7 @@ set macro_lefs [list $sram_dir/lef/$sample_ram_master.lef]
 if {$eco_mode eq "func"} {
   add_macro_pin_diodes $macro_lefs $antenna_cell
 }
-place_and_route_change $masters $report_dir/eco_$eco_mode $antenna_cell
+place_and_route_change $masters $report_dir/eco_$eco_label $antenna_cell
 if {$eco_mode eq "func"} {
   report_macro_pin_antennas $macro_lefs
 }
@@ -74,12 +79,11 @@ global_connect
 write_db $build_dir/eco.odb
 
 # EXTRACTED SLACK
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_routed
 write_spef $build_dir/eco.spef
 read_spef $build_dir/eco.spef
-report_slack "$eco_mode after ECO" {slow fast}
+report_slack "$eco_label after ECO" $eco_corners
 if {$eco_mode eq "func"} {
   write_setup_budget $budget_file 5.0
 }
-report_checks -path_delay min -corner fast -group_path_count 5 -format end > $report_dir/eco_${eco_mode}_hold_after.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $report_dir/eco_${eco_label}_hold_after.rpt

@@ -5,6 +5,5 @@ source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 set extract_stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "route"}]
 read_corners
 read_db $build_dir/$extract_stage.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_routed
 write_spef $build_dir/$extract_stage.spef

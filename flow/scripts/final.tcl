@@ -14,16 +14,10 @@ write_verilog -remove_cells [concat $fill_cells $antenna_cell] $build_dir/final.
 # CHECKS AND PICTURE
 report_design_area
 check_antennas -report_file $report_dir/final_antennas.rpt
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_routed
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
-foreach corner {slow fast} {
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  puts [format "routed %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [sta::time_sta_ui $setup] \
-    [sta::time_sta_ui $hold]]
-}
+report_slack routed {slow fast}
 save_image -width 700 $report_dir/final.png
 
 # HOLD CELL AREA

@@ -1,6 +1,5 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
-source $::env(PROJECT_DIR)/flow/common/eco.tcl
 set ::clock_tree_built 1
 
 # SHIFT MODE HOLD
@@ -28,12 +27,7 @@ check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  puts [format "shift %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [sta::time_sta_ui $setup] \
-    [sta::time_sta_ui $hold]]
-}
+report_slack shift {slow fast}
 puts [format "hold cells, both modes: %d, %.0f um2" {*}[named_cell_area hold*]]
 
 write_stage cts

@@ -3,6 +3,7 @@ set build_dir $::env(BUILD_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 source $project_dir/flow/edt_sector/settings.tcl
+source $project_dir/flow/common/eco.tcl
 if {[info exists ::env(SECTOR_SETTINGS_OVERRIDE)] && $::env(SECTOR_SETTINGS_OVERRIDE) ne ""} {
   source $::env(SECTOR_SETTINGS_OVERRIDE)
 }

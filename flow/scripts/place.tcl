@@ -97,12 +97,8 @@ foreach corner {slow fast} {
     >> $report_dir/place_setup_$corner.rpt
   report_checks -scenes $corner -path_delay min -group_path_count 10 -format end -digits 3 \
     > $report_dir/place_hold_$corner.rpt
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  set tns [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]
-  puts [format "timing %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
 }
+report_slack timing {slow fast}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
 
 # PLACEMENT CHECKS

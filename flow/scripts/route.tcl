@@ -42,12 +42,7 @@ save_image -width 800 -display_option {{Heat Maps/Routing Congestion} true} $rep
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
-foreach corner {slow fast} {
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  puts [format "global route %s: setup WNS %.3f ns, hold WNS %.3f ns" $corner [sta::time_sta_ui $setup] \
-    [sta::time_sta_ui $hold]]
-}
+report_slack "global route" {slow fast}
 
 # ELECTRICAL AND TIMING REPAIR AT GLOBAL ROUTE
 # Nets between the south capture rows and the upper pin band must route around the macro column, about twice
@@ -74,12 +69,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_report
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical.rpt
-foreach corner {slow fast} {
-  set setup [sta::worst_slack_scene [sta::find_scene $corner] max]
-  set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
-  puts [format "global route %s after repair: setup WNS %.3f ns, hold WNS %.3f ns" $corner \
-    [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
-}
+report_slack "global route after repair" {slow fast}
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
