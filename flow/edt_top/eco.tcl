@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/spef.tcl
 set ::clock_tree_built 1
 set eco_mode $::env(ECO_MODE)
 set eco_hold_margin 0.03             ;# ns

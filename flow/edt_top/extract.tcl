@@ -4,6 +4,5 @@ source $::env(FLOW_DIR)/load.tcl
 # incremental detailed route of the ECO session that follows.
 set ::clock_tree_built 1
 load_stage route {slow} "" 0
-source $::env(FLOW_DIR)/spef.tcl
 extract_routed
 write_corner_spefs $top_build/route

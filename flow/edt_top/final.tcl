@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/load.tcl
-source $::env(FLOW_DIR)/spef.tcl
 set ::clock_tree_built 1
 load_stage eco {slow typ fast} "" 0
 

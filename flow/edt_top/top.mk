@@ -108,14 +108,14 @@ route-top: groute-top
 # in mission mode and then in shift mode (hold and load only), each in a session of its own, and only the
 # touched nets are routed again.
 eco-top: route-top
-	$(call top_stage,eco,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/spef.tcl \
+	$(call top_stage,eco,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl \
 	  $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl && \
 	  $(TOP_ENV) ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 	  $(TOP_ENV) ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 
 final-top: eco-top
-	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_FLOW)/spef.tcl $(TOP_COMMON), \
+	$(call top_stage,final,$(TOP_BUILD)/eco.stamp $(TOP_FLOW)/final.tcl $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
 	$(call top_stage,gds,$(TOP_BUILD)/final.stamp $(TOP_GDS), \
 	  rm -rf $(TOP_ORFS_RESULTS)/6_* && mkdir -p $(TOP_ORFS_RESULTS) $(TOP_ORFS)/logs/ihp-sg13g2/edt_top/base && \

@@ -12,7 +12,7 @@ read_db $build_dir/$balance_from.odb
 source $platform_dir/setRC.tcl
 read_constraints
 set_flow_dont_use
-read_spef $build_dir/$balance_from.spef
+read_spef $build_dir/${balance_from}_typ.spef
 set report_dir $build_dir/reports
 file mkdir $report_dir
 report_slack "before clock balance" {slow fast}

@@ -28,10 +28,12 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 # PARASITICS
+# Each corner reads its own scaling of the extraction, as sign-off does. With the nominal file at fast, the flow
+# put the mean clk_fe arrival 0.025 ns later than sign-off and read shift hold at the sample inputs 0.06 ns better.
 if {$eco_mode eq "func"} {
-  read_spef $build_dir/balance.spef
+  read_corner_spefs $build_dir/balance
 } else {
-  read_spef $build_dir/eco.spef
+  read_corner_spefs $build_dir/eco
 }
 
 report_slack "$eco_label before ECO" $eco_corners
@@ -80,8 +82,8 @@ write_db $build_dir/eco.odb
 
 # EXTRACTED SLACK
 extract_routed
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+write_corner_spefs $build_dir/eco
+read_corner_spefs $build_dir/eco
 report_slack "$eco_label after ECO" $eco_corners
 if {$eco_mode eq "func"} {
   write_setup_budget $budget_file 5.0

@@ -6,4 +6,4 @@ set extract_stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STA
 read_corners
 read_db $build_dir/$extract_stage.odb
 extract_routed
-write_spef $build_dir/$extract_stage.spef
+write_corner_spefs $build_dir/$extract_stage
