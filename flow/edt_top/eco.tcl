@@ -9,11 +9,9 @@ set budget_file $top_build/eco_func_budget.txt
 # both read the flow's own extraction. The earlier repairs loaded only the slow and fast corners, and the
 # clk_cfg to clk_core paths of shift read -0.034 ns at typical, so all three corners are loaded here.
 if {$eco_mode eq "func"} {
-  load_stage route {slow typ fast} $::env(TOP_SDC)
-  read_corner_spefs $top_build/route
+  load_stage route {slow typ fast} $::env(TOP_SDC) 1 $top_build/route
 } else {
-  load_stage eco {slow typ fast} $::env(TOP_SHIFT_SDC)
-  read_corner_spefs $top_build/eco
+  load_stage eco {slow typ fast} $::env(TOP_SHIFT_SDC) 1 $top_build/eco
 }
 set block [ord::get_db_block]
 set reports $top_build/reports

@@ -118,7 +118,7 @@ proc assign_partition_budgets {} {
 # A stage after the clock tree sets ::clock_tree_built first, so the SDC propagates the clocks and counts the
 # port budgets from the mean register arrival. Mission sessions that repair also time the partitions at their
 # budgets.
-proc load_stage {stage corners {sdc ""} {budgets 1}} {
+proc load_stage {stage corners {sdc ""} {budgets 1} {spef_stem ""}} {
   global top_build platform dont_use_cells
   if {$sdc eq ""} {
     set sdc $::env(TOP_SDC)
@@ -126,6 +126,11 @@ proc load_stage {stage corners {sdc ""} {budgets 1}} {
   read_corners $corners
   read_db $top_build/$stage.odb
   source $platform/setRC.tcl
+  # Extracted parasitics come before the constraints, whose port budgets take the register nearest the mean
+  # arrival that the parasitics give as their reference.
+  if {$spef_stem ne ""} {
+    read_corner_spefs $spef_stem
+  }
   read_constraints $sdc
   foreach pattern $dont_use_cells {
     set_dont_use [get_lib_cells -quiet $pattern]

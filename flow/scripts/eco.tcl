@@ -21,20 +21,22 @@ if {$eco_mode eq "func"} {
   read_db $build_dir/eco.odb
 }
 source $platform_dir/setRC.tcl
-read_constraints $project_dir/constraints/edt_sector.$eco_mode.sdc
-set_flow_dont_use
-set block [ord::get_db_block]
-set report_dir $build_dir/reports
-file mkdir $report_dir
 
-# PARASITICS
-# Each corner reads its own scaling of the extraction, as sign-off does. With the nominal file at fast, the flow
-# put the mean clk_fe arrival 0.025 ns later than sign-off and read shift hold at the sample inputs 0.06 ns better.
+# PARASITICS AND CONSTRAINTS
+# Each corner reads its own scaling of the extraction, as sign-off does, and before the constraints, whose port
+# budgets take as reference the register nearest the mean arrival that the parasitics give. Read the other way
+# round, the shift session took u_write.frame_data[0] at 0.750 ns for a mean of 0.728 ns at fast, and read hold
+# at the sample inputs 0.06 ns better than sign-off, which failed 14 of them by up to 0.020 ns.
 if {$eco_mode eq "func"} {
   read_corner_spefs $build_dir/balance
 } else {
   read_corner_spefs $build_dir/eco
 }
+read_constraints $project_dir/constraints/edt_sector.$eco_mode.sdc
+set_flow_dont_use
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
 
 report_slack "$eco_label before ECO" $eco_corners
 report_checks -path_delay min -group_path_count 5 -format end > $report_dir/eco_${eco_label}_hold_before.rpt
