@@ -107,53 +107,51 @@ reason = "scan chain hops between partitions: in mission mode scan_en keeps ever
 # POWER
 # The workload runs clk_cfg at the 100 ns that mode func signs off, not at the bench's default of 40 ns.
 # The grid is fed only from the ends of its TopMetal2 straps at the west and east edges, as the specification's
-# power grid section plans, so the drop is judged along the whole 4.13 mm of each strap.
+# power grid section plans, so the drop is judged along the whole 4.47 mm of each strap. The points are printed
+# by scripts/power_sources.tcl from the top's grid database.
 [power]
 workload = "test=workload +cfg_ns=100"
 sources.VDD = [
-  ["TopMetal2", 3.0, 55.58], ["TopMetal2", 4126.44, 55.58],
-  ["TopMetal2", 3.0, 131.18], ["TopMetal2", 4126.44, 131.18],
-  ["TopMetal2", 3.0, 206.78], ["TopMetal2", 4126.44, 206.78],
-  ["TopMetal2", 3.0, 282.38], ["TopMetal2", 4126.44, 282.38],
-  ["TopMetal2", 3.0, 357.98], ["TopMetal2", 4126.44, 357.98],
-  ["TopMetal2", 3.0, 433.58], ["TopMetal2", 4126.44, 433.58],
-  ["TopMetal2", 3.0, 509.18], ["TopMetal2", 4126.44, 509.18],
-  ["TopMetal2", 3.0, 584.78], ["TopMetal2", 4126.44, 584.78],
-  ["TopMetal2", 3.0, 660.38], ["TopMetal2", 4126.44, 660.38],
-  ["TopMetal2", 3.0, 735.98], ["TopMetal2", 4126.44, 735.98],
-  ["TopMetal2", 3.0, 811.58], ["TopMetal2", 4126.44, 811.58],
-  ["TopMetal2", 3.0, 887.18], ["TopMetal2", 4126.44, 887.18],
-  ["TopMetal2", 3.0, 962.78], ["TopMetal2", 4126.44, 962.78],
-  ["TopMetal2", 3.0, 1038.38], ["TopMetal2", 4126.44, 1038.38],
-  ["TopMetal2", 3.0, 1113.98], ["TopMetal2", 4126.44, 1113.98],
-  ["TopMetal2", 3.0, 1189.58], ["TopMetal2", 4126.44, 1189.58],
-  ["TopMetal2", 3.0, 1265.18], ["TopMetal2", 4126.44, 1265.18],
-  ["TopMetal2", 3.0, 1340.78], ["TopMetal2", 4126.44, 1340.78],
-  ["TopMetal2", 3.0, 1416.38], ["TopMetal2", 4126.44, 1416.38],
-  ["TopMetal2", 3.0, 1491.98], ["TopMetal2", 4126.44, 1491.98],
-  ["TopMetal2", 3.0, 1567.58], ["TopMetal2", 4126.44, 1567.58],
+  ["TopMetal2", 3.00, 55.58], ["TopMetal2", 4465.80, 55.58],
+  ["TopMetal2", 3.00, 131.18], ["TopMetal2", 4465.80, 131.18],
+  ["TopMetal2", 3.00, 206.78], ["TopMetal2", 4465.80, 206.78],
+  ["TopMetal2", 3.00, 282.38], ["TopMetal2", 4465.80, 282.38],
+  ["TopMetal2", 3.00, 357.98], ["TopMetal2", 4465.80, 357.98],
+  ["TopMetal2", 3.00, 433.58], ["TopMetal2", 4465.80, 433.58],
+  ["TopMetal2", 3.00, 509.18], ["TopMetal2", 4465.80, 509.18],
+  ["TopMetal2", 3.00, 584.78], ["TopMetal2", 4465.80, 584.78],
+  ["TopMetal2", 3.00, 660.38], ["TopMetal2", 4465.80, 660.38],
+  ["TopMetal2", 3.00, 735.98], ["TopMetal2", 4465.80, 735.98],
+  ["TopMetal2", 3.00, 811.58], ["TopMetal2", 4465.80, 811.58],
+  ["TopMetal2", 3.00, 887.18], ["TopMetal2", 4465.80, 887.18],
+  ["TopMetal2", 3.00, 962.78], ["TopMetal2", 4465.80, 962.78],
+  ["TopMetal2", 3.00, 1038.38], ["TopMetal2", 4465.80, 1038.38],
+  ["TopMetal2", 3.00, 1113.98], ["TopMetal2", 4465.80, 1113.98],
+  ["TopMetal2", 3.00, 1189.58], ["TopMetal2", 4465.80, 1189.58],
+  ["TopMetal2", 3.00, 1265.18], ["TopMetal2", 4465.80, 1265.18],
+  ["TopMetal2", 3.00, 1340.78], ["TopMetal2", 4465.80, 1340.78],
+  ["TopMetal2", 3.00, 1416.38], ["TopMetal2", 4465.80, 1416.38],
+  ["TopMetal2", 3.00, 1491.98], ["TopMetal2", 4465.80, 1491.98],
 ]
 sources.VSS = [
-  ["TopMetal2", 3.0, 17.78], ["TopMetal2", 4126.44, 17.78],
-  ["TopMetal2", 3.0, 93.38], ["TopMetal2", 4126.44, 93.38],
-  ["TopMetal2", 3.0, 168.98], ["TopMetal2", 4126.44, 168.98],
-  ["TopMetal2", 3.0, 244.58], ["TopMetal2", 4126.44, 244.58],
-  ["TopMetal2", 3.0, 320.18], ["TopMetal2", 4126.44, 320.18],
-  ["TopMetal2", 3.0, 395.78], ["TopMetal2", 4126.44, 395.78],
-  ["TopMetal2", 3.0, 471.38], ["TopMetal2", 4126.44, 471.38],
-  ["TopMetal2", 3.0, 546.98], ["TopMetal2", 4126.44, 546.98],
-  ["TopMetal2", 3.0, 622.58], ["TopMetal2", 4126.44, 622.58],
-  ["TopMetal2", 3.0, 698.18], ["TopMetal2", 4126.44, 698.18],
-  ["TopMetal2", 3.0, 773.78], ["TopMetal2", 4126.44, 773.78],
-  ["TopMetal2", 3.0, 849.38], ["TopMetal2", 4126.44, 849.38],
-  ["TopMetal2", 3.0, 924.98], ["TopMetal2", 4126.44, 924.98],
-  ["TopMetal2", 3.0, 1000.58], ["TopMetal2", 4126.44, 1000.58],
-  ["TopMetal2", 3.0, 1076.18], ["TopMetal2", 4126.44, 1076.18],
-  ["TopMetal2", 3.0, 1151.78], ["TopMetal2", 4126.44, 1151.78],
-  ["TopMetal2", 3.0, 1227.38], ["TopMetal2", 4126.44, 1227.38],
-  ["TopMetal2", 3.0, 1302.98], ["TopMetal2", 4126.44, 1302.98],
-  ["TopMetal2", 3.0, 1378.58], ["TopMetal2", 4126.44, 1378.58],
-  ["TopMetal2", 3.0, 1454.18], ["TopMetal2", 4126.44, 1454.18],
-  ["TopMetal2", 3.0, 1529.78], ["TopMetal2", 4126.44, 1529.78],
-  ["TopMetal2", 3.0, 1605.38], ["TopMetal2", 4126.44, 1605.38],
+  ["TopMetal2", 3.00, 17.78], ["TopMetal2", 4465.80, 17.78],
+  ["TopMetal2", 3.00, 93.38], ["TopMetal2", 4465.80, 93.38],
+  ["TopMetal2", 3.00, 168.98], ["TopMetal2", 4465.80, 168.98],
+  ["TopMetal2", 3.00, 244.58], ["TopMetal2", 4465.80, 244.58],
+  ["TopMetal2", 3.00, 320.18], ["TopMetal2", 4465.80, 320.18],
+  ["TopMetal2", 3.00, 395.78], ["TopMetal2", 4465.80, 395.78],
+  ["TopMetal2", 3.00, 471.38], ["TopMetal2", 4465.80, 471.38],
+  ["TopMetal2", 3.00, 546.98], ["TopMetal2", 4465.80, 546.98],
+  ["TopMetal2", 3.00, 622.58], ["TopMetal2", 4465.80, 622.58],
+  ["TopMetal2", 3.00, 698.18], ["TopMetal2", 4465.80, 698.18],
+  ["TopMetal2", 3.00, 773.78], ["TopMetal2", 4465.80, 773.78],
+  ["TopMetal2", 3.00, 849.38], ["TopMetal2", 4465.80, 849.38],
+  ["TopMetal2", 3.00, 924.98], ["TopMetal2", 4465.80, 924.98],
+  ["TopMetal2", 3.00, 1000.58], ["TopMetal2", 4465.80, 1000.58],
+  ["TopMetal2", 3.00, 1076.18], ["TopMetal2", 4465.80, 1076.18],
+  ["TopMetal2", 3.00, 1151.78], ["TopMetal2", 4465.80, 1151.78],
+  ["TopMetal2", 3.00, 1227.38], ["TopMetal2", 4465.80, 1227.38],
+  ["TopMetal2", 3.00, 1302.98], ["TopMetal2", 4465.80, 1302.98],
+  ["TopMetal2", 3.00, 1378.58], ["TopMetal2", 4465.80, 1378.58],
+  ["TopMetal2", 3.00, 1454.18], ["TopMetal2", 4465.80, 1454.18],
 ]
