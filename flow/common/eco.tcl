@@ -34,6 +34,40 @@ proc pin_slew {pin_name corner} {
   return $slew
 }
 
+# SLOW DRIVERS
+# Each driver on a setup path under the margin at slow whose output transition there is over the limit gets a
+# buffer beside it that takes all of its loads, so the long wire hangs on the buffer. Returns the number of buffers.
+proc buffer_slow_drivers {margin limit buffer prefix} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+      set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [pin_slew $pin_name slow]
+      if {$slew ne "" && $slew > $limit} {
+        dict set drivers $pin_name $iterm
+      }
+    }
+  }
+  set added 0
+  dict for {pin_name iterm} $drivers {
+    set loads [lmap load [[$iterm getNet] getITerms] {
+      expr {[$load isInputSignal] ? [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"] : [continue]}
+    }]
+    if {![llength $loads] || [llength [[$iterm getNet] getBTerms]]} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer -load_pins $loads \
+      -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+      -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+    incr added
+  }
+  puts "drivers over $limit ns at slow on paths under $margin ns: [dict size $drivers], $added given an $buffer"
+  return $added
+}
+
 # BLOCK INPUT BUFFERS
 # Each signal input of an instance of the master that is over the limit at slow gets a buffer beside it, so a
 # long wire ends at that buffer's input rather than at the block's pin. Pins whose names match one of the skip

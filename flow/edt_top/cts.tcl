@@ -59,13 +59,15 @@ foreach inst [$block getInsts] {
 puts "clock gate clones: $clones"
 detailed_placement
 
-# A clone's test enable joins its gate's net, which the stitch stage buffered for the gate alone, and mission mode
-# holds that net constant, which repair_design skips: in edt_top_route_6 one scan-enable net (driven by
-# fanout8219) with four clones of u_lane_b's and u_config's gates on it read 2.89 ns of slew at slow on 13 SCE
-# pins, over their 2.51 ns limit. The case analysis is lifted while the nets are repaired.
+# A clone's test enable joins its gate's net, which the stitch stage buffered for the gate alone, and mission
+# mode holds that net constant, which repair_design skips, so the case analysis is lifted while it runs. In
+# edt_top_route_6 one scan-enable net (driven by fanout8219) with four clones of u_lane_b's and u_config's gates on
+# it read 2.89 ns of slew at slow on 13 SCE pins, over their 2.51 ns limit. With 20% of margin here and none at
+# global route, edt_top_route_10 still read 2.75 ns on 8 of them at sign-off, so both stages repair these nets
+# with 40%.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 40
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 

@@ -90,10 +90,14 @@ report_slack "global route" {slow fast}
 
 # The wire parasitics move both setup and hold, so both are repaired once more before the wires are drawn.
 # Extraction read up to 34% more load than global route on long nets (645 fF against a 600 fF limit), hence the
-# capacitance margin.
+# capacitance margin. In edt_top_route_10 extraction read setup 0.89 ns worse than global route (-0.871 against
+# +0.022 ns), on long nets that weak gates drive between the arbiter and the port logic, and the ECO left
+# -0.006 ns, so setup is repaired here with 0.2 ns in hand.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 40
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,buffer"
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 40 -cap_margin 40
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone,buffer"
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_connect
 detailed_placement
