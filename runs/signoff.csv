@@ -1,19 +1,19 @@
 name,figure,value
 edt_sector,bench_electron_cycles,8
 edt_sector,bench_latency_cycles,32
-edt_sector,cell_area_um2,299182
-edt_sector,core_area_um2,1.25168e+06
-edt_sector,die_area_um2,1.3e+06
+edt_sector,cell_area_um2,298550
+edt_sector,core_area_um2,1.25157e+06
+edt_sector,die_area_um2,1.29959e+06
 edt_sector,excepted_endpoints,818
 edt_sector,exceptions,16
-edt_sector,hold_slack_ns,0.029476
+edt_sector,hold_slack_ns,0.04028
 edt_sector,max_delays_ns,8.333
 edt_sector,period_ns,8.333
-edt_sector,power_mw,15.4649
-edt_sector,setup_slack_ns,0.77163
+edt_sector,power_mw,15.0454
+edt_sector,setup_slack_ns,0.785668
 edt_sector,synth_cells,12662
 edt_sector,timed_endpoints,12154
-edt_sector,wire_length_um,993774
+edt_sector,wire_length_um,959578
 edt_top,bench_electron_cycles,8
 edt_top,bench_latency_cycles,32
 edt_top,cell_area_um2,336078
