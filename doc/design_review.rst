@@ -4,6 +4,7 @@ Pornic-EDT design review
 The plan was reviewed before any design work by reviewers who saw only the requirements and the plan.
 They worked concrete cases through it and reported only faults that they could show.
 Findings R1 to R12 come from the first round, and S1 to S6 from a second review, which read the plan and the requirements and ran nothing.
+Findings O1 to O6 come from a review of the outline at about 3:1 (release 2.0), by a reviewer who saw the requirements, the plan and the specification of release 1.1. O3 was rejected.
 Every fix below is in the Pornic-EDT interface note and the Pornic-EDT specification.
 
 The last column names the bench run (by its ``test=`` plusarg) or the flow run that covers the finding.
@@ -110,3 +111,33 @@ R10, R11 and S6 rest on the top's full sign-off run, which passes on routing run
      - high
      - Budgets count from the mean arrival at our port registers at each corner, and the neighbours must be clocked at that arrival (integration notes, section Clock arrival at the neighbours).
      - sign-off run of the top (timing, and the clocks check on port registers)
+   * - O1
+     - The partitions' north pins sit at x of about 909, 2,031, 3,153 and 4,275 um. From the block centre the longest route is about 2.2 mm, so the top side of ``sum_*`` is about 4.55 ns against its 4.5 ns budget and ``wr_*`` 4.15 ns against 4.0 ns. The partition, signed off alone, may use the whole remainder, and the two sides then add to 8.23 ns against 8.083 ns.
+     - serious
+     - The four-sector add, the written-window compare and the read command registers are fenced for global placement east of the weight table, near the centre of the partition pins. Every repair session of the top times the partitions' ``clk_core`` outputs at their budgets and the read inputs against theirs, so the top closes for a partition that uses its whole budget. Release 1.1's top missed that by 1.35 ns (``sum_*``) and 1.72 ns (``wr_*``). The budget table is derived again from the placed and routed 2.0 top (specification, section Partition port budgets).
+     - ``scripts/port_budgets.tcl`` on the routed top, sign-off of the partition at those budgets, flat timing at three corners in both modes
+   * - O2
+     - Release 1.1's first ramp, near the delivered transition, left 18 port groups beyond 0.050 ns at slow, with the ``clk_cfg`` ring ports 0.140 ns late. Views written at the budget ramp would fail the view check unless the top's lumping of the partition's clock wire into the pin load is removed first.
+     - serious
+     - Each partition clock pin drives one root buffer at the pin. Tried first on release 1.1's build, it made the top's and flat timing's transitions at every partition clock pin agree within 2 ps, and views at release 1.1's budgets were then up to 0.144 ns off, because those budgets lay far above the new transitions. The budgets are set 10 to 15 ps above what the pins receive, and the views are written at the budget.
+     - hand-off view check at three corners, the hierarchical-against-flat table at each partition clock pin in the release 2.0 record
+   * - O3
+     - The reviewer read the partition at 48.0% (cell area over the die less the macros) and proposed a smaller partition at release 1.1's block area.
+     - rejected
+     - The specification's utilization is cell area over the core less the macros with their halos, which the floorplan check reads as 51.6% on release 1.1. A smaller partition would exceed 52%. The outline goal's increase is the 300 um band's extra length.
+     - floorplan check's utilization on the 2.0 partition, the top's sign-off of its outline goal
+   * - O4
+     - At 1,092 x 1,190 um the partition is 520 um2 under its goal. Bands of 110 um would make it 1,210 um high, 1.6% over its goal at the same width, or 2.89:1 at the same area.
+     - serious
+     - Each band's cell area and global-route overflow were read from release 1.1's routed partition first. The bands are 104 um, within the 90 to 108 um that keep both goals and the 2.9:1 floor.
+     - the 2.0 partition's band report in the release 2.0 record, the floorplan checks' band range and aspect ratio
+   * - O5
+     - The plan's height sum counted about 11 rows of 3.78 um where 11 um was meant, which makes the partition 1,221 um high.
+     - minor
+     - The height sum reads 11 um. With the row grid the macros land up to 7 um higher than the sum, and the 1,198 um die keeps 3.2 um between the top halo and the core edge.
+     - the floorplan stage's die figures in the release 2.0 record
+   * - O6
+     - The plan said the ring hops between partitions lengthen. ``ring_out`` is on each partition's east edge and the next ``ring_in`` on its neighbour's west edge, so that hop stays the 30 um channel.
+     - minor
+     - The plan's sentence is corrected. What grows, from 1,030 to 1,115 um, are the scan hops between matching pins of neighbouring partitions, which launch half a period early.
+     - the top's hold in ``shift`` at the fast corner

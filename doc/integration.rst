@@ -6,6 +6,38 @@ The block is ``edt_top``, with four copies of the hardened partition ``edt_secto
 These notes list what the chip must provide around the block and what the hand-off views assume.
 Ports, formats and reset behaviour are specified in the Pornic-EDT interface note, and the floorplan and clock trees in the Pornic-EDT specification.
 
+Footprint
+---------
+
+From release 2.0 the block is 4,468.80 x 1,519.56 um (2.94:1), with its origin at the lower left corner.
+The four partitions stand in sector order from the west, one row above the south strip of the block's own rows, at x = 20.16 + N x 1,114.56 um and y = 18.90 um, each 1,084.80 x 1,198.00 um with 29.76 um channels between them.
+The 300 um band above them holds the top's logic, with the weight table at its centre.
+Release 1.1 was 4,129.44 x 1,621.62 um (2.55:1), with partitions of 1,000 x 1,300 um at a pitch of 1,029.60 um.
+
+.. list-table:: Partition pins, in the partition's own coordinates (um)
+   :header-rows: 1
+
+   * - side
+     - pins
+     - position
+   * - south, y = 0
+     - ``rst_fe_n``, ``fe_valid``, ``fe_data[127:0]``, ``clk_fe``
+     - x from 392 to 705, under the macro column
+   * - north, y = 1,198
+     - ``rd_*``, ``rst_core_n``, ``scan_en``, ``scan_out[3:0]``, ``sum_*``, ``test_mode``, ``wr_*``, ``clk_core``, ``scan_in[3:0]``
+     - x from 716 to 1,074, over the logic strip
+   * - west, x = 0
+     - ``ring_in``, ``ring_shift``, ``ring_update``, ``rst_cfg_n``, ``clk_cfg``
+     - y from 989 to 998
+   * - east, x = 1,084.8
+     - ``ring_out``
+     - y = 989
+
+The block's pins keep the sides and the rules of release 1.1.
+Each sample port sits straight under the partition pin that it feeds, so those ports moved with the partitions.
+``clk_core`` and ``rst_core_n`` enter within 40 um of the north edge's centre, now at x = 2,234.4 um, with the tagger ports 60 to 640 um west of it, the trigger ports 60 to 640 um east of it and the test ports 680 to 940 um west of it.
+The ring ports lie on the west and east edges from 200 um below the partitions' north edges to 20 um below the block's north edge.
+
 Tagger
 ------
 
@@ -336,8 +368,8 @@ The two sessions run the same timer on the same netlist, SPEF and Liberty and ag
 The timing views hold mode ``func`` only (``scan_en`` and ``test_mode`` low), and their arcs count from the edge at the clock pin, with the block's own tree inside them.
 The top's views are written with every port undriven, because ``write_timing_model`` would otherwise fold the driver's delay into every arc and the chip would add its own driver again.
 The partition's views leave only the clock ports undriven, so their input arcs carry the delay of the ``sg13g2_buf_4`` that the partition's constraints put on every data input; the top gives each partition data pin above 0.15 ns of transition at slow an ``sg13g2_buf_4`` beside it, so that the pins see about the transition that the views assume.
-The partition's clock ports carry, instead of a driver, a ramp per clock and corner (``set_input_transition``, which adds no delay), because a view's tables follow only the output load and so hold its clock arcs at one transition: 0.060, 0.180 and 0.060 ns at slow on ``clk_core``, ``clk_fe`` and ``clk_cfg`` (the specification's clock section gives every corner).
-The top delivers at most the budget beside each view at every partition clock pin (``edt_sector_transition_CORNER.txt`` in the partition's folder, 0.065, 0.300 and 0.225 ns at slow), and its final stage checks every pin against it.
+From release 2.0 each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin, and the partition's views are written at the clock transition budget (``set_input_transition``, which adds no delay), because a view's tables follow only the output load and so hold its clock arcs at one transition: 0.045, 0.090 and 0.060 ns at slow on ``clk_core``, ``clk_fe`` and ``clk_cfg`` (the specification's clock section gives every corner).
+The top delivers at most that budget at every partition clock pin (``edt_sector_transition_CORNER.txt`` in the partition's folder), and its final stage checks every pin against it.
 ``clk_fe`` reaches the partitions straight from the top's ports ``clk_fe0`` to ``clk_fe3``, so its budget holds for a chip driver no weaker than the ``sg13g2_buf_4`` that the top's constraints model; a weaker one needs its own check against flat timing.
 ``write_timing_model`` leaves out the 5% OCV derate, so the setup and hold arcs at the inputs are nominal, while the clock-to-output arcs are derated like any cell by the chip's timer.
 
@@ -382,6 +414,7 @@ The table gives, for each class of port, the slack of the view less that of flat
 In run edt_top_route_3 the view was optimistic by up to 1.5 ns on paths through the partitions, nearly all of it from the hierarchical timing, because the partition views then had no wire load.
 In release 1.0 the view missed flat timing by up to 0.105 ns at slow, from partition views written with a clock transition of 0.
 In release 1.1 it agrees with flat timing within 50 ps at every corner, with 1 ps to spare at slow (``feN_data`` hold), so the chip can time the block through its views.
+In the 2.0 candidate (run edt_top_route_12) it agrees within 50 ps at typical and fast, but at slow ``feN_data[*]`` reads 0.053 ns optimistic for setup and 0.059 ns pessimistic for hold, so until the ``clk_fe`` budget is lowered the chip should time the sample inputs flat or with 60 ps of margin.
 The reset ports are left out, because their bound ignores clock latency, which a view folds into its recovery arcs.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.

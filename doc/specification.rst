@@ -345,9 +345,10 @@ Clock trees
 * The partitions' mean register insertion at each corner is written beside their timing views, because a view gives only the earliest and latest arrival, and the earliest is a macro clock pin.
 * Each partition ``clk_core`` and ``clk_cfg`` pin has its own ``sg13g2_buf_16`` beside it at the end of its branch, and the branch delays go in front of that driver, so the transition at the pin follows the driver and the pin's load alone.
 * The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The top must deliver at most the budget below at every partition clock pin, as its own flow times the pin with the partition's load lumped, and its final stage checks each pin at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
-* The views are written at a second figure, the ramp set on each clock port. A ramp equal to the budget left the views up to 50 ps (``clk_fe``) and 140 ps (``clk_cfg``) late against flat timing at slow in edt_top_route_6. The top's own timing lumps the partition's wire into the pin's load, where flat timing drives that wire from the top's driver, which is a likely reason but was not proven. The ramps are fitted to the hand-off's view check (the views stage of the flow gives the fit); ``clk_core`` fits at its delivered transition.
+* Each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin inside the partition, which takes every load of the port. The lumped load is then that buffer's input and a short wire, and the top's own timing and flat timing read the same transition at the pin. Before the root buffer, release 1.1's top read 0.211 ns at a ``clk_cfg`` pin where flat timing read 0.474 ns.
+* The views are written at the budget. Release 1.1's budgets lay far above what a root-buffered pin receives (0.300 against 0.075 ns for ``clk_fe`` at slow), and views written at them were up to 0.144 ns off flat timing on release 1.1's top, so the budgets lie 10 to 15 ps above the transitions that top delivered with the root buffers added. Release 1.1's fitted ramps are gone. In edt_top_route_12 the top delivered at most 0.033, 0.063 and 0.056 ns at slow, so the ``clk_fe`` budget lies 27 ps above what its pins receive, and the hand-off's view check put ``feN_data[*]`` 0.053 ns (setup) and 0.059 ns (hold) from flat timing at slow, beyond its 50 ps. The ``clk_fe`` budgets are to come down toward the delivered transition, which needs the top built again.
 
-.. list-table:: Clock transition budget at the partition clock pins (ns)
+.. list-table:: Clock transition budget at the partition clock pins, which the views are written at (ns)
    :header-rows: 1
 
    * - corner
@@ -355,37 +356,17 @@ Clock trees
      - ``clk_fe``
      - ``clk_cfg``
    * - slow
-     - 0.065
-     - 0.300
-     - 0.225
-   * - typical
-     - 0.043
-     - 0.180
-     - 0.167
-   * - fast
-     - 0.030
-     - 0.110
-     - 0.130
-
-.. list-table:: Clock ramp that the partition views are written at (ns)
-   :header-rows: 1
-
-   * - corner
-     - ``clk_core``
-     - ``clk_fe``
-     - ``clk_cfg``
-   * - slow
-     - 0.060
-     - 0.180
+     - 0.045
+     - 0.090
      - 0.060
    * - typical
-     - 0.038
+     - 0.032
      - 0.060
-     - 0.020
+     - 0.045
    * - fast
      - 0.025
-     - 0.010
-     - 0.000
+     - 0.042
+     - 0.035
 
 * A top clock gate whose registers span more than 400 um of the band is cloned, one copy for each 400 um column, each fed by the same enable and clock, so no gated leaf runs along the band.
 * Clock gates sit on the gain pipeline, the tap lanes and the configuration copies.
@@ -506,6 +487,97 @@ At 200 um, global route counted about 670 horizontal tracks in use past the cent
 The table blocks ``Metal3`` over 119 um of the band's height, so at the centre it left too few tracks for that demand, and at the west end it pulled the lanes' weight registers 2.7 mm from the rest of the lanes.
 At 300 um with the table at the centre, global route converges with no overflow.
 
+Outline at about 3:1
+^^^^^^^^^^^^^^^^^^^^
+
+Release 1.1 is 4,129.44 x 1,621.62 um (2.55:1), against the requirement of a rectangle of about 3:1.
+The macro column with two 150 um pin bands set the partition's height, and the partition's cells already take 51.6% of its placeable area, so from release 2.0 the partition is shorter and wider at the same core area, with the band and the channels as they were.
+The block's width over its height must lie between 2.9 and 3.1, which the top's floorplan check holds.
+
+We read each pin band of release 1.1's routed partition before choosing the height (``scripts/band_report.tcl``).
+The registers, ties and delay cells that must stay in a band are about 20,000 um2 of the 46,000 that each band held, because the placer filled the rest of its rows with logic.
+The west-east route across a band stays as the band shrinks, so the bands are 104 um, at the upper half of the 90 to 108 um that the outline goals allow.
+
+.. list-table:: Pin bands, release 1.1 and release 2.0
+   :header-rows: 1
+
+   * - band
+     - height between macros (um)
+     - rows (um2)
+     - cells, fill aside (um2)
+     - registers
+     - ``Metal3`` use across the band
+     - global-route overflow
+   * - 1.1 lower
+     - 150.67
+     - 90,690
+     - 46,244
+     - 308
+     - 78%
+     - 0
+   * - 1.1 upper
+     - 150.67
+     - 90,690
+     - 43,170
+     - 285
+     - 73%
+     - 0
+   * - 2.0 lower
+     - 105.31
+     - 58,682
+     - 31,150
+     - 212
+     - 85%
+     - 0
+   * - 2.0 upper
+     - 105.31
+     - 58,682
+     - 30,397
+     - 234
+     - 81%
+     - 0
+
+The use is the route guides' length on the layer within the band over the tracks that the route stage leaves there after its layer adjustment, and the 2.0 figures are those of the routed partition.
+
+.. list-table:: Partition and block from release 2.0
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - partition die
+     - 1,000 x 1,300 um
+     - 1,084.8 x 1,198 um (1,299,590 um2)
+   * - pin bands between macro edges
+     - 150.67 um
+     - 105.31 um
+   * - south capture strip
+     - 50 um
+     - 40 um
+   * - logic strip east of the column
+     - 274 um
+     - 359 um
+   * - placeable area (core less macros and halos)
+     - 575,057 um2
+     - 574,948 um2
+   * - partition pitch at the top (30 um channel on the site grid)
+     - 1,029.60 um
+     - 1,114.56 um
+   * - block die
+     - 4,129.44 x 1,621.62 um (2.55:1)
+     - 4,468.80 x 1,519.56 um (2.94:1)
+   * - block area, against the goal of 6,850,000 um2
+     - 6,696,382 um2
+     - 6,790,610 um2
+
+Each partition clock pin (``clk_core``, ``clk_fe``, ``clk_cfg``) drives one ``sg13g2_buf_16`` at the pin, which takes every load of the port.
+The pin loads that the top sees in the slow view fall from 0.101, 0.173 and 0.371 pF to 0.020, 0.023 and 0.028 pF.
+``clk_cfg``'s pin faces ``u_ram3`` on the west edge, whose halo leaves the nearest rows in the upper pin band, so that buffer lies 66 um from its pin.
+
+The partitions' north pins sit over their logic strips, and their centre lies about 300 um east of the block's centre, where the weight table stands.
+The four-sector add, the written-window compare and the read command registers are the logic between those pins and their first registers.
+The top's placement fences them in one region east of the table's halo, 420 x 240 um along the band's south edge, for global placement only.
+
 Power grid and IR drop
 ----------------------
 
@@ -550,6 +622,32 @@ With about 130 mA (estimate) drawn evenly along straps 4.13 mm long and fed at b
 
 The straps must cover at least 6% of the area for each net.
 At 6% the straps alone leave only 0.08% for the ``TopMetal1`` in the band and the vias down to the partitions, so we draw about 8% and let the sign-off IR check decide.
+
+The outline at about 3:1 makes the straps 4.47 mm long over a block 1,520 um high.
+A strap's drop grows with its length over the block's height, 4.47/1.520 against 4.13/1.622, or 15% more, so release 1.1's straps, which read 0.935% at sign-off, would give about 1.08% against the top's 1.0% share.
+From release 2.0 the straps are 8.0 um every 75.6 um (10.6% per net), and the straps' own part of the drop falls by a quarter.
+
+.. list-table:: ``TopMetal2`` drop per net over the 3:1 outline (4,468.8 x 1,519.6 um, 130 mA)
+   :header-rows: 1
+
+   * - straps
+     - cover
+     - total width (um)
+     - R (ohm)
+     - drop (mV)
+     - share of 1.2 V
+   * - 6.0 um every 75.6 um (release 1.1)
+     - 7.9%
+     - 120.6
+     - 0.54
+     - 8.7
+     - 0.73%
+   * - 8.0 um every 75.6 um (release 2.0)
+     - 10.6%
+     - 160.8
+     - 0.40
+     - 6.5
+     - 0.55%
 
 Hold budget
 -----------
@@ -720,6 +818,46 @@ The longest route runs from a register in the top's north band to the north pins
 * The minimum of 0.3 ns covers a fast-corner clock-to-output and the shortest buffered route. The top pads any path that its own skew would bring below it.
 * The ``fe_*`` budgets are the block's, because the south strip adds only a buffer and 15 um of wire, which the partition's internal slack covers and which only helps hold.
 * ``ring_out`` is launched on the falling edge and must reach the pin 40 ns before the next rising edge. ``ring_in`` is constrained from the falling edge of ``clk_cfg`` (``-clock_fall``), because the upstream segment launches there. Its 0 ns minimum then still leaves half a period of hold margin.
+
+The table above is the plan's estimate.
+In release 1.1 the top was repaired against the partition's views alone, whose outputs arrive well inside their budgets, and its top side grew to use that slack: with every ``sum_*`` output at its budget the top missed setup by 1.35 ns, and with every ``wr_*`` output at its budget by 1.72 ns.
+From release 2.0 every repair session of the top times the partitions' ``clk_core`` outputs at their budgets, by an assigned arc delay at the slow corner, and checks each read input against its budget, so the top closes for a partition that uses its whole budget.
+Sign-off times the views as they are.
+The four-sector add, the written-window compare and the read command registers are placed east of the weight table near the centre of the partition pins.
+We derive the table again from the routed top (``scripts/port_budgets.tcl``, run edt_top_route_12).
+The top side needed is, for an output, the budget at which the worst pin of the group would just meet the top's required time, and for an input the latest arrival at the pin after the partition's mean register arrival.
+The longest route is the Manhattan distance from a pin to the farthest first register of its cone, and the estimate applies the plan's figures to it.
+
+.. list-table:: Partition port budgets against the routed 2.0 top, slow corner
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - top side needed
+     - slack of the budget
+     - longest route
+     - plan's estimate at that route
+   * - ``rd_*`` inputs
+     - 3.0 ns
+     - 2.685 ns (``rd_addr[4]`` of ``u_sector3``)
+     - 0.315 ns
+     - 1,838 um
+     - 2.58 ns
+   * - ``sum_*`` outputs
+     - 4.5 ns
+     - 3.723 ns (``sum_a_excl[9]`` of ``u_sector0``)
+     - 0.777 ns
+     - 2,583 um
+     - 4.82 ns
+   * - ``wr_*`` outputs
+     - 4.0 ns
+     - 3.566 ns (``wr_time[4]`` of ``u_sector3``)
+     - 0.434 ns
+     - 2,190 um
+     - 4.14 ns
+
+* The budgets stand. The plan's estimate at the measured longest routes exceeds the ``sum_*`` and ``wr_*`` budgets, because it adds the whole top logic to the longest route, but the routed top needs less than each budget.
+* Release 1.1's top, read the same way, needed 2.927, 5.741 and 5.621 ns, with longest routes of 2,998, 2,607 and 3,171 um.
 
 Limits
 ------

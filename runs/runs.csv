@@ -14,3 +14,15 @@ edt_top_route_6,edt_top,GDS with a driver at each partition clock pin and views 
 edt_top_route_7,edt_top,GDS with the test-enable repair after the gate clones; flow figures only (no sign-off run),0.202 (flow),0,0.085 (flow; fast 0.064),0,not run,not read,not read,release_1_1.rst
 edt_sector_route_5,edt_sector,GDS after clock balance and hold ECO with budgeted shift cells; release 1.1 sign-off (SIGNOFF PASS),0.772,0,0.069 (fast 0.032; shift fast 0.029),0,0,299182,15946 and 4 macros,release_1_1.rst
 edt_top_route_8,edt_top,GDS after ECO with buffered partition data pins and views at the fitted clock ramps; release 1.1 sign-off (SIGNOFF PASS),0.172,0,0.086 (fast 0.063; shift fast 0.031),0,0,336078,24308 and 5 macros,release_1_1.rst
+edt_sector_route_6,edt_sector,GDS of the 3:1 partition (1084.8 x 1198 um) with a root buffer at each clock pin; sign-off FAIL (clocks: 240 ps of clk_cfg slew at typical on u_ring.ring_out; electrical: g_ram[2] A_DIN[10] 0.598 against 0.595 ns),0.866,0,0.030,0,0,2.9797e+05,not read,release_2_0.rst
+edt_sector_route_7,edt_sector,GDS with the clk_cfg inverter at its loads; sign-off FAIL (slack: shift hold -0.026 ns at 19 sample inputs; electrical: A_DIN[8] 0.611 ns),not read,0,-0.026 (shift fast),0,0,2.9769e+05,not read,release_2_0.rst
+edt_sector_route_8,edt_sector,GDS with buffers at slow macro inputs and a shift ECO session a corner; sign-off FAIL (slack: shift hold -0.020 ns at 16 sample inputs),not read,0,-0.020 (shift fast),0,0,not read,not read,release_2_0.rst
+edt_sector_route_9,edt_sector,GDS with corner SPEF files in the ECO; sign-off FAIL (slack: shift hold -0.0196 ns at 14 sample inputs),not read,0,-0.020 (shift fast),0,0,not read,not read,release_2_0.rst
+edt_sector_route_10,edt_sector,GDS with the ECO reading parasitics before constraints; release 2.0 sign-off (SIGNOFF PASS),0.786,0,0.041 (fast 0.040; shift fast 0.040),0,0,298550,15881 and 4 macros,release_2_0.rst
+edt_top_place_2,edt_top,global placement stopped (GPL-0301: 223% in the port-logic fence),not read,not read,not read,not read,not run,not read,not read,release_2_0.rst
+edt_top_place_3,edt_top,global route of the 3:1 top with the fence under the weight table's east half; stopped on overflow,-0.470 (global route),not read,0.060 (global route),203,not run,not read,not read,release_2_0.rst
+edt_top_place_4,edt_top,global route with the fence east of the weight table (flow figures),0.026 (global route after repair),0,0.085,0,not run,not read,not read,release_2_0.rst
+edt_top_route_9,edt_top,mission ECO stopped in detailed_route (vector<bool>::_M_fill_insert),not read,not read,not read,0,not run,not read,not read,release_2_0.rst
+edt_top_route_10,edt_top,GDS of the 3:1 top; sign-off FAIL (setup -0.0056 ns; electrical: 8 SCE pins at 2.75 ns; ir: feed points of the 1.1 outline),-0.006,-0.006,0.080,0,0,not read,not read,release_2_0.rst
+edt_top_route_11,edt_top,GDS with held-net repair at 40% and a 0.2 ns setup margin at global route; flow figures only (ECO left -0.615 ns),-0.615 (flow),-29.1 (flow),0.080 (flow),0,not run,not read,not read,release_2_0.rst
+edt_top_route_12,edt_top,GDS after ECO with buffers at slow drivers; release 2.0 sign-off (SIGNOFF PASS),0.195,0,0.080 (fast 0.040; shift fast 0.040),0,0,353483,25897 and 5 macros,release_2_0.rst

@@ -64,6 +64,10 @@ Later commits only add its record and figures, and change no file that a build s
 | 1.0 | eb11a8b (tag `v1.0`; built as 9deba17, whose build stages it keeps) | edt_sector_route_4, edt_top_route_5 | `runs/release_1_0.rst` |
 | 1.1 | 11de47d | edt_sector_route_5, edt_top_route_8 | `runs/release_1_1.rst` |
 
+Release 2.0, the block at about 3:1 (4,468.80 x 1,519.56 um, 2.94:1), has a candidate at commit 35a26d1 (runs edt_sector_route_10 and edt_top_route_12, record `runs/release_2_0.rst`).
+Both levels sign off there with SIGNOFF PASS, but the hand-off's view check misses at slow on the sample inputs (59 ps against 50) and flat timing misses hold at fast by 6 ps, so 2.0 is not released yet.
+Release 1.1 stays buildable from its own commit; its outline was 4,129.44 x 1,621.62 um (2.55:1).
+
 ## Targets and results
 
 The figures are those of release 1.1: runs edt_sector_route_5 and edt_top_route_8, one `make signoff` of commit 11de47d, on the RTL of commit c1466bd, which is frozen.
@@ -109,4 +113,5 @@ Closed:
 * The hand-off folders of both levels (`make handoff`), whose standalone SDC files reproduce sign-off at every endpoint.
 
 Open: nothing is listed in `signoff/pending`.
+Release 2.0's candidate leaves two of the project's own checks failing, listed in `runs/release_2_0.rst` with their causes as far as they were traced: the view check at slow on `feN_data[*]`, from a `clk_fe` transition budget 27 ps above what the pins receive, and flat timing's hold at fast (-0.006 ns).
 The weaknesses seen and left are listed in `runs/release_1_1.rst`: the views' clock ramps are fitted figures, and the view check passes with 1 ps to spare; the views' input arcs leave out the 5% OCV derate, up to 0.26 ns of hold slack on the scan inputs into a partition (flat timing passes them); and one tree-stage shift cell sits on a mission path with 0.286 ns of setup slack.
