@@ -16,6 +16,17 @@ A ``make signoff`` in a fresh clone of 35a26d1 with an empty build was started a
 .. image:: edt_sector_route_10.png
    :width: 400
 
+Clock trees (``make clock-pictures`` on the candidate build): the top's ``clk_core`` tree, then the partition's ``clk_core`` and ``clk_fe`` trees.
+
+.. image:: edt_top_route_12_clk_core_tree.png
+   :width: 700
+
+.. image:: edt_sector_route_10_clk_core_tree.png
+   :width: 400
+
+.. image:: edt_sector_route_10_clk_fe_tree.png
+   :width: 400
+
 Before and after
 ----------------
 
