@@ -8,7 +8,7 @@ Two of the project's own checks fail on that build, so 2.0 is not released and t
 * ``make handoff``: the view check at slow puts ``feN_data[*]`` 0.053 ns (setup) and 0.059 ns (hold) from flat timing, beyond its 0.050 ns. Typical and fast pass.
 * ``make checks``: 9 of 10 pass. Flat timing at fast reads hold -0.006 ns in both modes, from ``scan_in[0]`` to ``u_arbiter.next_energy_b[5]``, where the top's own sign-off reads +0.040 ns.
 
-A ``make signoff`` in a fresh clone of 35a26d1 with an empty build was started at 07:06 UTC; it runs the same checks and so cannot exit 0, and its result is not part of this record.
+One ``make signoff`` in a fresh clone of 35a26d1 with an empty build, started at 07:06 UTC, gave the same figures to the last digit (SIGNOFF PASS at both levels, top setup +0.195 ns, partition setup +0.786 ns, hold +0.040 ns at both) and the same two misses ("VIEW-CHECK slow FAIL: 2 port groups beyond 0.050 ns", "checks: 9 passed, 1 failed (flat-timing)"), and exited 1. ``signoff run --release`` and ``make results`` were not run for 2.0.
 
 .. image:: edt_top_route_12.png
    :width: 700
@@ -222,4 +222,4 @@ Weaknesses and checks not done
 * The block's ``clk_core`` skew is 0.778 ns against 0.8 ns.
 * The mission ECO's setup repair works on the old wires of the drivers it has just buffered, because the timer keeps them until the session's own extraction.
 * The fence's quarter density rests on one reading of the placer, not on its documentation.
-* The release run from a fresh clone was not finished before this record, so no figure here comes from it.
+* The figures of this record come from the development build; the fresh-clone run repeated the sign-off figures quoted above, and its other reports were not compared line by line.
