@@ -112,6 +112,5 @@ Closed:
 * The top's setup: shift hold at every stage of both levels is repaired only within the mission setup budget of each pin, and no shift cell sits on the worst mission path any more.
 * The hand-off folders of both levels (`make handoff`), whose standalone SDC files reproduce sign-off at every endpoint.
 
-Open: nothing is listed in `signoff/pending`.
-Release 2.0's candidate leaves two of the project's own checks failing, listed in `runs/release_2_0.rst` with their causes as far as they were traced: the view check at slow on `feN_data[*]`, from a `clk_fe` transition budget 27 ps above what the pins receive, and flat timing's hold at fast (-0.006 ns).
+Open: `signoff/pending` lists the two of the project's own checks that release 2.0's candidate (commit 35a26d1) leaves failing, and `runs/release_2_0.rst` gives their causes as far as they were traced: the view check at slow on `feN_data[*]`, from a `clk_fe` transition budget 27 ps above what the pins receive, and flat timing's hold at fast (-0.006 ns).
 The weaknesses seen and left are listed in `runs/release_1_1.rst`: the views' clock ramps are fitted figures, and the view check passes with 1 ps to spare; the views' input arcs leave out the 5% OCV derate, up to 0.26 ns of hold slack on the scan inputs into a partition (flat timing passes them); and one tree-stage shift cell sits on a mission path with 0.286 ns of setup slack.
