@@ -34,8 +34,8 @@ if {[file exists $top_build/${spef_stage}_slow.spef]} {
 # PARTITION BUDGETS
 set period 8.333
 set uncertainty 0.25
-set groups {rd input read_inputs sum output sum_outputs wr output write_outputs}
-set budget [dict map {group entry} [partition_port_budgets] {lindex $entry 1}]
+set budgets [partition_port_budgets]
+set budget [dict map {group entry} $budgets {lindex $entry 1}]
 set insertion_file $::env(SECTOR_VIEWS)/edt_sector_clock_slow.txt
 if {![file exists $insertion_file] || ![regexp -line {^clk_core slow \S+ (\S+) \S+$} [read [open $insertion_file]] -> mean_insertion]} {
   puts "PORT BUDGETS FAIL: no mean clk_core insertion in $insertion_file"
@@ -57,7 +57,8 @@ set block [ord::get_db_block]
 set report [open $out_dir/port_budgets_$stage.txt w]
 puts $report "# $stage, $parasitics, slow corner, partition mean clk_core insertion [format %.3f $mean_insertion] ns"
 puts $report "# group, timed pins, unread pins, budget ns, top side needed ns (worst), pin, slack of the budget ns"
-foreach {group direction variable} $groups {
+dict for {group entry} $budgets {
+  set direction [lindex $entry 0]
   set worst -1e9
   set worst_pin ""
   set pins 0
@@ -114,7 +115,8 @@ set micron [expr {double([$block getDbUnitsPerMicron])}]
 set fixed [dict create rd {0.45 0.0 0.0} sum {0.0 2.0 0.15} wr {0.0 1.6 0.15}]
 set skew 0.8
 puts $report "# group, longest route um, pin, top side estimate ns (launch, wire, logic, setup, skew), budget ns"
-foreach {group direction variable} $groups {
+dict for {group entry} $budgets {
+  set direction [lindex $entry 0]
   set longest 0.0
   set longest_pin ""
   foreach inst [$block getInsts] {

@@ -47,7 +47,7 @@ if {$eco_mode eq "func"} {
   # than global route (an sg13g2_o21ai_1 into 480 um of wire took 1.62 ns with 2.06 ns of transition in
   # edt_top_route_10), and repair_timing cannot buffer them here, since it has no estimate of the new nets
   # (EST-0027): the ECO left -0.615 ns. Each driver over 0.4 ns of transition at slow on a path under 0.3 ns gets
-  # an sg13g2_buf_8 beside it (25 drivers there). The timer keeps the old wire on the driver's net until the
+  # an sg13g2_buf_8 beside it (26 drivers in edt_top_route_12). The timer keeps the old wire on the driver's net until the
   # extraction at the end of this session, so the repairs below still see the old delays of those nets.
   buffer_slow_drivers 0.3 0.4 sg13g2_buf_8 slow_driver
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer"

@@ -9,11 +9,11 @@ set budget_file $build_dir/eco_func_budget.txt
 
 # The mission session starts from the balanced routed database, the shift sessions from the mission ECO's
 # database. All use the flow's own extraction, because the sign-off extraction needs the final database this
-# stage makes. Shift is repaired in one session a corner: with both corners loaded, the port budgets count from
-# the register nearest the mean over both, which at fast lay 0.067 ns after that corner's own mean, and 19 sample
-# inputs with their 0 ns minimum in shift missed hold at sign-off by up to 0.026 ns.
-set eco_corners [expr {[info exists ::env(ECO_CORNER)] ? [list $::env(ECO_CORNER)] : {slow fast}}]
-set eco_label [join [concat $eco_mode [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : {}}]] _]
+# stage makes. Shift is repaired in one session a corner, because with both corners loaded the port budgets
+# count from one register, the one nearest the mean over both corners, and not from each corner's own.
+set eco_corner [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : ""}]
+set eco_corners [expr {$eco_corner eq "" ? {slow fast} : [list $eco_corner]}]
+set eco_label [join [concat $eco_mode $eco_corner] _]
 read_corners $eco_corners
 if {$eco_mode eq "func"} {
   read_db $build_dir/balance.odb
