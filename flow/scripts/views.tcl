@@ -26,11 +26,13 @@ read_stage $source [list $corner]
 # input and a short wire, and the top's own timing and flat timing then read the same transition there.
 # Release 1.1's top with root buffers added delivered at most 0.033, 0.075 and 0.049 ns at slow, and views
 # written at release 1.1's budgets of 0.065, 0.300 and 0.225 ns were up to 0.144 ns off flat timing, so the
-# budgets lie 10 to 15 ps above what that top delivered.
+# budgets lie 10 to 15 ps above what that top delivered. The 2.0 top (edt_top_route_12) delivered 0.063, 0.040
+# and 0.027 ns at clk_fe, and views at clk_fe budgets of 0.090, 0.060 and 0.042 ns put feN_data 0.053 ns (setup)
+# and 0.059 ns (hold) off flat timing at slow, so the clk_fe budgets lie 8 to 9 ps above those figures.
 set clock_transition_budget {
-  slow {clk_core 0.045 clk_fe 0.090 clk_cfg 0.060}
-  typ {clk_core 0.032 clk_fe 0.060 clk_cfg 0.045}
-  fast {clk_core 0.025 clk_fe 0.042 clk_cfg 0.035}
+  slow {clk_core 0.045 clk_fe 0.072 clk_cfg 0.060}
+  typ {clk_core 0.032 clk_fe 0.048 clk_cfg 0.045}
+  fast {clk_core 0.025 clk_fe 0.035 clk_cfg 0.035}
 }
 set transition_file [open $views_dir/${design_name}_transition_$corner.txt w]
 dict for {clock budget} [dict get $clock_transition_budget $corner] {
