@@ -40,8 +40,48 @@ foreach partition $partitions {
   read_spef -path $partition $sector_out/parasitics/$corner_name.spef
 }
 
+# BUDGET REFERENCE
+# A port budget counts from the mean arrival of its clock at our port registers (specification, section Clock
+# trees). The top's sign-off sees the partitions as timing views, so its at_mean_arrival averages the top's
+# own registers of clk_core and clk_cfg, and finds no register of clk_feN, whose capture registers are inside
+# the partitions. Flat, the same call would average the partitions' registers too: at fast in release 2.0's
+# candidate that moved the clk_core reference from 1.286 to 1.240 ns, and scan_in[0] read 46 ps less hold than
+# sign-off on the same wires. So the flat session's constraints are the top's, with the mean taken over the
+# top's own registers wherever the top has registers of that clock; clk_feN keeps the partitions' registers.
+proc top_registers_first {} {
+  if {[info commands ::clock_arrival::every_latency] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::every_latency
+  }
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [every_latency $skip] {
+      set own [dict filter $pins script {pin corners} {
+        expr {![string match {u_sector[0-3]/*} [sta::get_full_name $pin]]}
+      }]
+      dict set found $clock [expr {[dict size $own] ? $own : $pins}]
+    }
+    return $found
+  }
+}
+
+set sdc_source "source /opt/signoff/sdc.tcl"
+set stream [open $sdc_file]
+set sdc_text [read $stream]
+close $stream
+if {[llength [regexp -all -inline -line "^[string map {. \\.} $sdc_source]\$" $sdc_text]] != 1} {
+  check_fail $name "$sdc_file does not source the sign-off helper once as '$sdc_source'"
+}
+set flat_sdc $out_dir/edt_top.${corner}_$mode.flat.sdc
+set stream [open $flat_sdc w]
+puts -nonewline $stream [string map [list $sdc_source "$sdc_source\ntop_registers_first"] $sdc_text]
+close $stream
+
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_sdc $flat_sdc
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  puts "budget reference $corner $mode: $clock at $pin"
+}
 
 # PARTITION EXCEPTIONS
 # The top's constraints name only the top's own crossings. The partition's mission constraints bound its
