@@ -368,7 +368,7 @@ The two sessions run the same timer on the same netlist, SPEF and Liberty and ag
 The timing views hold mode ``func`` only (``scan_en`` and ``test_mode`` low), and their arcs count from the edge at the clock pin, with the block's own tree inside them.
 The top's views are written with every port undriven, because ``write_timing_model`` would otherwise fold the driver's delay into every arc and the chip would add its own driver again.
 The partition's views leave only the clock ports undriven, so their input arcs carry the delay of the ``sg13g2_buf_4`` that the partition's constraints put on every data input; the top gives each partition data pin above 0.15 ns of transition at slow an ``sg13g2_buf_4`` beside it, so that the pins see about the transition that the views assume.
-From release 2.0 each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin, and the partition's views are written at the clock transition budget (``set_input_transition``, which adds no delay), because a view's tables follow only the output load and so hold its clock arcs at one transition: 0.045, 0.090 and 0.060 ns at slow on ``clk_core``, ``clk_fe`` and ``clk_cfg`` (the specification's clock section gives every corner).
+From release 2.0 each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin, and the partition's views are written at the clock transition budget (``set_input_transition``, which adds no delay), because a view's tables follow only the output load and so hold its clock arcs at one transition: 0.045, 0.072 and 0.060 ns at slow on ``clk_core``, ``clk_fe`` and ``clk_cfg`` (the specification's clock section gives every corner).
 The top delivers at most that budget at every partition clock pin (``edt_sector_transition_CORNER.txt`` in the partition's folder), and its final stage checks every pin against it.
 ``clk_fe`` reaches the partitions straight from the top's ports ``clk_fe0`` to ``clk_fe3``, so its budget holds for a chip driver no weaker than the ``sg13g2_buf_4`` that the top's constraints model; a weaker one needs its own check against flat timing.
 ``write_timing_model`` leaves out the 5% OCV derate, so the setup and hold arcs at the inputs are nominal, while the clock-to-output arcs are derated like any cell by the chip's timer.

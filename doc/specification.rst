@@ -346,7 +346,7 @@ Clock trees
 * Each partition ``clk_core`` and ``clk_cfg`` pin has its own ``sg13g2_buf_16`` beside it at the end of its branch, and the branch delays go in front of that driver, so the transition at the pin follows the driver and the pin's load alone.
 * The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The top must deliver at most the budget below at every partition clock pin, as its own flow times the pin with the partition's load lumped, and its final stage checks each pin at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
 * Each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin inside the partition, which takes every load of the port. The lumped load is then that buffer's input and a short wire, and the top's own timing and flat timing read the same transition at the pin. Before the root buffer, release 1.1's top read 0.211 ns at a ``clk_cfg`` pin where flat timing read 0.474 ns.
-* The views are written at the budget. Release 1.1's budgets lay far above what a root-buffered pin receives (0.300 against 0.075 ns for ``clk_fe`` at slow), and views written at them were up to 0.144 ns off flat timing on release 1.1's top, so the budgets lie 10 to 15 ps above the transitions that top delivered with the root buffers added. Release 1.1's fitted ramps are gone. In edt_top_route_12 the top delivered at most 0.033, 0.063 and 0.056 ns at slow, so the ``clk_fe`` budget lies 27 ps above what its pins receive, and the hand-off's view check put ``feN_data[*]`` 0.053 ns (setup) and 0.059 ns (hold) from flat timing at slow, beyond its 50 ps. The ``clk_fe`` budgets are to come down toward the delivered transition, which needs the top built again.
+* The views are written at the budget. Release 1.1's budgets lay far above what a root-buffered pin receives (0.300 against 0.075 ns for ``clk_fe`` at slow), and views written at them were up to 0.144 ns off flat timing on release 1.1's top, so the budgets lie 10 to 15 ps above the transitions that top delivered with the root buffers added. Release 1.1's fitted ramps are gone. In edt_top_route_12 the top delivered at most 0.033, 0.063 and 0.056 ns at slow, so a ``clk_fe`` budget of 0.090 ns lay 27 ps above what its pins receive, and the hand-off's view check put ``feN_data[*]`` 0.053 ns (setup) and 0.059 ns (hold) from flat timing at slow, beyond its 50 ps. The ``clk_fe`` budgets therefore lie 8 to 9 ps above the 0.063, 0.040 and 0.027 ns that edt_top_route_12 delivered at slow, typical and fast.
 
 .. list-table:: Clock transition budget at the partition clock pins, which the views are written at (ns)
    :header-rows: 1
@@ -357,15 +357,15 @@ Clock trees
      - ``clk_cfg``
    * - slow
      - 0.045
-     - 0.090
+     - 0.072
      - 0.060
    * - typical
      - 0.032
-     - 0.060
+     - 0.048
      - 0.045
    * - fast
      - 0.025
-     - 0.042
+     - 0.035
      - 0.035
 
 * A top clock gate whose registers span more than 400 um of the band is cloned, one copy for each 400 um column, each fed by the same enable and clock, so no gated leaf runs along the band.

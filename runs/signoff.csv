@@ -16,16 +16,16 @@ edt_sector,timed_endpoints,12154
 edt_sector,wire_length_um,959578
 edt_top,bench_electron_cycles,8
 edt_top,bench_latency_cycles,32
-edt_top,cell_area_um2,353483
+edt_top,cell_area_um2,352721
 edt_top,core_area_um2,6.72634e+06
 edt_top,die_area_um2,6.79061e+06
 edt_top,excepted_endpoints,200
 edt_top,exceptions,10
-edt_top,hold_slack_ns,0.039578
+edt_top,hold_slack_ns,0.044339
 edt_top,max_delays_ns,8.333
 edt_top,period_ns,8.333
-edt_top,power_mw,71.8446
-edt_top,setup_slack_ns,0.195211
+edt_top,power_mw,71.8467
+edt_top,setup_slack_ns,0.210774
 edt_top,synth_cells,18896
 edt_top,timed_endpoints,10151
-edt_top,wire_length_um,1.74062e+06
+edt_top,wire_length_um,1.74047e+06
