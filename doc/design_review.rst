@@ -119,7 +119,7 @@ R10, R11 and S6 rest on the top's full sign-off run, which passes on routing run
    * - O2
      - Release 1.1's first ramp, near the delivered transition, left 18 port groups beyond 0.050 ns at slow, with the ``clk_cfg`` ring ports 0.140 ns late. Views written at the budget ramp would fail the view check unless the top's lumping of the partition's clock wire into the pin load is removed first.
      - serious
-     - Each partition clock pin drives one root buffer at the pin. Tried first on release 1.1's build, it made the top's and flat timing's transitions at every partition clock pin agree within 2 ps, and views at release 1.1's budgets were then up to 0.144 ns off, because those budgets lay far above the new transitions. The budgets are set 10 to 15 ps above what the pins receive, and the views are written at the budget.
+     - Each partition clock pin drives one root buffer at the pin. Tried first on release 1.1's build, it made the top's and flat timing's transitions at every partition clock pin agree within 2 ps, and views at release 1.1's budgets were then up to 0.144 ns off, because those budgets lay far above the new transitions. The views are written at the budget, and the budgets lie 8 to 15 ps above what the pins receive: release 2.0's first candidate, with the ``clk_fe`` budget 27 ps above, missed the view check at slow by 9 ps, and release 2.0 passes it at every corner with 1 ps to spare.
      - hand-off view check at three corners, the hierarchical-against-flat table at each partition clock pin in the release 2.0 record
    * - O3
      - The reviewer read the partition at 48.0% (cell area over the die less the macros) and proposed a smaller partition at release 1.1's block area.

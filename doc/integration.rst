@@ -78,7 +78,7 @@ Every port budget counts from the mean arrival of the port's clock at our own po
 The tagger, trigger and ring budgets therefore count from the mean arrival at the top's registers.
 The sample ports have no register at the top, because their capture registers are inside the partitions, so their budgets count from the edge at the ``clk_feN`` pin.
 
-.. list-table:: Clock arrival in ns after the rising edge at the clock pin of the level (runs edt_sector_route_2 and edt_top_route_3)
+.. list-table:: Clock arrival in ns after the rising edge at the clock pin of the level (runs edt_sector_route_10 and edt_top_route_13, release 2.0)
    :header-rows: 1
 
    * - clock and place
@@ -86,37 +86,37 @@ The sample ports have no register at the top, because their capture registers ar
      - typical
      - fast
    * - ``clk_core``, mean at the top's registers
-     - 2.570
-     - 1.639
-     - 1.130
+     - 3.062
+     - 1.952
+     - 1.353
    * - ``clk_cfg``, mean at the top's registers
-     - 2.700
-     - 1.712
-     - 1.166
+     - 3.547
+     - 2.262
+     - 1.562
    * - ``clk_core`` at the four partition pins
-     - 0.882 to 1.143
-     - 0.569 to 0.744
-     - 0.393 to 0.515
+     - 0.920 to 1.260
+     - 0.617 to 0.787
+     - 0.440 to 0.532
    * - ``clk_cfg`` at the four partition pins
-     - 1.477 to 1.733
-     - 0.945 to 1.128
-     - 0.649 to 0.788
+     - 1.264 to 1.675
+     - 0.803 to 1.040
+     - 0.551 to 0.704
    * - ``clk_feN`` at the partition pin
-     - 0.025 to 0.027
-     - 0.016 to 0.018
-     - 0.011 to 0.013
+     - 0.031 to 0.034
+     - 0.020 to 0.022
+     - 0.013 to 0.015
    * - ``clk_core``, mean in the partition from its pin
-     - 1.769
-     - 1.133
-     - 0.773
+     - 1.914
+     - 1.223
+     - 0.836
    * - ``clk_fe``, mean in the partition from its pin
-     - 1.409
-     - 0.910
-     - 0.629
+     - 1.535
+     - 1.025
+     - 0.727
    * - ``clk_cfg``, mean in the partition from its pin
-     - 2.080
-     - 1.325
-     - 0.901
+     - 2.131
+     - 1.357
+     - 0.916
 
 Arrivals at the partition pins run from the early to the late figure of the four partitions, with the 5% OCV derate.
 The hand-off writes these figures for each run (``LEVEL.clocks.CORNER.txt``).
@@ -125,9 +125,9 @@ The tagger and the trigger processor must clock their interface registers with t
 The slow-control ring registers must do the same with ``clk_cfg``, and the pad capture registers of the sample ports must launch from the edge at our ``clk_feN`` pin.
 
 If a neighbour is clocked earlier, our budgets no longer hold.
-Take a tagger with 1.0 ns of insertion against our 2.57 ns at slow.
-Its data can change 1.4 ns after the common edge, while our register captures at 2.57 ns, so hold fails by more than 1 ns although both blocks signed off clean.
-Measured from our block pin instead, an output would need 2.57 + 5.4 ns of the 8.333 ns period, which leaves 0.36 ns for the neighbour's clock-to-output and wire.
+Take a tagger with 1.0 ns of insertion against our 3.06 ns at slow.
+Its data can change 1.4 ns after the common edge, while our register captures at 3.06 ns, so hold fails by more than 1.5 ns although both blocks signed off clean.
+Measured from our block pin instead, an output would need 3.06 + 5.4 ns of the 8.333 ns period, which leaves nothing for the neighbour's clock-to-output and wire.
 
 The chip's clock tree must therefore balance the neighbours' interface registers to our arrival, and the chip's timing must be run with both sides' real trees.
 A fixed latency in place of our tree would hide the fast-corner hold, because the arrival shrinks at that corner.
@@ -212,7 +212,7 @@ Every scan port is timed with 16 ns maximum and 0 ns minimum input and output de
 The tester therefore strobes them on the falling edge, half a period (20 ns) after it strobes ``scan_out[0]`` and ``scan_out[5]`` on the rising edge, and the bits come out in the same order.
 With the arrivals of the clock table, the tester must keep to these windows, measured from the rising edge at the ``clk_core`` pin, and adds 20 ns to the strobe columns for ``scan_out[1]`` to ``scan_out[4]``.
 
-.. list-table:: Tester windows in ns after the rising edge at ``clk_core`` (run edt_top_route_3)
+.. list-table:: Tester windows in ns after the rising edge at ``clk_core`` (run edt_top_route_13, release 2.0)
    :header-rows: 1
 
    * - corner
@@ -221,25 +221,25 @@ With the arrivals of the clock table, the tester must keep to these windows, mea
      - ``scan_out`` strobe from
      - ``scan_out`` strobe until
    * - slow
-     - 2.57
-     - 18.57
-     - 26.57
-     - 42.57
+     - 3.06
+     - 19.06
+     - 27.06
+     - 43.06
    * - typical
-     - 1.64
-     - 17.64
-     - 25.64
-     - 41.64
+     - 1.95
+     - 17.95
+     - 25.95
+     - 41.95
    * - fast
-     - 1.13
-     - 17.13
-     - 25.13
-     - 41.13
+     - 1.35
+     - 17.35
+     - 25.35
+     - 41.35
    * - all corners
-     - 2.57
-     - 17.13
-     - 26.57
-     - 41.13
+     - 3.06
+     - 17.35
+     - 27.06
+     - 41.35
 
 The strobe may thus fall just after the next rising edge at the pin, because the chain does not move until that edge reaches its flip-flops.
 
@@ -249,7 +249,7 @@ Power
 The static drop limit of 3% per rail is shared as 2.0% inside each partition and 1.0% at the top, because the two drops add.
 The chip's own drop to our feed points adds to both.
 
-.. list-table:: Feed points and static drop (runs edt_sector_route_2 and edt_top_route_3)
+.. list-table:: Feed points and static drop (runs edt_sector_route_10 and edt_top_route_13, release 2.0)
    :header-rows: 1
 
    * - level
@@ -258,15 +258,15 @@ The chip's own drop to our feed points adds to both.
      - ``VDD``
      - ``VSS``
    * - ``edt_sector``
-     - its ``TopMetal1`` straps, which are its supply pins (36 ``VDD`` and 39 ``VSS`` shapes)
+     - its ``TopMetal1`` straps, which are its supply pins (42 ``VDD`` and 42 ``VSS`` shapes)
      - 2.0%
-     - 0.091% (1.09 mV)
-     - 0.099% (1.19 mV)
+     - 0.138% (1.65 mV)
+     - 0.124% (1.48 mV)
    * - ``edt_top``
-     - the ends of its ``TopMetal2`` straps at the west and east edges, x = 3.0 and 4126.44 um (42 ``VDD`` and 44 ``VSS`` points)
+     - the ends of its ``TopMetal2`` straps at the west and east edges, x = 3.0 and 4,465.80 um (40 ``VDD`` and 40 ``VSS`` points)
      - 1.0%
-     - 0.439% (5.26 mV)
-     - 0.400% (4.80 mV)
+     - 0.645% (7.74 mV)
+     - 0.523% (6.28 mV)
 
 The top is joined to the partitions from ``TopMetal2`` to their ``TopMetal1`` straps, so the partition drop in the table counts from those straps.
 The chip grid must feed both ends of every ``TopMetal2`` strap, since the top's figure assumes no other feed.
@@ -326,7 +326,7 @@ The constraints assume the following.
 A fresh OpenSTA session that reads only the hand-off files must time every endpoint as sign-off did, within 1 ps, or the hand-off fails.
 The two sessions run the same timer on the same netlist, SPEF and Liberty and agree to the femtosecond in these runs, so the tolerance of 1 ps allows only for rounding, and any larger difference is a constraint that was lost or changed.
 
-.. list-table:: Worst slack in ns of sign-off and of the standalone constraints, alike at every endpoint (runs edt_sector_route_5 and edt_top_route_8, release 1.1)
+.. list-table:: Worst slack in ns of sign-off and of the standalone constraints, alike at every endpoint (runs edt_sector_route_10 and edt_top_route_13, release 2.0)
    :header-rows: 1
 
    * - level and mode
@@ -337,33 +337,33 @@ The two sessions run the same timer on the same netlist, SPEF and Liberty and ag
      - hold typical
      - hold fast
    * - ``edt_sector`` ``func``
-     - 0.772
-     - 2.915
-     - 3.137
-     - 0.069
-     - 0.047
-     - 0.032
+     - 0.786
+     - 3.144
+     - 3.295
+     - 0.041
+     - 0.060
+     - 0.040
    * - ``edt_sector`` ``shift``
-     - 2.210
-     - 2.835
-     - 3.180
-     - 0.069
-     - 0.044
-     - 0.029
+     - 2.119
+     - 2.764
+     - 3.111
+     - 0.041
+     - 0.060
+     - 0.040
    * - ``edt_top`` ``func``
-     - 0.172
-     - 1.178
-     - 1.724
-     - 0.086
-     - 0.118
-     - 0.063
+     - 0.211
+     - 1.153
+     - 1.654
+     - 0.080
+     - 0.128
+     - 0.044
    * - ``edt_top`` ``shift``
-     - 2.040
-     - 2.696
-     - 3.011
-     - 0.086
-     - 0.068
-     - 0.031
+     - 2.254
+     - 2.855
+     - 3.134
+     - 0.080
+     - 0.127
+     - 0.044
 
 The timing views hold mode ``func`` only (``scan_en`` and ``test_mode`` low), and their arcs count from the edge at the clock pin, with the block's own tree inside them.
 The top's views are written with every port undriven, because ``write_timing_model`` would otherwise fold the driver's delay into every arc and the chip would add its own driver again.
@@ -377,7 +377,7 @@ The top's views are compared with flat timing of the same port paths, with both 
 The hierarchical column times the top's netlist with the partition views, as the top's sign-off does.
 The table gives, for each class of port, the slack of the view less that of flat timing where they differ most, positive where the view is optimistic.
 
-.. list-table:: Top view against flat timing in ns, worst port of each class (run edt_top_route_8, release 1.1)
+.. list-table:: Top view against flat timing in ns, worst port of each class (run edt_top_route_13, release 2.0)
    :header-rows: 1
 
    * - ports
@@ -386,35 +386,36 @@ The table gives, for each class of port, the slack of the view less that of flat
      - fast
      - view less hierarchical, slow
    * - top outputs (``tag_ready``, ``trig_valid``, ``trig_record``)
-     - -0.014
-     - -0.004
-     - -0.007
-     - -0.014
+     - -0.041
+     - +0.021
+     - -0.009
+     - -0.041
    * - top inputs (``tag_valid``, ``tag_desc``, ``trig_ready``)
-     - +0.034
-     - +0.040
-     - +0.032
-     - +0.034
+     - -0.030
+     - +0.020
+     - +0.018
+     - -0.030
    * - ring ports
-     - +0.026
-     - -0.026
-     - -0.020
-     - +0.026
+     - +0.023
+     - -0.015
+     - -0.013
+     - +0.023
    * - sample inputs
      - -0.049
-     - -0.024
-     - -0.010
-     - +0.020
+     - -0.026
+     - +0.013
+     - -0.020
    * - scan ports
-     - +0.044
-     - +0.041
-     - +0.028
-     - -0.039
+     - +0.037
+     - -0.022
+     - -0.017
+     - -0.034
 
 In run edt_top_route_3 the view was optimistic by up to 1.5 ns on paths through the partitions, nearly all of it from the hierarchical timing, because the partition views then had no wire load.
 In release 1.0 the view missed flat timing by up to 0.105 ns at slow, from partition views written with a clock transition of 0.
-In release 1.1 it agrees with flat timing within 50 ps at every corner, with 1 ps to spare at slow (``feN_data`` hold), so the chip can time the block through its views.
-In the 2.0 candidate (run edt_top_route_12) it agrees within 50 ps at typical and fast, but at slow ``feN_data[*]`` reads 0.053 ns optimistic for setup and 0.059 ns pessimistic for hold, so until the ``clk_fe`` budget is lowered the chip should time the sample inputs flat or with 60 ps of margin.
+In release 1.1 it agrees with flat timing within 50 ps at every corner, with 1 ps to spare at slow (``feN_data`` hold).
+In release 2.0's first candidate (run edt_top_route_12) ``feN_data[*]`` read 0.053 ns optimistic for setup and 0.059 ns pessimistic for hold at slow, from a ``clk_fe`` transition budget 27 ps above what the pins receive.
+With that budget lowered, release 2.0 (run edt_top_route_13) agrees within 50 ps at every corner, again with 1 ps to spare at slow (``feN_data`` hold, view pessimistic), so the chip can time the block through its views; a chip that wants more margin on the sample inputs should time them flat.
 The reset ports are left out, because their bound ignores clock latency, which a view folds into its recovery arcs.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.

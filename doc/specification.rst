@@ -346,7 +346,7 @@ Clock trees
 * Each partition ``clk_core`` and ``clk_cfg`` pin has its own ``sg13g2_buf_16`` beside it at the end of its branch, and the branch delays go in front of that driver, so the transition at the pin follows the driver and the pin's load alone.
 * The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The top must deliver at most the budget below at every partition clock pin, as its own flow times the pin with the partition's load lumped, and its final stage checks each pin at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
 * Each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin inside the partition, which takes every load of the port. The lumped load is then that buffer's input and a short wire, and the top's own timing and flat timing read the same transition at the pin. Before the root buffer, release 1.1's top read 0.211 ns at a ``clk_cfg`` pin where flat timing read 0.474 ns.
-* The views are written at the budget. Release 1.1's budgets lay far above what a root-buffered pin receives (0.300 against 0.075 ns for ``clk_fe`` at slow), and views written at them were up to 0.144 ns off flat timing on release 1.1's top, so the budgets lie 10 to 15 ps above the transitions that top delivered with the root buffers added. Release 1.1's fitted ramps are gone. In edt_top_route_12 the top delivered at most 0.033, 0.063 and 0.056 ns at slow, so a ``clk_fe`` budget of 0.090 ns lay 27 ps above what its pins receive, and the hand-off's view check put ``feN_data[*]`` 0.053 ns (setup) and 0.059 ns (hold) from flat timing at slow, beyond its 50 ps. The ``clk_fe`` budgets therefore lie 8 to 9 ps above the 0.063, 0.040 and 0.027 ns that edt_top_route_12 delivered at slow, typical and fast.
+* The views are written at the budget. Release 1.1's budgets lay far above what a root-buffered pin receives (0.300 against 0.075 ns for ``clk_fe`` at slow), and views written at them were up to 0.144 ns off flat timing on release 1.1's top, so the budgets lie 10 to 15 ps above the transitions that top delivered with the root buffers added. Release 1.1's fitted ramps are gone. In edt_top_route_12 the top delivered at most 0.033, 0.063 and 0.056 ns at slow, so a ``clk_fe`` budget of 0.090 ns lay 27 ps above what its pins receive, and the hand-off's view check put ``feN_data[*]`` 0.053 ns (setup) and 0.059 ns (hold) from flat timing at slow, beyond its 50 ps. The ``clk_fe`` budgets therefore lie 8 to 9 ps above the 0.063, 0.040 and 0.027 ns that edt_top_route_12 delivered at slow, typical and fast. Release 2.0's top (edt_top_route_13), built on views at these budgets, delivers the same transitions at the ``clk_fe`` pins, and its view check agrees with flat timing within 50 ps at every corner, with 1 ps to spare at slow (``feN_data[*]`` hold).
 
 .. list-table:: Clock transition budget at the partition clock pins, which the views are written at (ns)
    :header-rows: 1
@@ -824,7 +824,7 @@ In release 1.1 the top was repaired against the partition's views alone, whose o
 From release 2.0 every repair session of the top times the partitions' ``clk_core`` outputs at their budgets, by an assigned arc delay at the slow corner, and checks each read input against its budget, so the top closes for a partition that uses its whole budget.
 Sign-off times the views as they are.
 The four-sector add, the written-window compare and the read command registers are placed east of the weight table near the centre of the partition pins.
-We derive the table again from the routed top (``scripts/port_budgets.tcl``, run edt_top_route_12).
+We derive the table again from the routed top (``scripts/port_budgets.tcl``, run edt_top_route_13, release 2.0).
 The top side needed is, for an output, the budget at which the worst pin of the group would just meet the top's required time, and for an input the latest arrival at the pin after the partition's mean register arrival.
 The longest route is the Manhattan distance from a pin to the farthest first register of its cone, and the estimate applies the plan's figures to it.
 
@@ -839,20 +839,20 @@ The longest route is the Manhattan distance from a pin to the farthest first reg
      - plan's estimate at that route
    * - ``rd_*`` inputs
      - 3.0 ns
-     - 2.685 ns (``rd_addr[4]`` of ``u_sector3``)
-     - 0.315 ns
+     - 2.729 ns (``rd_addr[8]`` of ``u_sector3``)
+     - 0.271 ns
      - 1,838 um
      - 2.58 ns
    * - ``sum_*`` outputs
      - 4.5 ns
-     - 3.723 ns (``sum_a_excl[9]`` of ``u_sector0``)
-     - 0.777 ns
+     - 3.717 ns (``sum_a_excl[9]`` of ``u_sector0``)
+     - 0.783 ns
      - 2,583 um
      - 4.82 ns
    * - ``wr_*`` outputs
      - 4.0 ns
-     - 3.566 ns (``wr_time[4]`` of ``u_sector3``)
-     - 0.434 ns
+     - 3.539 ns (``wr_time[0]`` of ``u_sector3``)
+     - 0.461 ns
      - 2,190 um
      - 4.14 ns
 

@@ -25,4 +25,5 @@ edt_top_place_4,edt_top,global route with the fence east of the weight table (fl
 edt_top_route_9,edt_top,mission ECO stopped in detailed_route (vector<bool>::_M_fill_insert),not read,not read,not read,0,not run,not read,not read,release_2_0.rst
 edt_top_route_10,edt_top,GDS of the 3:1 top; sign-off FAIL (setup -0.0056 ns; electrical: 8 SCE pins at 2.75 ns; ir: feed points of the 1.1 outline),-0.006,-0.006,0.080,0,0,not read,not read,release_2_0.rst
 edt_top_route_11,edt_top,GDS with held-net repair at 40% and a 0.2 ns setup margin at global route; flow figures only (ECO left -0.615 ns),-0.615 (flow),-29.1 (flow),0.080 (flow),0,not run,not read,not read,release_2_0.rst
-edt_top_route_12,edt_top,GDS after ECO with buffers at slow drivers; release 2.0 sign-off (SIGNOFF PASS),0.195,0,0.080 (fast 0.040; shift fast 0.040),0,0,353483,25897 and 5 macros,release_2_0.rst
+edt_top_route_12,edt_top,GDS after ECO with buffers at slow drivers; first release 2.0 candidate (SIGNOFF PASS; view check at slow and flat hold at fast failed),0.195,0,0.080 (fast 0.040; shift fast 0.040),0,0,353483,25897 and 5 macros,release_2_0.rst
+edt_top_route_13,edt_top,GDS on the partition views at the lowered clk_fe budgets; release 2.0 (SIGNOFF PASS; view check and flat timing pass),0.211,0,0.080 (fast 0.044; shift fast 0.044),0,0,352721,25882 and 5 macros,release_2_0.rst

@@ -4,7 +4,7 @@ Pornic-EDT is the per-electron calorimeter energy-deficit engine of a missing-en
 For every electron that the tagger reports, it sums the calorimeter energy of an 8-sample window, splits energy shared with an overlapping electron by a likelihood weight, and flags the electron when the energy falls short of the tagger's expectation by more than a programmable threshold.
 One sector partition (`edt_sector`: four 512x32 two-port sample SRAMs, 16 gain lanes, the adder tree and two tap lanes) is hardened once and placed four times under the top level (`edt_top`: window arbiter, sector combine, weight split with a 256x16 weight table, deficit compare, output FIFO and configuration ring).
 
-<img src="runs/edt_top_route_8.png" width="600" alt="edt_top routed, run edt_top_route_8 of release 1.1">
+<img src="runs/edt_top_route_13.png" width="600" alt="edt_top routed, run edt_top_route_13 of release 2.0">
 
 The design is specified in `doc/`:
 
@@ -59,43 +59,43 @@ Build results go to `build/`, and every stage is redone only when the content of
 Each release is one commit of `main`, built by one `make signoff` in a fresh clone of it with an empty `build/`.
 Later commits only add its record and figures, and change no file that a build stage or a sign-off run reads.
 
-| release | commit | runs | record |
-|---|---|---|---|
-| 1.0 | eb11a8b (tag `v1.0`; built as 9deba17, whose build stages it keeps) | edt_sector_route_4, edt_top_route_5 | `runs/release_1_0.rst` |
-| 1.1 | 11de47d | edt_sector_route_5, edt_top_route_8 | `runs/release_1_1.rst` |
+| release | commit | block outline | partition | runs | record |
+|---|---|---|---|---|---|
+| 1.0 | eb11a8b (tag `v1.0`; built as 9deba17, whose build stages it keeps) | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_4, edt_top_route_5 | `runs/release_1_0.rst` |
+| 1.1 | 11de47d | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_5, edt_top_route_8 | `runs/release_1_1.rst` |
+| 2.0 | afd25e1 | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_13 | `runs/release_2_0.rst` |
 
-Release 2.0, the block at about 3:1 (4,468.80 x 1,519.56 um, 2.94:1), has a candidate at commit 35a26d1 (runs edt_sector_route_10 and edt_top_route_12, record `runs/release_2_0.rst`).
-Both levels sign off there with SIGNOFF PASS, but the hand-off's view check misses at slow on the sample inputs (59 ps against 50) and flat timing misses hold at fast by 6 ps, so 2.0 is not released yet.
-Release 1.1 stays buildable from its own commit; its outline was 4,129.44 x 1,621.62 um (2.55:1).
+Release 2.0 moves the block to about 3:1 with the RTL unchanged. Releases 1.0 and 1.1 stay buildable from their own commits.
 
 ## Targets and results
 
-The figures are those of release 1.1: runs edt_sector_route_5 and edt_top_route_8, one `make signoff` of commit 11de47d, on the RTL of commit c1466bd, which is frozen.
-Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results with the worst hold paths.
+The figures are those of release 2.0: runs edt_sector_route_10 and edt_top_route_13, one `make signoff` of commit afd25e1, on the RTL of commit c1466bd, which is frozen.
+Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results with the worst hold paths, and `runs/release_2_0.rst` sets them beside release 1.1's.
 
 | target (requirements) | edt_sector | edt_top | source |
 |---|---|---|---|
-| setup at 8.333 ns, slow corner with 5% OCV and 250 ps uncertainty | +0.772 ns | +0.172 ns | sign-off |
-| hold at slow, typical and fast, 50 ps uncertainty, both modes | +0.069 / +0.047 / +0.032 ns in `func`, +0.069 / +0.044 / +0.029 ns in `shift` | +0.086 / +0.118 / +0.063 ns in `func`, +0.086 / +0.068 / +0.031 ns in `shift` | sign-off |
-| typical-corner hold in `func` and `shift` (own check) | +0.047, +0.044 ns | +0.118, +0.068 ns; flat +0.047, +0.047 ns | `make typ-hold`, `make flat-timing` |
-| hold buffers under 10% of cell area (own check) | 2.03% | 2.13% | `make hold-area` |
-| `clk_core` insertion 2.7 ns, skew 0.6 ns in the partition (own check) | 2.219 ns, 0.427 ns | | `make clock-report` |
-| `clk_fe` insertion 2.7 ns, skew 0.6 ns (own check) | 1.625 ns, 0.461 ns | | same |
-| `clk_core` 5.1 ns from the block pin, 0.8 ns across the block (own check) | | 3.332 ns, 0.681 ns | same |
-| utilization 52% in the partition (floorplan goal 1,300,000 um2) | die 1,300,000 um2 | die 6,696,382 um2 (goal 6,700,000) | sign-off |
-| static IR drop, 2.0% partition and 1.0% top share | 0.100% | 0.935% | sign-off |
+| outline, a rectangle of about 3:1 (own check, 2.9:1 to 3.1:1) | 1,084.8 x 1,198 um | 4,468.80 x 1,519.56 um, 2.941:1 | `make check-floorplan-top` |
+| setup at 8.333 ns, slow corner with 5% OCV and 250 ps uncertainty | +0.786 ns | +0.211 ns | sign-off |
+| hold at slow, typical and fast, 50 ps uncertainty, both modes | +0.041 / +0.060 / +0.040 ns in `func`, +0.041 / +0.060 / +0.040 ns in `shift` | +0.080 / +0.128 / +0.044 ns in `func`, +0.080 / +0.127 / +0.044 ns in `shift` | sign-off |
+| typical-corner hold in `func` and `shift` (own check) | +0.060, +0.059 ns | +0.122, +0.118 ns; flat +0.060, +0.060 ns | `make typ-hold`, `make flat-timing` |
+| hold buffers under 10% of cell area (own check) | 1.80% | 1.25% | `make hold-area` |
+| `clk_core` insertion 2.7 ns, skew 0.6 ns in the partition (own check) | 2.010 ns, 0.421 ns | | `make clock-report` |
+| `clk_fe` insertion 2.7 ns, skew 0.6 ns (own check) | 1.645 ns, 0.493 ns | | same |
+| `clk_core` 5.1 ns from the block pin, 0.8 ns across the block (own check) | | 3.268 ns, 0.754 ns | same |
+| utilization 52% in the partition (floorplan goal 1,300,000 um2) | die 1,299,590 um2 | die 6,790,610 um2 (goal 6,850,000) | sign-off |
+| static IR drop, 2.0% partition and 1.0% top share | 0.138% | 0.645% | sign-off |
 | DRC and LVS | clean | clean (the kit's extra rules run on the partition only) | sign-off |
-| antenna, stricter deck (own check) | one net at 201.1, none over the 220 that may stand | two nets, at 201.1 (the partition's) and 200.2, none over 220 | `make antenna` |
-| flat timing across the hierarchy, three corners, both modes (own check) | | passes: `func` setup +0.319 ns at slow, `shift` +1.025 ns, hold +0.031 ns worst | `make flat-timing` |
+| antenna, stricter deck (own check) | none at 200 or more | none at 200 or more | `make antenna` |
+| flat timing across the hierarchy, three corners, both modes (own check) | | passes: `func` setup +0.211 ns at slow, `shift` +0.189 ns, hold +0.040 ns worst (fast) | `make flat-timing` |
 | scan shift, four-state reset, floorplan, scan-enable proof (own checks) | pass | pass | `make checks` (10 of 10 in the release run) |
 | hand-off: standalone SDC per mode and corner against sign-off (own check) | 6 of 6 agree | 6 of 6 agree | `make handoff` |
 | hand-off: the top's Liberty views against flat timing, 50 ps (own check) | | passes at slow, typical and fast; worst 49 ps (`feN_data` hold at slow) | `make handoff` |
-| `signoff run` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `runs/release_1_1.rst` |
+| `signoff run` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `runs/release_2_0.rst` |
 | `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | same |
-| power | 15.46 mW | 72.30 mW | sign-off |
+| power | 15.05 mW | 71.85 mW | sign-off |
 | latency 32 cycles, 8 cycles per isolated electron | 32, 8.00 | | bench, `make function-top` |
 | bench coverage 90% of lines and branches | 100%, 100% | | `make function-top` |
-| mutants 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make mutants-sector`, `make mutants-top` |
+| mutants 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants-sector`, `make mutants-top` |
 
 ## Status
 
@@ -108,9 +108,10 @@ Closed:
 * Reference model and self-checking bench: twelve runs pass in about 16 s, with 100% of lines and branches covered; worst latency 32 cycles, 8.00 cycles per isolated electron.
 * Both levels from synthesis to GDS through the project's own stages, with a scripted ECO on each routed database, from one `make signoff` in a fresh clone.
 * Sign-off at both levels, clock skew at both levels, flat timing at three corners in both modes, typical-corner hold and the hold-buffer area.
-* The partition views: each partition clock pin has a driver of its own, the views are written at a fitted clock ramp, the top checks the transition it delivers against a budget, and each partition data pin above 0.15 ns of transition gets a buffer; the top's Liberty views agree with flat timing within 50 ps at every corner.
+* The partition views: each partition clock pin drives a root buffer at the pin, the views are written at the clock transition budget, the top checks the transition it delivers against that budget, and each partition data pin above 0.15 ns of transition gets a buffer; the top's Liberty views agree with flat timing within 50 ps at every corner.
+* The outline at about 3:1 (release 2.0): partition 1,084.8 x 1,198 um with 104 um pin bands, block 2.94:1, the port logic near the centre of the partition pins, and the partition port budgets derived again from the routed top.
 * The top's setup: shift hold at every stage of both levels is repaired only within the mission setup budget of each pin, and no shift cell sits on the worst mission path any more.
 * The hand-off folders of both levels (`make handoff`), whose standalone SDC files reproduce sign-off at every endpoint.
 
-Open: `signoff/pending` lists the two of the project's own checks that release 2.0's candidate (commit 35a26d1) leaves failing, and `runs/release_2_0.rst` gives their causes as far as they were traced: the view check at slow on `feN_data[*]`, from a `clk_fe` transition budget 27 ps above what the pins receive, and flat timing's hold at fast (-0.006 ns).
-The weaknesses seen and left are listed in `runs/release_1_1.rst`: the views' clock ramps are fitted figures, and the view check passes with 1 ps to spare; the views' input arcs leave out the 5% OCV derate, up to 0.26 ns of hold slack on the scan inputs into a partition (flat timing passes them); and one tree-stage shift cell sits on a mission path with 0.286 ns of setup slack.
+Open: nothing is pending; `signoff/pending` is absent because no item is open.
+The weaknesses seen and left are listed in `runs/release_2_0.rst`: the view check passes with 1 ps to spare at slow on the sample inputs' hold; the block's `clk_core` skew is 0.754 ns against 0.8; the views' input arcs leave out the 5% OCV derate, so flat timing reads up to 50 ps less hold than the top's sign-off at a scan input into a partition at fast (flat timing passes it); and the top ECO loads three corners in one session.
