@@ -374,7 +374,7 @@ Build and record faults (item 3)
 --------------------------------
 
 * The stage runner now replaces the checkout path in each stage's command by a fixed word, with or without a slash after it. A partition build copied into a clone at another path reported every stage unchanged (edt_top_route_7).
-* Releases are named by commit in ``README.md`` and here; the tag ``v1.0`` stays, and nothing depends on it.
+* Releases are named by commit in ``README.md`` and here; no tag names them (the repository carries no tags), and nothing depends on one.
 * Merged: the hold-endpoint gathering (``hold_endpoints``), the clock-cell splice (``splice_clock_cell``, used by the three clock procs), the routing set-up (``set_routing_resources`` at the partition), the shift reset bound (``bound_reset_release``), and the macro antenna limit (one ``::macro_antenna_limit``); the unread ``$layer`` in ``net_pin_ratio`` is gone, and the macro antenna scan runs only in the mission sessions, which add the diodes.
 * The partition ECO's hold margin is 0.04 ns, from release 1.0's own reading: 0.03 ns left +0.008 ns at sign-off.
 * The top's tree stage now repairs the test-enable nets that clock gate clones join with the case analysis lifted: edt_top_route_6 read 2.89 ns of slew at slow on 13 ``SCE`` pins of one net, against 2.51 ns.

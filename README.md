@@ -61,7 +61,7 @@ Later commits only add its record and figures, and change no file that a build s
 
 | release | commit | block outline | partition | runs | record |
 |---|---|---|---|---|---|
-| 1.0 | eb11a8b (tag `v1.0`; built as 9deba17, whose build stages it keeps) | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_4, edt_top_route_5 | `runs/release_1_0.rst` |
+| 1.0 | eb11a8b (built as 9deba17, whose build stages it keeps) | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_4, edt_top_route_5 | `runs/release_1_0.rst` |
 | 1.1 | 11de47d | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_5, edt_top_route_8 | `runs/release_1_1.rst` |
 | 2.0 | afd25e1 | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_13 | `runs/release_2_0.rst` |
 
