@@ -359,6 +359,17 @@ Port budgets (O1)
 Release 1.1's top was repaired against the partition views alone, whose outputs arrive far inside their budgets, and read with every output at its budget it missed setup by 1.35 ns (``sum_*``) and 1.72 ns (``wr_*``).
 Every repair session of the 2.0 top assigns each partition ``clk_core`` output its budget's arc delay at slow and each read input its budget's setup check, so the top closes for a partition that uses its whole budget.
 The specification's table, derived again from the routed top, keeps the budgets: the top side needs 2.685, 3.723 and 3.566 ns in edt_top_route_12 and 2.729, 3.717 and 3.539 ns in edt_top_route_13, against 3.0, 4.5 and 4.0 ns.
+The report of ``scripts/port_budgets.tcl`` on edt_top_route_13 (final database, SPEF at slow)::
+
+    # group, timed pins, unread pins, budget ns, top side needed ns (worst), pin, slack of the budget ns
+    rd 76 0 3.000 2.729 u_sector3/rd_addr[8] 0.271
+    sum 274 6 4.500 3.717 u_sector0/sum_a_excl[9] 0.783
+    wr 56 0 4.000 3.539 u_sector3/wr_time[0] 0.461
+    # group, longest route um, pin, top side estimate ns (launch, wire, logic, setup, skew), budget ns
+    rd 1838 u_sector0/rd_a_valid 2.58 (0.45, 1.33, 0.00, 0.00, 0.80) 3.000
+    sum 2583 u_sector0/sum_a_valid 4.82 (0.00, 1.87, 2.00, 0.15, 0.80) 4.500
+    wr 2190 u_sector3/wr_time[9] 4.14 (0.00, 1.59, 1.60, 0.15, 0.80) 4.000
+
 The plan's estimate at the measured longest routes (4.82 ns for ``sum_*``, 4.14 ns for ``wr_*``) exceeds two budgets, because it adds the whole top logic to the longest route.
 
 Partition views (O2)
