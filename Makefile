@@ -9,6 +9,7 @@ include flow/common/stage.mk
 include flow/edt_sector/sector.mk
 include flow/edt_top/top.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: all ci function-sector function-top mutants-sector mutants-top early-sector early-top clean
 

@@ -859,6 +859,90 @@ The longest route is the Manhattan distance from a pin to the farthest first reg
 * The budgets stand. The plan's estimate at the measured longest routes exceeds the ``sum_*`` and ``wr_*`` budgets, because it adds the whole top logic to the longest route, but the routed top needs less than each budget.
 * Release 1.1's top, read the same way, needed 2.927, 5.741 and 5.621 ns, with longest routes of 2,998, 2,607 and 3,171 um.
 
+Full-scale status ECO
+---------------------
+
+Release 2.1 adds status 3 (full scale) to the trigger record, as the interface note gives it, and is made as an ECO on release 2.0's routed top.
+The RTL, model and bench change is the patch ``eco/full_scale_status.patch``, which ``make eco-source`` applies to a copy in ``build/edt_top_eco/src``, so ``rtl/``, the flow scripts and the constraints of release 2.0 are not edited and still rebuild its databases.
+In the RTL the change is a few lines in the deficit compare of ``edt_energy_lane``: a record that is not expired and not misaligned, and whose registered energy ``energy_total`` is 16'hFFFF, takes status 3.
+
+Where synthesis put the status logic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The plan was an AND of the 16 energy bits in each lane, qualified by not expired and not misaligned and ORed into both status bits after the record mux.
+Synthesis left no status net after the record mux, because the record FIFO's slot muxes absorbed the status logic:
+
+* Lane A's status bit 0 is the expired flag itself, and it enters each slot's write select (a NOR2 of the flag and the slot match), which every record bit of the slot shares, and the output register's bypass select in the same way.
+* Lane A's status bit 1 enters the slots as the inverted misaligned flag, a net that feeds only the bit 30 gates, and the bypass as the uninverted flag at one gate.
+* Lane B's status bits are nets of their own: the inverted expired flag feeds the bit 29 gates, and one NOR2 of the expired flag and the inverted misaligned flag feeds the bit 30 gates.
+
+So lane B's change is one gate on each status net, and lane A's bit 0 needs one gate at each of the 17 bit-29 gate inputs that its selects drive (16 slots and the bypass).
+
+ECO plan
+^^^^^^^^
+
+The script ``eco/full_scale_eco.tcl`` finds every object by query: the lanes' ``energy_total``, ``energy_expired`` and ``energy_misaligned`` registers by name, and the status nets and select pins by the record bits that their fan-out reaches.
+It adds these gates and no other change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - gates
+     - function
+   * - both
+     - 4 ``nand4_1``, 1 ``or4_1``, 1 ``buf_8``, beside the energy registers
+     - not full scale, driven about 1 to 1.5 mm to the record FIFO
+   * - A
+     - 3 ``or3_1``, each for at most 6 select pins
+     - not (full scale and not expired and not misaligned)
+   * - A
+     - 17 ``and2_1``, one at each bit-29 select pin
+     - the select stops clearing bit 29 for a full-scale record
+   * - A
+     - 1 ``and2_2`` on the slots' inverted misaligned flag, 1 ``nand2_1`` at the bypass
+     - bit 30 becomes misaligned or full scale
+   * - B
+     - 1 ``nor3_1``, 1 ``nor2_2``, 1 ``or2_2``
+     - qualified full scale, ORed into status bits 0 and 1
+
+That is 37 gates, all combinational and ending at the record FIFO's registers.
+A new input on an existing signal is taken from that signal's net or from one of its buffered copies, whichever lies nearest with fewer than 8 loads, so no net goes over the fanout limit of 8.
+The deficit flag needs no gate, because the compare already gives 0 at full scale, and the bench asserts it.
+
+The script runs on the final database of release 2.0 (after its timing ECO).
+It removes the fill, puts each gate beside the pins that it serves, and legalizes the new gates alone with every other cell locked, so they take the nearest free sites.
+The 93 nets on the new gates, new and old, lose their wires and are routed again incrementally, with antenna repair, and then fill is placed again, the parasitics are extracted at every corner, and the database, netlist, DEF and GDS are written.
+There is no resynthesis, no re-placement and no new clock tree.
+
+ECO targets
+^^^^^^^^^^^
+
+The ECO has its own sign-off configuration, ``signoff/edt_top_eco.toml``, with the same limits as ``edt_top``.
+Its design and bench are the patched copy, and its synthesis is the patched RTL's, so ``equiv`` proves the ECO netlist against the new RTL.
+Its ``[frozen]`` table starts from release 2.0's final top and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement``.
+``logic`` and ``netlist`` are left out because the new gates change both, and ``base_layers`` because they take sites that fill held.
+The goals were set from the plan above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - goal
+     - reason
+   * - ``cells_moved``
+     - 0
+     - every existing cell is locked
+   * - ``cells_removed``
+     - 0
+     - the ECO only adds gates
+   * - ``cells_added``
+     - at most 74
+     - twice the 37 planned gates, for antenna diodes
+   * - ``nets_rerouted``
+     - at most 186
+     - twice the 93 nets on the new gates, for nets that the router moves aside
+
 Limits
 ------
 
