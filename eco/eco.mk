@@ -24,7 +24,8 @@ eco-source:
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same ORFS settings as the top's own synthesis, on the copy, so that register names match release 2.0's
-# netlist. Sign-off proves the ECO netlist against this one. The stage reads the patched RTL itself, so a change
+# netlist. Sign-off proves the ECO netlist against this one. perl leaves a missing input with a warning and
+# exits 0, so the netlist is tested first. The stage reads the patched RTL itself, so a change
 # of the model or the bench alone does not synthesize again.
 ECO_ORFS := $(ECO_BUILD)/orfs
 ECO_ORFS_RESULTS := $(ECO_ORFS)/results/ihp-sg13g2/edt_top/base
@@ -37,6 +38,7 @@ synth-eco: eco-source
 	  rm -rf $(ECO_ORFS) && \
 	  $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG_MK) WORK_HOME=$(CURDIR)/$(ECO_ORFS) \
 	    TOP_RTL="$(ECO_RTL)" NUM_CORES=$(TOP_THREADS) $(CURDIR)/$(ECO_ORFS_RESULTS)/1_2_yosys.v && \
+	  test -s $(ECO_ORFS_RESULTS)/1_2_yosys.v && \
 	  perl -0pe 's/\bedt_sector\s+#\(.*?\)\s*(u_sector\d)/edt_sector $$1/gs' \
 	    $(ECO_ORFS_RESULTS)/1_2_yosys.v > $(ECO_BUILD)/synth.v)
 

@@ -10,15 +10,32 @@ jobs=${HANDOFF_JOBS:-3}
 corners="slow typ fast"
 modes="func shift"
 declare -A corner_names=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
-declare -A builds=([edt_sector]=$sector_build [edt_top]=$top_build)
-work=$out/work
-logs=$out/logs
 failures=()
 
 stop() {
   echo "handoff FAIL: $*"
   exit 1
 }
+
+# FOLDERS
+# A top changed by an ECO has a folder and a sign-off run of its own. With HANDOFF_PARTITION=reuse the run reads
+# the partition's folder that an earlier run made in the same place, and leaves it as it is. Files are named
+# after the design in every folder.
+top=${HANDOFF_TOP_FOLDER:-edt_top}
+top_signoff=${HANDOFF_TOP_SIGNOFF:-$signoff_root/$top}
+top_signed=${HANDOFF_TOP_SIGNED:-build/edt_top}      # the top's build folder as its sign-off report names it
+partition=${HANDOFF_PARTITION:-make}
+work=${HANDOFF_WORK:-$out/work}
+logs=${HANDOFF_LOGS:-$out/logs}
+case $partition in
+  make) folders="edt_sector $top" ;;
+  reuse) folders=$top ;;
+  *) stop "HANDOFF_PARTITION is $partition, not make or reuse" ;;
+esac
+[ "$top" != edt_sector ] || stop "the top's folder cannot be edt_sector"
+declare -A designs=([edt_sector]=edt_sector [$top]=edt_top)
+declare -A builds=([edt_sector]=$sector_build [$top]=$top_build)
+declare -A signoff_dirs=([edt_sector]=$signoff_root/edt_sector [$top]=$top_signoff)
 
 # Sessions run in the background, at most $jobs at once, each on one thread and for 20 minutes at most. A
 # session's status is kept beside its log.
@@ -43,13 +60,14 @@ session_result() {
 }
 
 # INPUTS
-for level in edt_sector edt_top; do
-  for file in ${builds[$level]}/final.gds $signoff_root/$level/report.json $signoff_root/$level/layout/final.v \
-      $signoff_root/$level/layout/final.odb; do
+for folder in $folders; do
+  signoff_dir=${signoff_dirs[$folder]}
+  for file in ${builds[$folder]}/final.gds $signoff_dir/report.json $signoff_dir/layout/final.v \
+      $signoff_dir/layout/final.odb; do
     [ -f "$file" ] || stop "missing $file (run make signoff)"
   done
   for corner in $corners; do
-    file=$signoff_root/$level/parasitics/${corner_names[$corner]}.spef
+    file=$signoff_dir/parasitics/${corner_names[$corner]}.spef
     [ -f "$file" ] || stop "missing $file (run make signoff)"
   done
 done
@@ -60,8 +78,27 @@ for corner in $corners; do
   [ -f "$sector_build/views/edt_sector_$corner.lib" ] || stop "missing $sector_build/views/edt_sector_$corner.lib"
 done
 
-rm -rf "$out/edt_sector" "$out/edt_top" "$work" "$logs"
-mkdir -p "$out/edt_sector" "$out/edt_top" "$work" "$logs"
+# REUSED PARTITION FOLDER
+# It must still match its manifest and hold the views that the top's sign-off read.
+if [ $partition = reuse ]; then
+  partition_dir=$out/edt_sector
+  [ -s $partition_dir/MANIFEST ] || stop "missing $partition_dir/MANIFEST (make the release's hand-off first)"
+  changed=$(cd $partition_dir && awk '{ print $1 "  " $3 }' MANIFEST | sha256sum --quiet -c - 2>&1) || \
+    stop "$partition_dir differs from its MANIFEST: $(echo "$changed" | head -n 1)"
+  for file in edt_sector.lef edt_sector_slow.lib edt_sector_typ.lib edt_sector_fast.lib; do
+    cmp -s $sector_build/views/$file $partition_dir/$file || \
+      stop "$partition_dir/$file is not $sector_build/views/$file"
+  done
+fi
+
+for folder in $folders; do
+  rm -rf "$out/$folder"
+done
+rm -rf "$work" "$logs"
+for folder in $folders; do
+  mkdir -p "$out/$folder"
+done
+mkdir -p "$work" "$logs"
 
 # SIGNED-OFF FILES
 # Each sign-off report keeps a digest of every file that the run read. The databases, GDS, partition views and
@@ -82,57 +119,66 @@ check_signed() {
     failures+=("signed:$3")
   fi
 }
-check_signed $signoff_root/edt_sector/report.json $sector_build/final.odb build/edt_sector/final.odb
-check_signed $signoff_root/edt_sector/report.json $sector_build/final.gds build/edt_sector/final.gds
-check_signed $signoff_root/edt_top/report.json $top_build/final.odb build/edt_top/final.odb
-check_signed $signoff_root/edt_top/report.json $top_build/final.gds build/edt_top/final.gds
+if [ $partition = make ]; then
+  check_signed $signoff_root/edt_sector/report.json $sector_build/final.odb build/edt_sector/final.odb
+  check_signed $signoff_root/edt_sector/report.json $sector_build/final.gds build/edt_sector/final.gds
+fi
+check_signed $top_signoff/report.json $top_build/final.odb $top_signed/final.odb
+check_signed $top_signoff/report.json $top_build/final.gds $top_signed/final.gds
 for file in edt_sector.lef edt_sector_slow.lib edt_sector_typ.lib edt_sector_fast.lib; do
-  check_signed $signoff_root/edt_top/report.json $sector_build/views/$file build/edt_sector/views/$file
+  check_signed $top_signoff/report.json $sector_build/views/$file build/edt_sector/views/$file
 done
-for level in edt_sector edt_top; do
+for folder in $folders; do
+  level=${designs[$folder]}
   for mode in $modes; do
-    check_signed $signoff_root/$level/report.json $HANDOFF_CONSTRAINTS/$level.$mode.sdc constraints/$level.$mode.sdc
+    check_signed ${signoff_dirs[$folder]}/report.json $HANDOFF_CONSTRAINTS/$level.$mode.sdc \
+      constraints/$level.$mode.sdc
   done
   verdict=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-    $signoff_root/$level/report.json)
-  echo "handoff: $level sign-off verdict $verdict"
+    ${signoff_dirs[$folder]}/report.json)
+  echo "handoff: $folder sign-off verdict $verdict"
 done
 
 # LAYOUT, NETLIST AND PARASITICS
 # The netlist and the SPEF files are sign-off's own, exported and extracted from the signed-off database.
-for level in edt_sector edt_top; do
-  cp ${builds[$level]}/final.gds $out/$level/$level.gds
-  cp $signoff_root/$level/layout/final.v $out/$level/$level.v
+for folder in $folders; do
+  level=${designs[$folder]}
+  cp ${builds[$folder]}/final.gds $out/$folder/$level.gds
+  cp ${signoff_dirs[$folder]}/layout/final.v $out/$folder/$level.v
   for corner in $corners; do
-    cp $signoff_root/$level/parasitics/${corner_names[$corner]}.spef $out/$level/${level}_$corner.spef
+    cp ${signoff_dirs[$folder]}/parasitics/${corner_names[$corner]}.spef $out/$folder/${level}_$corner.spef
   done
 done
 # The partition views hold at the clock transition budget beside them, which the top's final stage checks at
 # every partition clock pin.
-cp $sector_build/views/edt_sector.lef $sector_build/views/edt_sector_{slow,typ,fast}.lib \
-  $sector_build/views/edt_sector_transition_{slow,typ,fast}.txt $out/edt_sector/
+if [ $partition = make ]; then
+  cp $sector_build/views/edt_sector.lef $sector_build/views/edt_sector_{slow,typ,fast}.lib \
+    $sector_build/views/edt_sector_transition_{slow,typ,fast}.txt $out/edt_sector/
+fi
 
 # TOP VIEWS
 # One corner a session, from the top's final database with sign-off's SPEF of that corner.
 export HANDOFF_SECTOR_VIEWS=$out/edt_sector
 for corner in $corners; do
   run_session top_views_$corner env HANDOFF_CORNER=$corner HANDOFF_TOP_ODB=$top_build/final.odb \
-    HANDOFF_SIGNOFF=$signoff_root/edt_top HANDOFF_DIR=$out/edt_top \
+    HANDOFF_SIGNOFF=$top_signoff HANDOFF_DIR=$out/$top \
     openroad -exit -no_init -threads 1 scripts/top_views.tcl
 done
 
 # STANDALONE SDC
 # One file a level, mode and corner, because at_mean_arrival picks its reference register at each corner anew.
 # The mission sessions also report the clock arrival.
-for level in edt_sector edt_top; do
+for folder in $folders; do
+  level=${designs[$folder]}
   for mode in $modes; do
     for corner in $corners; do
       clocks=()
       if [ $mode = func ]; then
-        clocks=(HANDOFF_CLOCKS=$out/$level/$level.clocks.$corner.txt)
+        clocks=(HANDOFF_CLOCKS=$out/$folder/$level.clocks.$corner.txt)
       fi
       run_session write_sdc_${level}_${mode}_$corner env HANDOFF_LEVEL=$level HANDOFF_MODE=$mode \
-        HANDOFF_CORNER=$corner HANDOFF_SIGNOFF=$signoff_root/$level HANDOFF_SDC=$out/$level/$level.$mode.$corner.sdc \
+        HANDOFF_CORNER=$corner HANDOFF_SIGNOFF=${signoff_dirs[$folder]} \
+        HANDOFF_SDC=$out/$folder/$level.$mode.$corner.sdc \
         "${clocks[@]}" openroad -exit -no_init -threads 1 scripts/write_sdc.tcl
     done
   done
@@ -141,7 +187,8 @@ wait
 for corner in $corners; do
   session_result top_views_$corner
 done
-for level in edt_sector edt_top; do
+for folder in $folders; do
+  level=${designs[$folder]}
   for mode in $modes; do
     for corner in $corners; do
       session_result write_sdc_${level}_${mode}_$corner
@@ -151,12 +198,14 @@ done
 
 # SDC AGAINST SIGN-OFF AND HOLD REPORTS
 # A fresh OpenSTA session reads only the hand-off netlist, SPEF, Liberty and SDC.
-for level in edt_sector edt_top; do
+for folder in $folders; do
+  level=${designs[$folder]}
   for mode in $modes; do
     for corner in $corners; do
       run_session sdc_check_${level}_${mode}_$corner env HANDOFF_LEVEL=$level HANDOFF_MODE=$mode \
-        HANDOFF_CORNER=$corner HANDOFF_DIR=$out/$level HANDOFF_SIGNOFF=$signoff_root/$level \
-        HANDOFF_SDC=$out/$level/$level.$mode.$corner.sdc HANDOFF_REPORT=$out/$level/$level.$mode.$corner.hold.rpt \
+        HANDOFF_CORNER=$corner HANDOFF_DIR=$out/$folder HANDOFF_SIGNOFF=${signoff_dirs[$folder]} \
+        HANDOFF_SDC=$out/$folder/$level.$mode.$corner.sdc \
+        HANDOFF_REPORT=$out/$folder/$level.$mode.$corner.hold.rpt \
         sta -no_init -no_splash -threads 1 -exit scripts/sdc_check.tcl
     done
   done
@@ -165,43 +214,44 @@ done
 # TOP VIEWS AGAINST FLAT TIMING
 for corner in $corners; do
   for side in view hier; do
-    run_session view_check_${side}_$corner env VIEW_SIDE=$side HANDOFF_CORNER=$corner HANDOFF_DIR=$out/edt_top \
-      VIEW_SDC=$out/edt_top/edt_top.func.$corner.sdc VIEW_OUT=$work/view_check \
+    run_session view_check_${side}_$corner env VIEW_SIDE=$side HANDOFF_CORNER=$corner HANDOFF_DIR=$out/$top \
+      VIEW_SDC=$out/$top/edt_top.func.$corner.sdc VIEW_OUT=$work/view_check \
       sta -no_init -no_splash -threads 1 -exit scripts/view_check.tcl
   done
 done
 wait
 for corner in $corners; do
-  run_session view_check_flat_$corner env VIEW_SIDE=flat HANDOFF_CORNER=$corner HANDOFF_DIR=$out/edt_top \
-    VIEW_SDC=$out/edt_top/edt_top.func.$corner.sdc VIEW_OUT=$work/view_check \
+  run_session view_check_flat_$corner env VIEW_SIDE=flat HANDOFF_CORNER=$corner HANDOFF_DIR=$out/$top \
+    VIEW_SDC=$out/$top/edt_top.func.$corner.sdc VIEW_OUT=$work/view_check \
     sta -no_init -no_splash -threads 1 -exit scripts/view_check.tcl
 done
 wait
 
-for level in edt_sector edt_top; do
+for folder in $folders; do
+  level=${designs[$folder]}
   for mode in $modes; do
     for corner in $corners; do
       session_result sdc_check_${level}_${mode}_$corner
     done
   done
-  grep -h '^sdc ' $logs/sdc_check_${level}_*.log > $out/$level/sdc_check.txt
+  grep -h '^sdc ' $logs/sdc_check_${level}_*.log > $out/$folder/sdc_check.txt
 done
 for corner in $corners; do
   session_result view_check_view_$corner
   session_result view_check_hier_$corner
   session_result view_check_flat_$corner
   if [ -f $work/view_check/agreement_$corner.txt ]; then
-    { echo "corner $corner"; cat $work/view_check/agreement_$corner.txt; echo; } >> $out/edt_top/view_check.txt
+    { echo "corner $corner"; cat $work/view_check/agreement_$corner.txt; echo; } >> $out/$top/view_check.txt
   fi
 done
 
 # MANIFEST
 # Every file of a level's folder with its size in bytes and its SHA-256, written last.
-for level in edt_sector edt_top; do
-  ( cd $out/$level && for file in $(ls | grep -v '^MANIFEST$'); do
+for folder in $folders; do
+  ( cd $out/$folder && for file in $(ls | grep -v '^MANIFEST$'); do
       printf '%s  %12d  %s\n' "$(sha256sum "$file" | cut -d' ' -f1)" "$(stat -c %s "$file")" "$file"
-    done ) > $out/$level/MANIFEST
-  echo "handoff: $out/$level: $(wc -l < $out/$level/MANIFEST) files"
+    done ) > $out/$folder/MANIFEST
+  echo "handoff: $out/$folder: $(wc -l < $out/$folder/MANIFEST) files"
 done
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -17,18 +17,26 @@ sram_models=(
 )
 
 # DESIGN FILES
-# With "rtl" in place of the top netlist, the top's RTL runs around the given partition netlist.
+# With "rtl" in place of the top netlist, the top's RTL runs around the given partition netlist. The RTL is
+# listed in design.json, or in the design description that RESET_DESIGN names, such as an ECO's patched copy.
+description=${RESET_DESIGN:-design.json}
+if [ ! -f "$description" ]; then
+  echo "RESET-SIM FAIL: missing $description"
+  exit 1
+fi
 mapfile -t rtl < <("${PYTHON_EXE:-python3}" -c \
-  'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$description")
 if [ ${#rtl[@]} -eq 0 ]; then
-  echo "RESET-SIM FAIL: no RTL files in design.json"
+  echo "RESET-SIM FAIL: no RTL files in $description"
   exit 1
 fi
 if [ $# -eq 1 ]; then
+  echo "reset-sim: RTL of $description"
   design=("${rtl[@]}")
   cell_models=("$cells/sg13g2_stdcell.v")
 else
   if [ "$2" = rtl ]; then
+    echo "reset-sim: RTL of $description around $3"
     design=()
     for file in "${rtl[@]}"; do
       [ "$(basename "$file")" = edt_sector.sv ] || design+=("$file")
