@@ -65,6 +65,12 @@ While ``trig_ready`` is low the FIFO fills and we stop accepting descriptors, wh
 A descriptor that waits long enough for its samples to be overwritten is marked expired and gives a record with status expired and energy 0.
 The processor should treat the status field before the flag, since a misaligned record has flag 0 and an undefined energy.
 
+From release 2.1 the trigger processor must also decode status 3 (full scale).
+Such a record is neither expired nor misaligned, its energy reads 65535, and the electron's true energy may be higher.
+Its flag is 0, because no deficit can be shown against an energy that is only a lower bound.
+Release 2.0 and earlier send the same record with status 0, so a processor written for them must be updated before it receives records from release 2.1.
+The record format, the order of records and the other statuses are unchanged.
+
 The trigger processor sits across the die, so its wire to our north pins is counted inside its share of the 5.4 ns budget.
 
 Clocks

@@ -297,7 +297,7 @@ Descriptor and record formats
    * - [31]
      - deficit flag
    * - [30:29]
-     - status: 0 ok, 1 expired, 2 misaligned (3 is never sent)
+     - status, in the table below
    * - [28]
      - merged: the electron shared its read stream with a partner
    * - [27:16]
@@ -305,9 +305,29 @@ Descriptor and record formats
    * - [15:0]
      - measured energy E, saturated at 65535
 
+.. list-table:: Record status
+   :header-rows: 1
+
+   * - status
+     - name
+     - meaning
+   * - 0
+     - ok
+     - E is the measured energy, below 65535
+   * - 1
+     - expired
+     - the electron's first sample aged past 496 samples before its read (see Expiry)
+   * - 2
+     - misaligned
+     - a sector was not live or was marked misaligned during the read (see Status)
+   * - 3
+     - full scale
+     - E is 65535 and the true energy may be higher. First sent by release 2.1. Earlier releases send such a record with status 0.
+
 Records leave in the order in which their descriptors were accepted, one per accepted descriptor.
 A record whose status is expired has E = 0, merged = 0 and flag = 0.
 A record whose status is misaligned has flag = 0, and its energy is not defined.
+A record whose status is full scale has E = 65535 and flag = 0.
 
 Sample write and write time
 ---------------------------
@@ -419,7 +439,14 @@ Status
 ^^^^^^
 
 A record is misaligned when, at any read of its window, a sector was not live or was marked misaligned.
-Otherwise it is ok, unless expired.
+The status of a record is decided in this order:
+
+1. expired, when the electron expired before its read (see Expiry),
+2. misaligned, as above,
+3. full scale, when its energy E after saturation is 65535, whether the sum reached exactly 65535 or was clipped,
+4. ok otherwise.
+
+Each record of a merged pair is judged on its own E, so one record of a pair can be at full scale and its partner ok.
 
 Configuration ring
 ------------------
@@ -511,6 +538,9 @@ Deficit flag:
 
 * scaled expectation ``Z = (X_desc * S) >> 4`` (16 bits)
 * ``flag = status is ok and Z > E + D`` (compared without overflow)
+
+A full-scale record therefore has flag 0.
+The compare could not set it anyway, because Z is at most 65264 (X_desc = 4095, S = 255).
 
 Latency and throughput
 ----------------------

@@ -66,3 +66,17 @@ final-eco: final-top
 eco-pictures:
 	env PICTURE_ODB=$(ECO_BUILD)/final.odb PICTURE_OUT=$(ECO_BUILD)/pictures QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit -no_init -threads 2 eco/full_scale_pictures.tcl
+
+# BENCH ON RELEASE 2.0'S RTL
+# The patched bench must fail on release 2.0's energy lane, which sends a full-scale record with status 0. The
+# merge run holds the full-scale cases, and its first failure is read from its log.
+ECO_BENCH_BAD := $(ECO_BUILD)/bench_bad
+
+.PHONY: eco-bench-bad
+
+eco-bench-bad: eco-source
+	rm -rf $(ECO_BENCH_BAD) && mkdir -p $(ECO_BENCH_BAD)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model $(ECO_SOURCE)/tb $(ECO_BENCH_BAD)/
+	cp rtl/edt_energy_lane.sv $(ECO_BENCH_BAD)/rtl/
+	$(call expect_failure,has E 65535 at status 0,\
+	  bash -c 'cd $(ECO_BENCH_BAD) && tb/run.sh merge; status=$$?; grep -m1 "BENCH FAIL" build/tb/run.merge.log; exit $$status')

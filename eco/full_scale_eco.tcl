@@ -371,6 +371,13 @@ if {[info exists ::env(ECO_DRY_RUN)]} {
 # Every other cell is locked while the new gates go to the nearest free sites, and only the nets on the new
 # gates are routed again.
 place_and_route_change $masters $reports/full_scale sg13g2_antennanp
+puts "placed and routed:"
+foreach inst [$block getInsts] {
+  if {[dict exists $masters $inst]} continue
+  lassign [$inst getLocation] x y
+  puts [format "  %s %s at %.2f %.2f" [$inst getName] [master_of $inst] [expr {double($x) / $micron}] \
+    [expr {double($y) / $micron}]]
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect

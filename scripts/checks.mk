@@ -8,7 +8,7 @@ CHECKS_TOP := build/edt_top
 # ALL CHECKS
 # Every check runs even when one before it fails, and the closing line counts them.
 CHECKS := reset-sim reset-sim-netlist hold-area clock-report typ-hold scan-sim flat-timing antenna check-floorplan-top scan-enable-proof
-CHECKS_BAD := $(addsuffix -bad,reset-sim hold-area clock-report typ-hold scan-sim flat-timing antenna check-floorplan-top scan-enable-proof)
+CHECKS_BAD := $(addsuffix -bad,reset-sim hold-area clock-report typ-hold scan-sim flat-timing antenna check-floorplan-top scan-enable-proof eco-bench)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # $(1) targets
