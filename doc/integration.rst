@@ -283,6 +283,10 @@ Hand-off views
 ``make handoff`` fills one folder for each level, ``build/handoff/edt_sector`` and ``build/handoff/edt_top``, from the routed databases and from the sign-off run of each level.
 The target fails when a database, GDS, partition view or constraint file differs from the one that the level's sign-off run read, so that only what was signed off is handed over.
 
+From release 2.1 the target also fills ``build/handoff/edt_top_eco`` with the top after the full-scale status ECO, from the ECO's database and its own sign-off run.
+Its files keep the design's name (``edt_top.gds`` and so on) and the same list as ``edt_top``, and they replace release 2.0's top at the chip.
+The ECO top uses the partition folder of release 2.0, which the target checks against its manifest and against the views that the ECO's sign-off read.
+
 .. list-table::
    :header-rows: 1
 

@@ -29,3 +29,18 @@ edt_top,setup_slack_ns,0.210774
 edt_top,synth_cells,18896
 edt_top,timed_endpoints,10151
 edt_top,wire_length_um,1.74047e+06
+edt_top_eco,bench_electron_cycles,8
+edt_top_eco,bench_latency_cycles,32
+edt_top_eco,cell_area_um2,353153
+edt_top_eco,core_area_um2,6.72634e+06
+edt_top_eco,die_area_um2,6.79061e+06
+edt_top_eco,excepted_endpoints,200
+edt_top_eco,exceptions,10
+edt_top_eco,hold_slack_ns,0.044201
+edt_top_eco,max_delays_ns,8.333
+edt_top_eco,period_ns,8.333
+edt_top_eco,power_mw,71.8585
+edt_top_eco,setup_slack_ns,0.227132
+edt_top_eco,synth_cells,18891
+edt_top_eco,timed_endpoints,10151
+edt_top_eco,wire_length_um,1.75013e+06
