@@ -27,3 +27,4 @@ edt_top_route_10,edt_top,GDS of the 3:1 top; sign-off FAIL (setup -0.0056 ns; el
 edt_top_route_11,edt_top,GDS with held-net repair at 40% and a 0.2 ns setup margin at global route; flow figures only (ECO left -0.615 ns),-0.615 (flow),-29.1 (flow),0.080 (flow),0,not run,not read,not read,release_2_0.rst
 edt_top_route_12,edt_top,GDS after ECO with buffers at slow drivers; first release 2.0 candidate (SIGNOFF PASS; view check at slow and flat hold at fast failed),0.195,0,0.080 (fast 0.040; shift fast 0.040),0,0,353483,25897 and 5 macros,release_2_0.rst
 edt_top_route_13,edt_top,GDS on the partition views at the lowered clk_fe budgets; release 2.0 (SIGNOFF PASS; view check and flat timing pass),0.211,0,0.080 (fast 0.044; shift fast 0.044),0,0,352721,25882 and 5 macros,release_2_0.rst
+edt_top_eco_1,edt_top_eco,GDS after the full-scale status ECO on edt_top_route_13 (37 gates placed and their nets routed); release 2.1 (SIGNOFF PASS),0.227,0,0.080 (fast 0.044; shift fast 0.044),0,0,353153,25924 and 5 macros,release_2_1.rst

@@ -52,7 +52,7 @@ The test command is `bash .ci/run`, which checks the tools and runs `make ci`.
 | `make handoff` | one folder a level for chip integration, and one for the ECO top (`edt_top_eco`): GDS, LEF, Liberty and SPEF at three corners, netlist, standalone SDC per mode and corner checked against sign-off, hold reports and a manifest |
 | `make clock-sinks`, `make clock-pictures` | the partition's earliest and latest clock sinks with their tree paths, and the clock-tree pictures, for the run records |
 | `make signoff` | every level from a clean checkout to GDS with the ECO, then `signoff run` on the partition, the top and the ECO, the project's checks on both tops and the hand-off; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make results RUN=name` | regenerates `doc/results.rst` (measured results with the worst hold paths) from a run's sign-off reports and check outputs |
+| `make results RUN=name` | regenerates `doc/results.rst` (measured results with the worst hold paths) from a run's sign-off reports and check outputs; `RESULTS_ECO=1` in the environment adds the ECO top |
 | `make delay-cells` | lists each level's delay cells on mission paths with under 0.3 ns of setup slack at slow, with the mode that asked for each, for the run records |
 
 Build results go to `build/`, and every stage is redone only when the content of its inputs changes.
@@ -62,47 +62,52 @@ Build results go to `build/`, and every stage is redone only when the content of
 Each release is one commit of `main`, built by one `make signoff` in a fresh clone of it with an empty `build/`.
 Later commits only add its record and figures, and change no file that a build stage or a sign-off run reads.
 
-| release | commit | block outline | partition | runs | record |
-|---|---|---|---|---|---|
-| 1.0 | eb11a8b (built as 9deba17, whose build stages it keeps) | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_4, edt_top_route_5 | `runs/release_1_0.rst` |
-| 1.1 | 11de47d | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_5, edt_top_route_8 | `runs/release_1_1.rst` |
-| 2.0 | afd25e1 | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_13 | `runs/release_2_0.rst` |
+| release | commit | change | block outline | partition | runs | record |
+|---|---|---|---|---|---|---|
+| 1.0 | eb11a8b (built as 9deba17, whose build stages it keeps) | first release | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_4, edt_top_route_5 | `runs/release_1_0.rst` |
+| 1.1 | 11de47d | partition views and top setup margin | 4,129.44 x 1,621.62 um, 2.55:1 | 1,000 x 1,300 um | edt_sector_route_5, edt_top_route_8 | `runs/release_1_1.rst` |
+| 2.0 | afd25e1 | outline at about 3:1 | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_13 | `runs/release_2_0.rst` |
+| 2.1 | 34cdc08 | ECO on 2.0: full-scale status | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_13, edt_top_eco_1 | `runs/release_2_1.rst` |
 
-Release 2.0 moves the block to about 3:1 with the RTL unchanged. Releases 1.0 and 1.1 stay buildable from their own commits.
+Release 2.0 moves the block to about 3:1 with the RTL unchanged. Release 2.1 is an ECO on release 2.0's routed top, which makes a record at full-scale energy carry status 3; its partition and the rest of its top are release 2.0's, and the chip takes the top from `build/handoff/edt_top_eco`. Releases 1.0 and 1.1 stay buildable from their own commits, and release 2.0 from its own commit and from main.
 
 ## Targets and results
 
-The figures are those of release 2.0: runs edt_sector_route_10 and edt_top_route_13, one `make signoff` of commit afd25e1, on the RTL of commit c1466bd, which is frozen.
-Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results with the worst hold paths, and `runs/release_2_0.rst` sets them beside release 1.1's.
+The `edt_sector` and `edt_top` columns are release 2.0's figures: runs edt_sector_route_10 and edt_top_route_13, one `make signoff` of commit afd25e1, on the RTL of commit c1466bd, which is frozen.
+Release 2.1's run of commit 34cdc08 rebuilt both to the same figures, except the top's mutant count (27 of 30 there).
+The `edt_top_eco` column is release 2.1's ECO top, edt_top_eco_1, from that run, on release 2.0's partition and the patched RTL.
+Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results of release 2.1's run with the worst hold paths, and `runs/release_2_1.rst` sets the ECO top beside release 2.0's.
 
-| target (requirements) | edt_sector | edt_top | source |
-|---|---|---|---|
-| outline, a rectangle of about 3:1 (own check, 2.9:1 to 3.1:1) | 1,084.8 x 1,198 um | 4,468.80 x 1,519.56 um, 2.941:1 | `make check-floorplan-top` |
-| setup at 8.333 ns, slow corner with 5% OCV and 250 ps uncertainty | +0.786 ns | +0.211 ns | sign-off |
-| hold at slow, typical and fast, 50 ps uncertainty, both modes | +0.041 / +0.060 / +0.040 ns in `func`, +0.041 / +0.060 / +0.040 ns in `shift` | +0.080 / +0.128 / +0.044 ns in `func`, +0.080 / +0.127 / +0.044 ns in `shift` | sign-off |
-| typical-corner hold in `func` and `shift` (own check) | +0.060, +0.059 ns | +0.122, +0.118 ns; flat +0.060, +0.060 ns | `make typ-hold`, `make flat-timing` |
-| hold buffers under 10% of cell area (own check) | 1.80% | 1.25% | `make hold-area` |
-| `clk_core` insertion 2.7 ns, skew 0.6 ns in the partition (own check) | 2.010 ns, 0.421 ns | | `make clock-report` |
-| `clk_fe` insertion 2.7 ns, skew 0.6 ns (own check) | 1.645 ns, 0.493 ns | | same |
-| `clk_core` 5.1 ns from the block pin, 0.8 ns across the block (own check) | | 3.268 ns, 0.754 ns | same |
-| utilization 52% in the partition (floorplan goal 1,300,000 um2) | die 1,299,590 um2 | die 6,790,610 um2 (goal 6,850,000) | sign-off |
-| static IR drop, 2.0% partition and 1.0% top share | 0.138% | 0.645% | sign-off |
-| DRC and LVS | clean | clean (the kit's extra rules run on the partition only) | sign-off |
-| antenna, stricter deck (own check) | none at 200 or more | none at 200 or more | `make antenna` |
-| flat timing across the hierarchy, three corners, both modes (own check) | | passes: `func` setup +0.211 ns at slow, `shift` +0.189 ns, hold +0.040 ns worst (fast) | `make flat-timing` |
-| scan shift, four-state reset, floorplan, scan-enable proof (own checks) | pass | pass | `make checks` (10 of 10 in the release run) |
-| hand-off: standalone SDC per mode and corner against sign-off (own check) | 6 of 6 agree | 6 of 6 agree | `make handoff` |
-| hand-off: the top's Liberty views against flat timing, 50 ps (own check) | | passes at slow, typical and fast; worst 49 ps (`feN_data` hold at slow) | `make handoff` |
-| `signoff run` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | `runs/release_2_0.rst` |
-| `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | same |
-| power | 15.05 mW | 71.85 mW | sign-off |
-| latency 32 cycles, 8 cycles per isolated electron | 32, 8.00 | | bench, `make function-top` |
-| bench coverage 90% of lines and branches | 100%, 100% | | `make function-top` |
-| mutants 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants-sector`, `make mutants-top` |
+| target (requirements) | edt_sector | edt_top | edt_top_eco | source |
+|---|---|---|---|---|
+| outline, a rectangle of about 3:1 (own check, 2.9:1 to 3.1:1) | 1,084.8 x 1,198 um | 4,468.80 x 1,519.56 um, 2.941:1 | the same | `make check-floorplan-top`, `make checks-eco` |
+| setup at 8.333 ns, slow corner with 5% OCV and 250 ps uncertainty | +0.786 ns | +0.211 ns | +0.227 ns | sign-off |
+| hold at slow, typical and fast, 50 ps uncertainty, both modes | +0.041 / +0.060 / +0.040 ns in `func`, +0.041 / +0.060 / +0.040 ns in `shift` | +0.080 / +0.128 / +0.044 ns in `func`, +0.080 / +0.127 / +0.044 ns in `shift` | +0.080 / +0.128 / +0.044 ns in `func`, +0.080 / +0.127 / +0.044 ns in `shift` | sign-off |
+| typical-corner hold in `func` and `shift` (own check) | +0.060, +0.059 ns | +0.122, +0.118 ns; flat +0.060, +0.060 ns | +0.123, +0.118 ns; flat +0.060, +0.060 ns | `make typ-hold`, `make flat-timing`, `make checks-eco` |
+| hold buffers under 10% of cell area (own check) | 1.80% | 1.25% | 1.25% | `make hold-area`, `make checks-eco` |
+| `clk_core` insertion 2.7 ns, skew 0.6 ns in the partition (own check) | 2.010 ns, 0.421 ns | | | `make clock-report` |
+| `clk_fe` insertion 2.7 ns, skew 0.6 ns (own check) | 1.645 ns, 0.493 ns | | | same |
+| `clk_core` 5.1 ns from the block pin, 0.8 ns across the block (own check) | | 3.268 ns, 0.754 ns | 3.267 ns, 0.752 ns | same |
+| utilization 52% in the partition (floorplan goal 1,300,000 um2) | die 1,299,590 um2 | die 6,790,610 um2 (goal 6,850,000) | the same | sign-off |
+| static IR drop, 2.0% partition and 1.0% top share | 0.138% | 0.645% | 0.645% | sign-off |
+| DRC and LVS | clean | clean (the kit's extra rules run on the partition only) | clean (the same) | sign-off |
+| antenna, stricter deck (own check) | none at 200 or more | none at 200 or more | none at 200 or more | `make antenna`, `make checks-eco` |
+| flat timing across the hierarchy, three corners, both modes (own check) | | passes: `func` setup +0.211 ns at slow, `shift` +0.189 ns, hold +0.040 ns worst (fast) | passes: `func` setup +0.227 ns at slow, `shift` +0.187 ns, hold +0.040 ns worst (fast) | `make flat-timing`, `make checks-eco` |
+| scan shift, four-state reset, floorplan, scan-enable proof (own checks) | pass | pass | pass (scan-enable proof reads only the partition) | `make checks` (10 of 10), `make checks-eco` (9 of 9) |
+| hand-off: standalone SDC per mode and corner against sign-off (own check) | 6 of 6 agree | 6 of 6 agree | 6 of 6 agree | `make handoff` |
+| hand-off: the top's Liberty views against flat timing, 50 ps (own check) | | passes at slow, typical and fast; worst 49 ps (`feN_data` hold at slow) | the same | `make handoff` |
+| ECO: cells moved and removed 0, cells added at most 74, nets rerouted at most 186 (the ECO's own goals) | | | 0, 0, 37, 162 | sign-off (`[frozen]`) |
+| `signoff run` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | `runs/release_2_0.rst`, `runs/release_2_1.rst` |
+| `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 31 checks | same |
+| power | 15.05 mW | 71.85 mW | 71.86 mW | sign-off |
+| latency 32 cycles, 8 cycles per isolated electron | 32, 8.00 | | 32, 8.00 | bench, `make function-top`, sign-off |
+| bench coverage 90% of lines and branches | 100%, 100% | | 100%, 100% | `make function-top`, sign-off |
+| mutants 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | 26 of 30, 17 of 20 | 27 of 30, 17 of 20 | `make mutants-sector`, `make mutants-top`, sign-off |
 
 ## Status
 
-RTL freeze is declared at commit c1466bd: `rtl/` has not changed since, and no run since has called for an RTL change.
+RTL freeze is declared at commit c1466bd: `rtl/` has not changed since.
+The one functional change after it, the full-scale status of release 2.1, is an ECO: a patch in `eco/` on a copy of the sources and a script on release 2.0's routed top, so `rtl/` still builds release 2.0.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 Closed:
@@ -114,7 +119,8 @@ Closed:
 * The partition views: each partition clock pin drives a root buffer at the pin, the views are written at the clock transition budget, the top checks the transition it delivers against that budget, and each partition data pin above 0.15 ns of transition gets a buffer; the top's Liberty views agree with flat timing within 50 ps at every corner.
 * The outline at about 3:1 (release 2.0): partition 1,084.8 x 1,198 um with 104 um pin bands, block 2.94:1, the port logic near the centre of the partition pins, and the partition port budgets derived again from the routed top.
 * The top's setup: shift hold at every stage of both levels is repaired only within the mission setup budget of each pin, and no shift cell sits on the worst mission path any more.
-* The hand-off folders of both levels (`make handoff`), whose standalone SDC files reproduce sign-off at every endpoint.
+* The hand-off folders of both levels and of the ECO top (`make handoff`), whose standalone SDC files reproduce sign-off at every endpoint.
+* Full-scale status (release 2.1): status 3 in the interface note and the integration notes, the patched model and bench (full scale in both lanes by saturation and at exactly 65535, pairs, priority), a 37-gate layout ECO on release 2.0's top that sign-off proves against the patched RTL, with no cell moved or removed, and the ECO top's sign-off, project checks and hand-off.
 
 Open: nothing is pending; `signoff/pending` is absent because no item is open.
-The weaknesses seen and left are listed in `runs/release_2_0.rst`: the view check passes with 1 ps to spare at slow on the sample inputs' hold; the block's `clk_core` skew is 0.754 ns against 0.8; the views' input arcs leave out the 5% OCV derate, so flat timing reads up to 50 ps less hold than the top's sign-off at a scan input into a partition at fast (flat timing passes it); and the top ECO loads three corners in one session.
+The weaknesses seen and left are listed in `runs/release_2_0.rst` and `runs/release_2_1.rst`: the view check passes with 1 ps to spare at slow on the sample inputs' hold; the block's `clk_core` skew is 0.752 ns against 0.8; the views' input arcs leave out the 5% OCV derate, so flat timing reads up to 50 ps less hold than the top's sign-off at a scan input into a partition at fast (flat timing passes it); the top's timing ECO loads three corners in one session; and the bench cannot send an expired record through an energy lane, so the expired qualifier of the full-scale status is proved by `equiv` but not tested by the bench.
