@@ -9,8 +9,6 @@ include flow/common/stage.mk
 include flow/edt_sector/sector.mk
 include flow/edt_top/top.mk
 include scripts/checks.mk
-include eco/eco.mk
-include eco/checks.mk
 
 .PHONY: all ci function-sector function-top mutants-sector mutants-top early-sector early-top clean
 
@@ -38,12 +36,11 @@ early-top: synth-top
 	signoff run $(TOP_CONFIG) --early build/edt_top/synth.v --out build/signoff/early_top
 
 # SIGN-OFF
-# Every level is built to GDS in order: the partition, its views from the routed database, the top, and then the
-# full-scale status ECO on the routed top. The full runs write to build/signoff/NAME, where the top's levels check
-# finds the partition's verdict, so the partition's run goes on beside the top's build and ends before the top's
-# run starts, and the ECO is built beside the top's run. The project's checks on both tops and the hand-off views
-# run side by side last, and all run even when a sign-off check fails, so that integration can start from the
-# best database. SIGNOFF_FLAGS=--release applies the release bars to every sign-off run.
+# Every level is built to GDS in order: the partition, its views from the routed database, then the top. The full
+# runs write to build/signoff/NAME, where the top's levels check finds the partition's verdict, so the partition's
+# run goes on beside the top's build and ends before the top's run starts. The project's checks and the hand-off
+# views run side by side last, and all run even when a sign-off check fails, so that integration can start from
+# the best database. SIGNOFF_FLAGS=--release applies the release bars to every sign-off run.
 .PHONY: signoff handoff results
 
 SIGNOFF_FLAGS ?=
@@ -52,25 +49,17 @@ signoff:
 	$(MAKE) final-sector
 	$(MAKE) views-sector
 	@mkdir -p build/signoff
-	@status=0; top_built=1; eco_built=1; \
+	@status=0; top_built=1; \
 	( signoff run $(SECTOR_CONFIG) $(SIGNOFF_FLAGS) > build/signoff/edt_sector.log 2>&1 ) & sector=$$!; \
 	$(MAKE) final-top || top_built=0; \
 	wait $$sector || status=1; \
 	tail -n 40 build/signoff/edt_sector.log; \
 	if [ $$top_built -eq 0 ]; then echo "signoff: the top did not build"; exit 1; fi; \
-	( $(MAKE) synth-eco final-eco > build/signoff/edt_top_eco_build.log 2>&1 ) & eco=$$!; \
 	signoff run $(TOP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$eco || eco_built=0; \
-	tail -n 30 build/signoff/edt_top_eco_build.log; \
-	if [ $$eco_built -eq 0 ]; then echo "signoff: the ECO top did not build"; exit 1; fi; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	( $(MAKE) checks > build/checks.log 2>&1 ) & checks=$$!; \
-	( $(MAKE) checks-eco > build/checks_eco.log 2>&1 ) & checks_eco=$$!; \
 	$(MAKE) handoff || status=1; \
 	wait $$checks || status=1; \
-	wait $$checks_eco || status=1; \
 	tail -n 60 build/checks.log; \
-	tail -n 60 build/checks_eco.log; \
 	exit $$status
 
 # MEASURED RESULTS
@@ -86,9 +75,8 @@ results:
 
 # HAND-OFF VIEWS
 # One folder a level for chip integration, made from the signed-off databases and the sign-off runs' netlists
-# and SPEF files, and one more for the ECO top. The standalone SDC of each mode and corner must time every
-# endpoint as sign-off did, and the top's Liberty views are compared with flat timing of the same port paths.
-# Three sessions run at a time.
+# and SPEF files. The standalone SDC of each mode and corner must time every endpoint as sign-off did, and the
+# top's Liberty views are compared with flat timing of the same port paths. Three sessions run at a time.
 HANDOFF ?= build/handoff
 HANDOFF_SECTOR ?= build/edt_sector
 HANDOFF_TOP ?= build/edt_top
@@ -101,13 +89,8 @@ HANDOFF_RUN = env HANDOFF_SECTOR_BUILD=$(HANDOFF_SECTOR) HANDOFF_TOP_BUILD=$(HAN
 
 .PHONY: handoff-bad
 
-# The ECO top's folder comes second, because it reads the partition's folder, and is made even when the first
-# part fails.
 handoff:
-	@status=0; \
-	$(HANDOFF_RUN) $(HANDOFF) || status=1; \
-	$(ECO_HANDOFF_RUN) $(HANDOFF) || status=1; \
-	exit $$status
+	$(HANDOFF_RUN) $(HANDOFF)
 
 # The bad input is the partition's mission SDC at the slow corner with the maximum output delay of one write-time
 # port raised by 0.5 ns, a port off the worst path, so only the endpoint comparison can catch it.
@@ -126,19 +109,36 @@ handoff-bad:
 	  HANDOFF_SDC=$(HANDOFF_BAD)/edt_sector.func.slow.sdc HANDOFF_REPORT=$(HANDOFF_BAD)/hold.rpt \
 	  sta -no_init -no_splash -threads 1 -exit scripts/sdc_check.tcl)
 
+# The view check's bad input is the top's slow view with the hold arcs of tag_desc[0] lowered by 0.1 ns, so
+# the view promises more hold slack at that port than the hierarchical and flat timing give.
+VIEW_BAD := $(CHECKS_BUILD)/view_check_bad
+VIEW_BAD_RUN = env HANDOFF_SECTOR_VIEWS=$(HANDOFF)/edt_sector HANDOFF_CORNER=slow HANDOFF_DIR=$(VIEW_BAD)/edt_top \
+  VIEW_SDC=$(VIEW_BAD)/edt_top/edt_top.func.slow.sdc VIEW_OUT=$(VIEW_BAD)/view_check
+
+.PHONY: view-check-bad
+
+view-check-bad:
+	@[ -f $(HANDOFF)/edt_top/edt_top_slow.lib ] || { echo "view-check-bad: run make handoff first"; exit 1; }
+	@rm -rf $(VIEW_BAD) && mkdir -p $(VIEW_BAD)/edt_top
+	@for file in $(HANDOFF)/edt_top/*; do ln -s $$(realpath $$file) $(VIEW_BAD)/edt_top/; done
+	@rm $(VIEW_BAD)/edt_top/edt_top_slow.lib && cp $(HANDOFF)/edt_top/edt_top_slow.lib $(VIEW_BAD)/edt_top/
+	tclsh tests/cases/view_check_bad.tcl $(VIEW_BAD)/edt_top/edt_top_slow.lib
+	$(VIEW_BAD_RUN) VIEW_SIDE=view sta -no_init -no_splash -threads 1 -exit scripts/view_check.tcl > $(VIEW_BAD)/view.log
+	$(VIEW_BAD_RUN) VIEW_SIDE=hier sta -no_init -no_splash -threads 1 -exit scripts/view_check.tcl > $(VIEW_BAD)/hier.log
+	$(call expect_failure,tag_desc.* hold: view differs from flat,\
+	  $(VIEW_BAD_RUN) VIEW_SIDE=flat sta -no_init -no_splash -threads 1 -exit scripts/view_check.tcl)
+
 # CI
-# Four lanes run side by side: each level's function checks, the partition flow with the early checks, and the
-# function checks of the ECO's patched sources. A lane runs its steps in order, every step runs even after a
+# Three lanes run side by side: each level's function checks, and the partition flow with the early checks. A lane runs its steps in order, every step runs even after a
 # failure, and the summary counts them all.
 CI_LANE_SECTOR := function-sector mutants-sector
 CI_LANE_TOP := function-top mutants-top reset-sim reset-sim-bad
 CI_LANE_FLOW := synth-sector place-sector check-floorplan-sector check-flow-sector early-sector synth-top early-top
-CI_LANE_ECO := function-eco
 
 ci:
 	@mkdir -p build/ci
 	@rm -f build/ci/*.result
-	@for lane in "$(CI_LANE_SECTOR)" "$(CI_LANE_TOP)" "$(CI_LANE_FLOW)" "$(CI_LANE_ECO)"; do \
+	@for lane in "$(CI_LANE_SECTOR)" "$(CI_LANE_TOP)" "$(CI_LANE_FLOW)"; do \
 	  ( for step in $$lane; do \
 	      if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
 	        echo pass > build/ci/$$step.result; \
@@ -149,7 +149,7 @@ ci:
 	done; \
 	wait
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_LANE_SECTOR) $(CI_LANE_TOP) $(CI_LANE_FLOW) $(CI_LANE_ECO); do \
+	for step in $(CI_LANE_SECTOR) $(CI_LANE_TOP) $(CI_LANE_FLOW); do \
 	  echo "ci: $$step: $$(cat build/ci/$$step.result 2>/dev/null || echo missing)"; \
 	  if [ "$$(cat build/ci/$$step.result 2>/dev/null)" = pass ]; then \
 	    passed=$$((passed + 1)); tail -n 3 build/ci/$$step.log; \

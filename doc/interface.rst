@@ -382,7 +382,7 @@ A descriptor B joins the descriptor A accepted just before it when all of these 
 * (t_B - t_A) modulo 4096 is 0 to 7.
 
 The decision depends on the sample times alone.
-Both then share one read stream, which covers the union of their windows (8 to 15 samples), and both records carry merged = 1.
+Both then share one read stream, which covers the union of their windows (8 to 15 samples), and both records carry merged = 1 unless one of them expires after the join (see Expiry).
 A descriptor earlier than its predecessor ((t_B - t_A) modulo 4096 of 2048 or more) is served alone, and a third overlapping descriptor starts a new stream.
 
 To decide from sample times alone, the arbiter starts a stream one cycle after accepting its first descriptor A, and only then looks at the port.
@@ -425,6 +425,8 @@ Only a written sample has an age, so a descriptor offered ahead of its samples i
 While no sector is live, W keeps its last value.
 The test runs on every cycle on the descriptor offered at the port and on every accepted descriptor that is not yet read, and its result is kept until the descriptor's record is made.
 An offered descriptor that expires while ``tag_ready`` is low therefore stays expired however long it waits.
+An accepted descriptor is read when its own first sample is read, so a head can expire while it waits for its stream to start, and a partner can expire after its join until the read of sample t_B.
+Its record is then the expired record, and the other record of the pair keeps merged = 1 and its share of the energy.
 
 Read stream
 ^^^^^^^^^^^

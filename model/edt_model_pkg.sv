@@ -15,6 +15,7 @@ package edt_model_pkg;
   localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_EXPIRED = 2'd1;
   localparam logic [1:0] STATUS_MISALIGNED = 2'd2;
+  localparam logic [1:0] STATUS_FULL_SCALE = 2'd3;    // first sent by release 2.1
 
   // CONFIGURATION IMAGES
   typedef struct packed {
@@ -141,11 +142,15 @@ package edt_model_pkg;
     return (value > 20'd65535) ? 16'hffff : value[15:0];
   endfunction
 
-  // Share is w for electron A and 65536 - w for electron B.
-  function automatic logic [15:0] split_energy(input logic [18:0] excl, input logic [18:0] shared, input logic [16:0] share);
+  // Share is w for electron A and 65536 - w for electron B. The sum is below 2^19 and is not yet saturated.
+  function automatic logic [19:0] split_sum(input logic [18:0] excl, input logic [18:0] shared, input logic [16:0] share);
     logic [35:0] product;
     product = 36'(shared) * 36'(share);
-    return saturate(20'(excl) + 20'(product[35:16]));
+    return 20'(excl) + 20'(product[35:16]);
+  endfunction
+
+  function automatic logic [15:0] split_energy(input logic [18:0] excl, input logic [18:0] shared, input logic [16:0] share);
+    return saturate(split_sum(excl, shared, share));
   endfunction
 
   function automatic logic [15:0] scaled_expectation(input logic [11:0] expected, input logic [7:0] scale);
@@ -154,6 +159,13 @@ package edt_model_pkg;
     return product[19:4];
   endfunction
 
+  // Status of a record that is neither expired nor misaligned.
+  function automatic logic [1:0] measured_status(input logic [15:0] energy);
+    return (energy == 16'hffff) ? STATUS_FULL_SCALE : STATUS_OK;
+  endfunction
+
+  // The flag is cleared by the status alone. At full scale the compare cannot be true, but the model does not
+  // depend on that.
   function automatic logic deficit_flag(input logic [1:0] status, input logic [15:0] scaled, input logic [15:0] energy,
                                         input logic [15:0] deficit);
     return status == STATUS_OK && 17'(scaled) > 17'(energy) + 17'(deficit);
@@ -211,16 +223,16 @@ package edt_model_pkg;
       return rec;
     endfunction
 
-    // Records of one stream read from its first sample. Frames[k][j] is sample a.time_ + j of sector k.
-    function void stream_records(input stream_frames_t frames, input ring_image_t cfg, input logic [15:0] weight,
-                                 input descriptor_t a, input descriptor_t b, input bit merged,
-                                 output record_t record_a, output record_t record_b);
+    // Energies of one stream before saturation, read from its first sample. Frames[k][j] is sample a.time_ + j of
+    // sector k.
+    function void stream_sums(input stream_frames_t frames, input ring_image_t cfg, input logic [15:0] weight,
+                              input descriptor_t a, input descriptor_t b, input bit merged,
+                              output logic [19:0] sum_a, output logic [19:0] sum_b);
       logic [12:0] sums [MAX_SPAN];
       lane_sums_t lanes;
       logic [18:0] excl_a, shared_a, excl_b, shared_b;
       logic [11:0] offset;
       int dt;
-      logic [15:0] energy_a, energy_b;
 
       offset = b.time_ - a.time_;
       dt = merged ? int'(offset) : 0;
@@ -242,24 +254,36 @@ package edt_model_pkg;
 
       // weight split
       if (merged) begin
-        energy_a = split_energy(excl_a, shared_a, 17'(weight));
-        energy_b = split_energy(excl_b, shared_b, 17'h10000 - 17'(weight));
+        sum_a = split_sum(excl_a, shared_a, 17'(weight));
+        sum_b = split_sum(excl_b, shared_b, 17'h10000 - 17'(weight));
       end else begin
-        energy_a = saturate(20'(excl_a));
-        energy_b = '0;
+        sum_a = 20'(excl_a);
+        sum_b = '0;
       end
+    endfunction
 
-      // deficit and packing
-      record_a.status = STATUS_OK;
+    function void stream_records(input stream_frames_t frames, input ring_image_t cfg, input logic [15:0] weight,
+                                 input descriptor_t a, input descriptor_t b, input bit merged,
+                                 output record_t record_a, output record_t record_b);
+      logic [19:0] sum_a, sum_b;
+      logic [15:0] energy_a, energy_b;
+
+      stream_sums(frames, cfg, weight, a, b, merged, sum_a, sum_b);
+      energy_a = saturate(sum_a);
+      energy_b = merged ? saturate(sum_b) : 16'd0;
+
+      // status, deficit and packing
+      record_a.status = measured_status(energy_a);
       record_a.merged = merged;
       record_a.time_ = a.time_;
       record_a.energy = energy_a;
-      record_a.flag = deficit_flag(STATUS_OK, scaled_expectation(a.expected, cfg.top.scale), energy_a, cfg.top.deficit);
-      record_b.status = STATUS_OK;
+      record_a.flag = deficit_flag(record_a.status, scaled_expectation(a.expected, cfg.top.scale), energy_a,
+                                   cfg.top.deficit);
+      record_b.status = merged ? measured_status(energy_b) : STATUS_OK;
       record_b.merged = merged;
       record_b.time_ = b.time_;
       record_b.energy = energy_b;
-      record_b.flag = merged && deficit_flag(STATUS_OK, scaled_expectation(b.expected, cfg.top.scale), energy_b,
+      record_b.flag = merged && deficit_flag(record_b.status, scaled_expectation(b.expected, cfg.top.scale), energy_b,
                                              cfg.top.deficit);
     endfunction
   endclass
