@@ -381,9 +381,16 @@ The partition's views leave only the clock ports undriven, so their input arcs c
 From release 2.0 each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin, and the partition's views are written at the clock transition budget (``set_input_transition``, which adds no delay), because a view's tables follow only the output load and so hold its clock arcs at one transition: 0.045, 0.072 and 0.060 ns at slow on ``clk_core``, ``clk_fe`` and ``clk_cfg`` (the specification's clock section gives every corner).
 The top delivers at most that budget at every partition clock pin (``edt_sector_transition_CORNER.txt`` in the partition's folder), and its final stage checks every pin against it.
 ``clk_fe`` reaches the partitions straight from the top's ports ``clk_fe0`` to ``clk_fe3``, so its budget holds for a chip driver no weaker than the ``sg13g2_buf_4`` that the top's constraints model; a weaker one needs its own check against flat timing.
-``write_timing_model`` leaves out the 5% OCV derate, so the setup and hold arcs at the inputs are nominal, while the clock-to-output arcs are derated like any cell by the chip's timer.
+``write_timing_model`` leaves the 5% OCV derate out of every arc.
+The chip's timer derates a view's clock-to-output arcs like any cell delay but takes its setup, hold, recovery and removal arcs as written, so from release 3.0 the derate is written into those check arcs alone, in the session that writes the view.
+For each check arc and data edge the session measures the worst slack from the pin to the arc's clock edge with the constraints' derate and without it, launched from that clock with the input delay and the reconvergence credit taken out, and adds the difference to every entry of the arc's tables.
+The difference is 5% of the data path and of the capture clock inside the block, about 0.08 to 0.12 ns on the partition's ``fe_data`` arcs at slow.
+The clock-to-output arcs are left as written, so they are never derated twice.
+Reset arcs get the derate of their data path only, because their bound ignores clock latency.
+The views carry only the path from each reset pin to its synchronizers, so in mode ``shift``, where ``test_mode`` takes ``rst_cfg_n`` straight to the clear pins of the ring flops, its recovery reads 20.5 ns kinder through the views than flat, and the chip must time that path flat.
 
 The top's views are compared with flat timing of the same port paths, with both levels' netlists and SPEF and the top's mission constraints, each budget counted from the edge at the clock pin.
+From release 3.0 every side keeps the sign-off derate, and the view side times the top's view as the chip will, with its clock-to-output arcs derated by the timer and its check arcs as written.
 The hierarchical column times the top's netlist with the partition views, as the top's sign-off does.
 The table gives, for each class of port, the slack of the view less that of flat timing where they differ most, positive where the view is optimistic.
 
@@ -427,6 +434,12 @@ In release 1.1 it agrees with flat timing within 50 ps at every corner, with 1 p
 In release 2.0's first candidate (run edt_top_route_12) ``feN_data[*]`` read 0.053 ns optimistic for setup and 0.059 ns pessimistic for hold at slow, from a ``clk_fe`` transition budget 27 ps above what the pins receive.
 With that budget lowered, release 2.0 (run edt_top_route_13) agrees within 50 ps at every corner, again with 1 ps to spare at slow (``feN_data`` hold, view pessimistic), so the chip can time the block through its views; a chip that wants more margin on the sample inputs should time them flat.
 The reset ports are left out, because their bound ignores clock latency, which a view folds into its recovery arcs.
+
+With the derate kept on every side, views without it read up to 0.331 ns optimistic (``ring_update`` setup at slow, release 2.0's views on its own top).
+With the derate in both levels' views, the same top agrees within 47 ps at every corner, and the worst group is again ``feN_data`` hold at slow with the view pessimistic.
+These figures are provisional, because the release 3.0 top is laid out with the new partition views.
+The groups that stay above 25 ps read the same as in release 2.0, within 6 ps.
+A view's tables are scalars or follow only the output load, so the port wire's delay from the last buffer to an output pin is lost (about 30 ps at slow on ``trig_record``), and the check arcs hold at the ramps of the session that wrote them rather than those that the chip delivers at the pins.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.
 Fast-corner figures that involve a macro therefore mix two temperatures.

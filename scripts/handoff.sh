@@ -52,7 +52,7 @@ run_session() {
 # $1 log name; prints the session's result lines and records a failure
 session_result() {
   local log=$logs/$1.log
-  grep -e ' FAIL' -e ' PASS' -e '^sdc ' -e ': written' -e ': port slacks' "$log" | grep -v '^Warning'
+  grep -e ' FAIL' -e ' PASS' -e '^sdc ' -e ': written' -e ': check arcs' -e ': port slacks' "$log" | grep -v '^Warning'
   if [ "$(cat "$log.status" 2>/dev/null)" != 0 ]; then
     grep -q ' FAIL' "$log" || tail -n 5 "$log"
     failures+=("$1")

@@ -33,7 +33,17 @@ set_operating_conditions -analysis_type on_chip_variation
 
 # TIMING VIEW
 file mkdir $out_dir
-write_timing_model -library_name edt_top_$corner -cell_name edt_top $out_dir/edt_top_$corner.lib
+set view_file $out_dir/edt_top_$corner.lib
+write_timing_model -library_name edt_top_$corner -cell_name edt_top $view_file
+
+# DERATE OF THE CHECK ARCS
+# write_timing_model leaves the on-chip variation derate out, and the chip's timer derates only the view's
+# clock-to-output arcs, so the derate of the top's own paths and clock tree behind each input is written into
+# the setup, hold, recovery and removal arcs. The partition's check arcs already carry their own derate.
+source [file dirname [info script]]/../flow/common/view_derate.tcl
+lassign [write_check_derates $view_file [check_arc_derates $view_file]] arc_count untimed largest largest_arc
+puts [format "%s: check arcs derated: %d, untimed and left as written: %d, largest %+.4f ns (%s)" \
+  $name $arc_count $untimed $largest $largest_arc]
 
 # ABSTRACT
 if {$corner eq "slow"} {

@@ -80,9 +80,17 @@ if {$side eq "view"} {
   }
 }
 read_sdc $port_sdc
-# A view folds the paths behind a port into its setup and hold checks, which no derate reaches, so the
-# agreement is measured without the 5% on-chip variation on every side. The integration notes give its size.
-unset_timing_derate
+
+# SIGN-OFF DERATE
+# Every side keeps the constraints' 5% on-chip variation, as the chip's sign-off times it. On the view side the
+# timer derates the clock-to-output arcs of the top's view as cell delays and takes its check arcs as written,
+# with the derate of the paths behind each port already in them.
+foreach {path_side factor} {early 0.95 late 1.05} {
+  if {![regexp "set_timing_derate\[^\n\]*-$path_side (\[0-9.\]+)" $port_text -> value] ||
+      abs($value - $factor) > 1e-6} {
+    check_fail $name "$sdc_file does not set the sign-off derate of $factor ($path_side)"
+  }
+}
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 

@@ -1,12 +1,7 @@
 #!/usr/bin/env python3
-"""Before-and-after table of the hand-off's view check, for a run record.
+"""View less flat timing per port group, check and corner, from the view_check.txt of several hand-off runs.
 
-    scripts/view_compare.py BEFORE/view_check.txt AFTER/view_check.txt BEFORE_NAME AFTER_NAME
-
-Each file is the view_check.txt that make handoff writes in its edt_top folder. The table gives, for each port
-group, check and corner, the view's slack less flat timing's in ns (the column that the 50 ps tolerance judges)
-before and after. A group that only one file has, an unreadable line or a file without a corner stops it with
-exit status 1. The reset ports, which the check does not judge, are left out as the check leaves them out.
+    scripts/view_compare.py FILE NAME FILE NAME [FILE NAME ...]
 """
 import sys
 
@@ -45,15 +40,18 @@ def load(path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: view_compare.py BEFORE AFTER BEFORE_NAME AFTER_NAME")
-    before, after = load(sys.argv[1]), load(sys.argv[2])
-    if set(before) != set(after):
-        fail("the two files have different port groups")
+    arguments = sys.argv[1:]
+    if len(arguments) < 4 or len(arguments) % 2:
+        fail("usage: view_compare.py FILE NAME FILE NAME [FILE NAME ...]")
+    tables = [load(path) for path in arguments[0::2]]
+    names = arguments[1::2]
+    for table in tables[1:]:
+        if set(table) != set(tables[0]):
+            fail("the files have different port groups")
     corners = ["slow", "typ", "fast"]
-    groups = sorted({(group, check) for group, check, _ in before})
+    groups = sorted({(group, check) for group, check, _ in tables[0]})
     print(".. list-table:: View less flat timing in ns, by port group, "
-          f"{sys.argv[3]} / {sys.argv[4]} (tolerance 0.050)")
+          f"{' / '.join(names)} (tolerance 0.050)")
     print("   :header-rows: 1")
     print()
     print("   * - ports")
@@ -65,9 +63,9 @@ def main():
         print(f"     - {check}")
         for corner in corners:
             key = (group, check, corner)
-            if key not in before:
+            if key not in tables[0]:
                 fail(f"{group} {check} has no {corner} row")
-            print(f"     - {before[key]:+.3f} / {after[key]:+.3f}")
+            print("     - " + " / ".join(f"{table[key]:+.3f}" for table in tables))
 
 
 main()

@@ -95,7 +95,8 @@ SECTOR_VIEW_SOURCE = $(firstword $(foreach stage,final eco route cts place, \
   $(if $(wildcard $(SECTOR_BUILD)/$(stage).stamp),$(stage))) place)
 
 views-sector: place-sector
-	$(call sector_stage,views,$(SECTOR_BUILD)/$(SECTOR_VIEW_SOURCE).stamp flow/scripts/views.tcl flow/common/clock_tree.tcl $(SECTOR_SETTINGS) \
+	$(call sector_stage,views,$(SECTOR_BUILD)/$(SECTOR_VIEW_SOURCE).stamp flow/scripts/views.tcl flow/common/view_derate.tcl \
+	  flow/common/clock_tree.tcl $(SECTOR_SETTINGS) \
 	  $(SECTOR_SDC), \
 	  for corner in slow typ fast; do \
 	    $(SECTOR_ENV) VIEW_SOURCE=$(SECTOR_VIEW_SOURCE) VIEW_CORNER=$$corner $(SECTOR_OPENROAD) \

@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/scripts/load.tcl
 source $::env(PROJECT_DIR)/flow/common/clock_tree.tcl
+source $::env(PROJECT_DIR)/flow/common/view_derate.tcl
 
 # ONE CORNER A SESSION
 # With several corners loaded, the fast view would take the slow clock-to-output and hide hold misses at the top.
@@ -73,7 +74,17 @@ if {$source in {route final}} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name edt_sector_$corner -cell_name $design_name $views_dir/${design_name}_$corner.lib
+set view_file $views_dir/${design_name}_$corner.lib
+write_timing_model -library_name edt_sector_$corner -cell_name $design_name $view_file
+
+# DERATE OF THE CHECK ARCS
+# write_timing_model leaves the on-chip variation derate out of every arc. The top's timer derates our
+# clock-to-output arcs as cell delays but takes the checks at our inputs as written, so the derate of the data
+# path and of the capture clock inside the partition goes into the setup, hold, recovery and removal arcs alone.
+# Measuring it removes the derate, so this comes after the view is written.
+lassign [write_check_derates $view_file [check_arc_derates $view_file]] arc_count untimed largest largest_arc
+puts [format "views: %s check arcs derated: %d, untimed and left as written: %d, largest %+.4f ns (%s)" \
+  $corner $arc_count $untimed $largest $largest_arc]
 
 # REGISTER INSERTION
 # The top aligns the mean arrival of our registers with its own, so each clock's register latencies from our
