@@ -132,7 +132,7 @@ view-check-bad:
 # Three lanes run side by side: each level's function checks, and the partition flow with the early checks. A lane runs its steps in order, every step runs even after a
 # failure, and the summary counts them all.
 CI_LANE_SECTOR := function-sector mutants-sector
-CI_LANE_TOP := function-top mutants-top reset-sim reset-sim-bad
+CI_LANE_TOP := function-top mutants-top reset-sim reset-sim-bad lane-bench
 CI_LANE_FLOW := synth-sector place-sector check-floorplan-sector check-flow-sector early-sector synth-top early-top
 
 ci:

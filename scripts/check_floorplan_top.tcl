@@ -37,6 +37,14 @@ set spec_pin_side {
   clk_fe? south rst_fe?_n south fe?_valid south fe?_data* south
   clk_cfg west rst_cfg_n west ring_in west ring_shift west ring_update west ring_out east
   clk_core north rst_core_n north tag_* north trig_* north scan_* north test_mode north}
+set spec_full_reach 150.0             ;# um, band cell to a full spare cluster
+set spec_strip_reach 300.0            ;# um, strip cell to a strip spare cluster
+set spec_tie_fanout 8
+set spec_full_cells {
+  inverter sg13g2_inv_* buf_8 sg13g2_buf_8 nand2 sg13g2_nand2_* nor2 sg13g2_nor2_* and2 sg13g2_and2_*
+  or2 sg13g2_or2_* nand4 sg13g2_nand4_* or4 sg13g2_or4_* nor3 sg13g2_nor3_* or3 sg13g2_or3_*
+  aoi21 sg13g2_a21oi_* oai21 sg13g2_o21ai_* xor2 sg13g2_xor2_* mux2 sg13g2_mux2_*}
+set spec_strip_cells {buffer sg13g2_buf_* inverter sg13g2_inv_* delay sg13g2_dlygate*}
 
 # FLOW SETTINGS
 # Literal values of the floorplan stage, read from its script so that the check follows any change to them.
@@ -432,6 +440,212 @@ if {$high} {
   fail "layers/signal" "$high signal wire shapes above $signal_top"
 } elseif {$routed} {
   pass "layers/signal no signal wire above $signal_top on $routed routed nets"
+}
+
+# SPARE CELLS
+# Clusters are named spare_full_N and spare_strip_N. Reach is measured from a cell's centre to the centre of the
+# bounding box of the cluster's cells. Top cells are all placed standard cells but ties, fill, diodes and the
+# spares, in the band over the partitions or in the strip under them. Databases of the stages before the
+# spares stage have no spares yet.
+if {![regexp -line {^TOP_STAGES := (.*)$} [read_text $flow_dir/top.mk] -> stages] || "spares" ni $stages} {
+  give_up spares "no spares stage in TOP_STAGES of $flow_dir/top.mk"
+}
+set early_stages [lrange $stages 0 [lsearch $stages spares]-1]
+
+proc master_area {master} {
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+set clusters [dict create]
+set flop_counts [dict create]
+set spare_total 0
+set spare_area 0.0
+set cell_area 0.0
+set by_type [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set cell_area [expr {$cell_area + [master_area $master]}]
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    if {[string match sg13g2_sdf* [$master getName]]} {
+      dict incr flop_counts [$master getName]
+    }
+    continue
+  }
+  if {![regexp {^(spare_(full|strip)_\d+)_} $name -> cluster]} {
+    fail "spares/name" "$name belongs to no cluster"
+    continue
+  }
+  dict lappend clusters $cluster $inst
+  incr spare_total
+  set spare_area [expr {$spare_area + [master_area $master]}]
+  dict incr by_type [$master getName]
+}
+
+if {![dict size $clusters]} {
+  if {$label in $early_stages} {
+    puts "note: no spare cells, as expected before the spares stage"
+  } else {
+    fail "spares" "no spare cells in a database from the spares stage on"
+  }
+} else {
+  set scan_flop [lindex [lsort -stride 2 -index 1 -integer -decreasing $flop_counts] 0]
+
+  # Cluster centres and contents
+  set centres [dict create full {} strip {}]
+  set missing {}
+  set outside 0
+  set strip_top_um [um $band_bottom]
+  foreach sector [dict values $sectors] {
+    set strip_top_um [expr {min($strip_top_um, [um [[$sector getBBox] yMin]])}]
+  }
+  dict for {cluster insts} $clusters {
+    regexp {^spare_(full|strip)_} $cluster -> kind
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    set masters {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      if {![$inst isPlaced]} {
+        incr outside
+        continue
+      }
+      set x0 [expr {min($x0, [um [$box xMin]])}]
+      set y0 [expr {min($y0, [um [$box yMin]])}]
+      set x1 [expr {max($x1, [um [$box xMax]])}]
+      set y1 [expr {max($y1, [um [$box yMax]])}]
+      set master_name [[$inst getMaster] getName]
+      lappend masters $master_name
+      if {$kind eq "full" ? [$box yMin] < $band_bottom : [um [$box yMax]] > $strip_top_um} {
+        incr outside
+      }
+      if {$kind eq "strip" && ![string match sg13g2_tie* $master_name] &&
+          ![llength [lmap {function pattern} $spec_strip_cells {expr {[string match $pattern $master_name] ? 1 : [continue]}}]]} {
+        lappend missing "$cluster holds $master_name"
+      }
+    }
+    dict lappend centres $kind [list $cluster [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set required [expr {$kind eq "full" ? [concat $spec_full_cells [list flop $scan_flop]] : $spec_strip_cells}]
+    foreach {function pattern} $required {
+      if {![llength [lsearch -all -glob $masters $pattern]]} {
+        lappend missing "$cluster has no $function"
+      }
+    }
+  }
+  if {$outside} {
+    fail "spares/placement" "$outside spare cells unplaced or outside their band or strip"
+  }
+  if {[llength $missing]} {
+    fail "spares/contents" "[llength $missing] faults, first: [join [lrange $missing 0 4] {; }]"
+  } else {
+    pass "spares/contents every full cluster holds the 14 gates and a $scan_flop, every strip cluster buffers, inverters and delay cells only"
+  }
+
+  # Ties
+  set untied {}
+  set crowded {}
+  set clock_pins 0
+  foreach inst [concat {*}[dict values $clusters]] {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      set ties 0
+      set drivers 0
+      set loads 0
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            incr drivers
+            if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+              incr ties
+            }
+          } elseif {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+      }
+      if {$net eq "NULL" || $ties != 1 || $drivers != 1 || [llength [$net getBTerms]]} {
+        lappend untied $pin
+      } elseif {$loads > $spec_tie_fanout} {
+        lappend crowded "[$net getName] ($loads loads)"
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr clock_pins
+        if {$pin in $untied} {
+          fail "spares/flop_clock" "$pin is not tied"
+        }
+      }
+    }
+  }
+  set crowded [lsort -unique $crowded]
+  if {[llength $untied]} {
+    fail "spares/ties" "[llength $untied] spare inputs not on a tie cell alone, first: [lrange $untied 0 4]"
+  }
+  if {[llength $crowded]} {
+    fail "spares/tie_fanout" "[llength $crowded] tie nets over $spec_tie_fanout loads, first: [lrange $crowded 0 4]"
+  }
+  if {![llength $untied] && ![llength $crowded]} {
+    pass "spares/ties every spare input on a tie cell of at most $spec_tie_fanout loads, $clock_pins flop clocks among them"
+  }
+
+  # Reach
+  set targets [dict create full {} strip {}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || ![$inst isPlaced] || [string match spare_* [$inst getName]]} continue
+    if {[llength [lmap pattern {sg13g2_tie* sg13g2_fill* sg13g2_decap* sg13g2_antenna*} {
+      expr {[string match $pattern [$master getName]] ? 1 : [continue]}}]]} continue
+    set box [$inst getBBox]
+    set point [list [$inst getName] [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    if {[$box yMin] >= $band_bottom} {
+      dict lappend targets full $point
+    } elseif {[um [$box yMax]] <= $strip_top_um} {
+      dict lappend targets strip $point
+    }
+  }
+  foreach {kind area reach} [list full band $spec_full_reach strip strip $spec_strip_reach] {
+    set worst [list -1.0 "" ""]
+    set beyond 0
+    foreach target [dict get $targets $kind] {
+      lassign $target name x y
+      set nearest [list 1e12 ""]
+      foreach centre [dict get $centres $kind] {
+        lassign $centre cluster cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < [lindex $nearest 0]} {
+          set nearest [list $distance $cluster]
+        }
+      }
+      if {[lindex $nearest 0] > $reach} {
+        incr beyond
+      }
+      if {[lindex $nearest 0] > [lindex $worst 0]} {
+        set worst [list {*}$nearest $name]
+      }
+    }
+    lassign $worst distance cluster name
+    if {![llength [dict get $centres $kind]]} {
+      fail "spares/reach/$area" "no $kind cluster for [llength [dict get $targets $kind]] cells"
+    } elseif {$beyond} {
+      fail "spares/reach/$area" [format "%d of %d cells beyond %.0f um, worst %s at %.1f um from %s" $beyond         [llength [dict get $targets $kind]] $reach $name $distance $cluster]
+    } else {
+      pass [format "spares/reach/%s %d cells within %.0f um of %d clusters, worst %s at %.1f um from %s" $area         [llength [dict get $targets $kind]] $reach [llength [dict get $centres $kind]] $name $distance $cluster]
+    }
+  }
+
+  # Summary
+  puts [format "spares: %d full clusters, %d strip clusters" [llength [dict get $centres full]] \
+    [llength [dict get $centres strip]]]
+  foreach {type count} [lsort -stride 2 -index 0 $by_type] {
+    puts [format "  %-22s %5d" $type $count]
+  }
+  puts [format "spares: %d cells, %.0f um2, %.2f%% of %.0f um2 of top cells" $spare_total $spare_area \
+    [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 }
 
 # VERDICT

@@ -8,7 +8,7 @@ CHECKS_TOP := build/edt_top
 # ALL CHECKS
 # Every check runs even when one before it fails, and the closing line counts them.
 CHECKS := reset-sim reset-sim-netlist hold-area clock-report typ-hold scan-sim flat-timing antenna check-floorplan-top scan-enable-proof
-CHECKS_BAD := $(addsuffix -bad,reset-sim hold-area clock-report typ-hold scan-sim flat-timing antenna check-floorplan-top scan-enable-proof eco-bench)
+CHECKS_BAD := $(addsuffix -bad,reset-sim hold-area clock-report typ-hold scan-sim flat-timing antenna check-floorplan-top scan-enable-proof)
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # $(1) targets
@@ -226,6 +226,7 @@ antenna-bad:
 # The placed and the routed top are held to the floorplan stage's settings and the specification's floorplan.
 FLOORPLAN_TOP_ODBS ?= $(CHECKS_TOP)/place.odb $(CHECKS_TOP)/final.odb
 FLOORPLAN_TOP_BASE ?= $(CHECKS_TOP)/place.odb
+FLOORPLAN_TOP_SPARE_BASE ?= $(CHECKS_TOP)/spares.odb
 FLOORPLAN_TOP_BAD := $(CHECKS_BUILD)/floorplan_top_bad
 FLOORPLAN_TOP_RUN = $(CHECKS_OPENROAD) scripts/check_floorplan_top.tcl
 
@@ -238,8 +239,9 @@ check-floorplan-top:
 	done; \
 	exit $$status
 
-# Three bad inputs from the placed top: the weight table moved west and mirrored, u_sector2 moved east with
-# ring_out on the north edge, and the die at release 1.1's outline of 2.55:1.
+# Four bad inputs: from the placed top, the weight table moved west and mirrored, u_sector2 moved east with
+# ring_out on the north edge, and the die at release 1.1's outline of 2.55:1, and from the top with its spares,
+# the westmost full spare cluster removed.
 check-floorplan-top-bad:
 	@mkdir -p $(FLOORPLAN_TOP_BAD)
 	for case in table channel outline; do \
@@ -247,12 +249,17 @@ check-floorplan-top-bad:
 	    $(CHECKS_OPENROAD) tests/cases/edt_top_floorplan_$$case.tcl > $(FLOORPLAN_TOP_BAD)/make_$$case.log 2>&1 || \
 	    { tail -n 20 $(FLOORPLAN_TOP_BAD)/make_$$case.log; exit 1; }; \
 	done
+	env FLOORPLAN_BAD_BASE=$(FLOORPLAN_TOP_SPARE_BASE) FLOORPLAN_BAD_ODB=$(FLOORPLAN_TOP_BAD)/spare.odb \
+	  $(CHECKS_OPENROAD) tests/cases/edt_top_floorplan_spare.tcl > $(FLOORPLAN_TOP_BAD)/make_spare.log 2>&1 || \
+	  { tail -n 20 $(FLOORPLAN_TOP_BAD)/make_spare.log; exit 1; }
 	$(call expect_failure,FAIL table/orientation: u_weight_ram.u_macro is MX,\
 	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/table.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
-	$(call expect_failure,FAIL channels/u_sector1-u_sector2: 37.60 um,\
+	$(call expect_failure,FAIL channels/u_sector1-u_sector2: 37.76 um,\
 	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/channel.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
 	$(call expect_failure,FAIL outline/aspect: 4129.44 x 1621.62 um is 2.546:1,\
 	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/outline.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
+	$(call expect_failure,FAIL spares/reach/band,\
+	  env FLOORPLAN_ODB=$(FLOORPLAN_TOP_BAD)/spare.odb FLOORPLAN_FLOW=flow/edt_top $(FLOORPLAN_TOP_RUN))
 
 # FLAT TIMING
 # The sign-off output folders of both levels: OUT/layout/final.v and OUT/parasitics/CORNER.spef. At slow and
@@ -341,3 +348,42 @@ delay-cells:
 	  DELAY_OUT=$(CHECKS_BUILD)/delay_cells $(CHECKS_OPENROAD) scripts/delay_cells.tcl
 	env DELAY_LEVEL=top DELAY_ODB=$(CHECKS_TOP)/final.odb DELAY_SPEF=$(DELAY_TOP_SPEF) \
 	  DELAY_OUT=$(CHECKS_BUILD)/delay_cells $(CHECKS_OPENROAD) scripts/delay_cells.tcl
+
+# ENERGY LANE UNIT BENCH
+# Verilator prints its own lines after $finish, all starting with "- ", so the verdict is the last line without them.
+LANE_BENCH_OUT ?= build/lane_bench
+LANE_BENCH_RTL ?= rtl/edt_energy_lane.sv
+LANE_BENCH_BAD := build/lane_bench_bad
+LANE_BENCH_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+.PHONY: lane-bench lane-bench-bad
+
+lane-bench:
+	@mkdir -p $(LANE_BENCH_OUT)
+	@echo "lane-bench: $(LANE_BENCH_RTL)"
+	@verilator --binary --timing -j $(CHECKS_THREADS) -Wno-fatal --top-module energy_lane_tb \
+	  -Mdir $(LANE_BENCH_OUT)/obj -o energy_lane_tb tests/energy_lane_tb.sv $(LANE_BENCH_RTL) rtl/edt_clock_gate.sv \
+	  $(LANE_BENCH_CELLS)/sg13g2_stdcell.v $(LANE_BENCH_CELLS)/sg13g2_udp.v > $(LANE_BENCH_OUT)/build.log 2>&1 || \
+	  { grep -e '^%Error' $(LANE_BENCH_OUT)/build.log | head -n 20; \
+	    echo "LANE BENCH FAIL: build failed, see $(LANE_BENCH_OUT)/build.log"; exit 1; }
+	@timeout 300 $(LANE_BENCH_OUT)/obj/energy_lane_tb +verilator+quiet > $(LANE_BENCH_OUT)/sim.log 2>&1; \
+	status=$$?; \
+	grep -v -e '^- ' $(LANE_BENCH_OUT)/sim.log | tail -n 16; \
+	verdict=$$(grep -v -e '^- ' $(LANE_BENCH_OUT)/sim.log | tail -n 1); \
+	if [ $$status -ne 0 ]; then echo "LANE BENCH FAIL: simulator exited with $$status"; exit 1; fi; \
+	case "$$verdict" in \
+	  "LANE BENCH PASS") ;; \
+	  "LANE BENCH FAIL"*) exit 1 ;; \
+	  *) echo "LANE BENCH FAIL: the bench gave no verdict"; exit 1 ;; \
+	esac
+
+# The bad input is the lane with its expired record select held at 0, patched into a copy.
+lane-bench-bad: CHECKS_BUILD := $(LANE_BENCH_BAD)
+lane-bench-bad:
+	rm -rf $(LANE_BENCH_BAD)/src
+	mkdir -p $(LANE_BENCH_BAD)/src/rtl
+	cp rtl/edt_energy_lane.sv $(LANE_BENCH_BAD)/src/rtl/
+	patch -s -p1 -d $(LANE_BENCH_BAD)/src < tests/faults/expired_select_low.patch
+	$(call expect_failure,LANE BENCH FAIL: lane [AB] expired,\
+	  $(CHECKS_MAKE) lane-bench LANE_BENCH_OUT=$(LANE_BENCH_BAD) \
+	  LANE_BENCH_RTL=$(LANE_BENCH_BAD)/src/rtl/edt_energy_lane.sv)

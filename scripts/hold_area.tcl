@@ -17,7 +17,12 @@ set delay_masters {sg13g2_dlygate*}
 
 # STANDARD-CELL AREA
 # Every cell of class CORE, tie cells among them. Fill and decap (CORE SPACER), well taps, antenna diodes, end
-# caps, pads, the SRAM macros and the partitions are left out.
+# caps, pads, the SRAM macros and the partitions are left out. Spare cells (spare_*) are left out too, both from
+# the hold cells, though the strip's spares include delay cells, and from the area that the share divides by,
+# so that they cannot dilute it.
+set spare_names spare_*
+set spare_area 0.0
+set spare_count 0
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -33,8 +38,13 @@ foreach inst [$block getInsts] {
     dict set left_out $class [expr {[dict exists $left_out $class] ? [dict get $left_out $class] + $area : $area}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set name [$inst getName]
+  if {[string match $spare_names $name]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
   set master_name [$master getName]
   set matched ""
   foreach pattern $hold_names {
@@ -89,8 +99,11 @@ puts "left out of the standard-cell area:"
 dict for {class area} $left_out {
   puts [format "  %-18s %12.1f um2" $class $area]
 }
+puts [format "  %-18s %12.1f um2" "spares ($spare_count)" $spare_area]
 puts [format "hold cells %d, area %.1f um2" $hold_count $hold_area]
 puts [format "standard-cell area %.1f um2" $cell_area]
+puts [format "hold-buffer share with the spares counted in the cell area: %.2f%%" \
+  [expr {100.0 * $hold_area / ($cell_area + $spare_area)}]]
 puts [format "hold-buffer share %.2f%% against a limit of %.1f%%" $share $limit_pct]
 if {$share >= $limit_pct} {
   puts "HOLD-AREA FAIL: hold buffers exceed the limit"

@@ -14,6 +14,9 @@ proc read_constraints {sdc} {
 # The scan data and enable pins of the top's own scan flops may stay untimed, because their chains are stitched
 # only after placement and timed in shift. Any other endpoint stops the stage.
 set scan_pins {/(SCD|SCE)$}
+# Spare cells are left out in both modes, because a spare flop's clock and data are tied low until a metal ECO
+# uses it.
+set spare_cells {^spare_}
 
 proc check_endpoints {} {
   utl::teeStringBegin
@@ -23,7 +26,8 @@ proc check_endpoints {} {
   set section ""
   foreach line [split $messages \n] {
     if {[regexp {There are \d+ (unconstrained endpoints|unclocked register)} $line -> section]} continue
-    if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name] && ![regexp $::scan_pins $name]} {
+    if {$section ne "" && [regexp {^\s+(\S+)$} $line -> name] && ![regexp $::scan_pins $name] &&
+        ![regexp $::spare_cells $name]} {
       lappend listed "$section: $name"
     }
   }

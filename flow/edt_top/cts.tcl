@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/../common/clock_tree.tcl
-load_stage stitch {slow fast}
+load_stage spares {slow fast}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/../common/clock_tree.tcl
 set stage $::env(TOP_STAGE)
-if {$stage ne "stitch"} {
+set before_tree [expr {$stage in {stitch spares}}]
+if {!$before_tree} {
   set ::clock_tree_built 1
 }
 load_stage $stage {slow fast} $::env(TOP_SHIFT_SDC)
@@ -18,7 +19,7 @@ estimate_parasitics -placement
 # cells of its own at its pin, within the setup slack that the mission session wrote for that pin less a margin
 # for the routed wires, because repair_timing -hold puts its cells where they serve most endpoints, on paths
 # that mission mode may time with less slack than shift does.
-if {$stage ne "stitch"} {
+if {!$before_tree} {
   # RING RESET ACROSS THE BAND
   # The partition's own wire to its ring flop has a budget of 1.2 ns (0.83 ns in edt_sector_route_3), and the
   # partition views carry only the path to the reset synchronizer, so the top's wire to each partition pin gets
@@ -38,6 +39,6 @@ if {$stage ne "stitch"} {
 
 report_slack shift {slow fast}
 
-if {$stage ne "stitch"} {
+if {!$before_tree} {
   write_db $top_build/$stage.odb
 }

@@ -38,7 +38,13 @@ foreach domain {{clk_core rise} {clk_cfg rise} {clk_cfg fall}} {
     dict set sta_cell_of [$inst getName] $cell
   }
 }
-set flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_sdf*]]
+# Spare flops are left out, because their clock is tied low, so they belong to no domain and are never stitched.
+set flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    incr flops
+  }
+}
 if {[dict size $domain_of] != $flops} {
   error "scan stitch: [dict size $domain_of] of $flops scan flops belong to a known clock domain"
 }

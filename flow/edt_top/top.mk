@@ -28,10 +28,10 @@ TOP_ENV := FLOW_DIR=$(CURDIR)/$(TOP_FLOW) TOP_BUILD=$(CURDIR)/$(TOP_BUILD) NUM_C
   TOP_HOLD_MARGIN=$(TOP_HOLD_MARGIN) QT_QPA_PLATFORM=offscreen
 TOP_COMMON := $(TOP_FLOW)/load.tcl $(TOP_FLOW)/checks.tcl flow/common/eco.tcl $(TOP_VIEWS) $(TOP_SDC) constraints/edt_sector.func.sdc
 
-.PHONY: synth-top floorplan-top place-top stitch-top cts-top groute-top route-top eco-top final-top check-top-cases
+.PHONY: synth-top floorplan-top place-top stitch-top spares-top cts-top groute-top route-top eco-top final-top check-top-cases
 
 # STAGE RUNNER
-TOP_STAGES := synth floorplan pins scan grid place stitch cts groute route eco final gds
+TOP_STAGES := synth floorplan pins scan grid place stitch spares cts groute route eco final gds
 top_stage = $(call run_stage,$(TOP_BUILD),$(TOP_STAGES),$(1),$(2),$(3))
 
 # SYNTHESIS
@@ -76,11 +76,19 @@ stitch-top: place-top
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/stitch.tcl && \
 	  $(TOP_ENV) TOP_STAGE=stitch $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
 
+# SPARE CELLS
+# Spare clusters go into free sites of the stitched database, and the endpoints are checked in both modes.
+spares-top: stitch-top
+	$(call top_stage,spares,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/spares.tcl $(TOP_FLOW)/shift.tcl \
+	  flow/common/clock_tree.tcl $(TOP_COMMON), \
+	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/spares.tcl && \
+	  $(TOP_ENV) TOP_STAGE=spares $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
+
 # CLOCK TREES AND REPAIR
 # The partitions' timing views give the insertion that the tree allows for, so they are inputs here too.
 # Hold is repaired in mission mode and then once more in shift.
-cts-top: stitch-top
-	$(call top_stage,cts,$(TOP_BUILD)/stitch.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl flow/common/clock_tree.tcl \
+cts-top: spares-top
+	$(call top_stage,cts,$(TOP_BUILD)/spares.stamp $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/shift.tcl flow/common/clock_tree.tcl \
 	  $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/cts.tcl && \
 	  $(TOP_ENV) TOP_STAGE=cts $(TOP_OPENROAD) $(TOP_FLOW)/shift.tcl)
