@@ -156,10 +156,13 @@ proc write_timing_reports {stage corners full_paths} {
 
 # ROUTING LAYERS
 # Signals and clocks up to TopMetal1, supplies on TopMetal2. Tracks are kept back on the crowded Metal2 and
-# Metal3 for the detailed router.
+# Metal3 for the detailed router. Below the weight table the band's whole west-east traffic shares 160 um of
+# Metal3 and Metal5. With 40% of Metal3 held back there, release 3.0's netlist (304 nets across the table's
+# column, 265 in release 2.0) made global route detour partition outputs by up to 7 mm and read -7.8 ns of setup,
+# so 30% is held back.
 proc set_routing_resources {} {
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
   set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.4
+  set_global_routing_layer_adjustment Metal3 0.3
   set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 }
