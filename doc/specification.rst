@@ -347,6 +347,7 @@ Clock trees
 * The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The top must deliver at most the budget below at every partition clock pin, as its own flow times the pin with the partition's load lumped, and its final stage checks each pin at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
 * Each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin inside the partition, which takes every load of the port. The lumped load is then that buffer's input and a short wire, and the top's own timing and flat timing read the same transition at the pin. Before the root buffer, release 1.1's top read 0.211 ns at a ``clk_cfg`` pin where flat timing read 0.474 ns.
 * The views are written at the budget. Release 1.1's budgets lay far above what a root-buffered pin receives (0.300 against 0.075 ns for ``clk_fe`` at slow), and views written at them were up to 0.144 ns off flat timing on release 1.1's top, so the budgets lie 10 to 15 ps above the transitions that top delivered with the root buffers added. Release 1.1's fitted ramps are gone. In edt_top_route_12 the top delivered at most 0.033, 0.063 and 0.056 ns at slow, so a ``clk_fe`` budget of 0.090 ns lay 27 ps above what its pins receive, and the hand-off's view check put ``feN_data[*]`` 0.053 ns (setup) and 0.059 ns (hold) from flat timing at slow, beyond its 50 ps. The ``clk_fe`` budgets therefore lie 8 to 9 ps above the 0.063, 0.040 and 0.027 ns that edt_top_route_12 delivered at slow, typical and fast. Release 2.0's top (edt_top_route_13), built on views at these budgets, delivers the same transitions at the ``clk_fe`` pins, and its view check agrees with flat timing within 50 ps at every corner, with 1 ps to spare at slow (``feN_data[*]`` hold).
+* From release 3.0 the views carry the 5% OCV derate in their setup, hold, recovery and removal arcs. ``write_timing_model`` leaves the derate out of every arc, and the top's timer derates only a view's clock-to-output arcs, so the session that writes a view measures each check arc's worst slack with and without the derate and adds the difference to the arc. The clock-to-output arcs are left as written, so the top never derates them twice. On release 2.0's routed partition this adds up to 0.134 ns at slow (``ring_in`` hold), and 0.079 to 0.119 ns to the ``fe_data`` arcs. The hand-off's view check keeps the sign-off derate on the flat, hierarchical and view sides.
 
 .. list-table:: Clock transition budget at the partition clock pins, which the views are written at (ns)
    :header-rows: 1
@@ -859,89 +860,51 @@ The longest route is the Manhattan distance from a pin to the farthest first reg
 * The budgets stand. The plan's estimate at the measured longest routes exceeds the ``sum_*`` and ``wr_*`` budgets, because it adds the whole top logic to the longest route, but the routed top needs less than each budget.
 * Release 1.1's top, read the same way, needed 2.927, 5.741 and 5.621 ns, with longest routes of 2,998, 2,607 and 3,171 um.
 
-Full-scale status ECO
----------------------
+Full-scale status
+-----------------
 
-Release 2.1 adds status 3 (full scale) to the trigger record, as the interface note gives it, and is made as an ECO on release 2.0's routed top.
-The RTL, model and bench change is the patch ``eco/full_scale_status.patch``, which ``make eco-source`` applies to a copy in ``build/edt_top_eco/src``, so ``rtl/``, the flow scripts and the constraints of release 2.0 are not edited and still rebuild its databases.
-In the RTL the change is a few lines in the deficit compare of ``edt_energy_lane``: a record that is not expired and not misaligned, and whose registered energy ``energy_total`` is 16'hFFFF, takes status 3.
+Status 3 (full scale) marks a record that is neither expired nor misaligned and whose E is 65535, as the interface note gives it.
+Release 2.1 added it as an ECO on release 2.0's routed top, with the RTL change as a patch applied to a copy, a layout script that added 37 gates, and a sign-off configuration of its own; that release is built from its own commit.
+From release 3.0 the change is in the RTL, and the top is laid out again from synthesis.
 
-Where synthesis put the status logic
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+In ``edt_energy_lane`` the record select forms the whole expired record (status 1, E, merged and flag 0) whenever the lane's expired flag is set, so the status mux has no expired branch: misaligned comes first, then full scale, then ok.
+A record at full scale never sets the deficit flag, because the scaled expectation is at most 65535.
 
-The plan was an AND of the 16 energy bits in each lane, qualified by not expired and not misaligned and ORed into both status bits after the record mux.
-Synthesis left no status net after the record mux, because the record FIFO's slot muxes absorbed the status logic:
+Spare cells
+-----------
 
-* Lane A's status bit 0 is the expired flag itself, and it enters each slot's write select (a NOR2 of the flag and the slot match), which every record bit of the slot shares, and the output register's bypass select in the same way.
-* Lane A's status bit 1 enters the slots as the inverted misaligned flag, a net that feeds only the bit 30 gates, and the bypass as the uninverted flag at one gate.
-* Lane B's status bits are nets of their own: the inverted expired flag feeds the bit 29 gates, and one NOR2 of the expired flag and the inverted misaligned flag feeds the bit 30 gates.
+From release 3.0 the top carries spare cells, so that a later fix can be made in metal alone.
+The partition gets none yet, because it sits at 51.9% of its placeable area against the 52% limit.
 
-So lane B's change is one gate on each status net, and lane A's bit 0 needs one gate at each of the 17 bit-29 gate inputs that its selects drive (16 slots and the bypass).
-
-ECO plan
-^^^^^^^^
-
-The script ``eco/full_scale_eco.tcl`` finds every object by query: the lanes' ``energy_total``, ``energy_expired`` and ``energy_misaligned`` registers by name, and the status nets and select pins by the record bits that their fan-out reaches.
-It adds these gates and no other change:
-
-.. list-table::
+.. list-table:: Spare clusters
    :header-rows: 1
 
-   * - lane
-     - gates
-     - function
-   * - both
-     - 4 ``nand4_1``, 1 ``or4_1``, 1 ``buf_8``, beside the energy registers
-     - not full scale, driven about 1 to 1.5 mm to the record FIFO
-   * - A
-     - 3 ``or3_1``, each for at most 6 select pins
-     - not (full scale and not expired and not misaligned)
-   * - A
-     - 17 ``and2_1``, one at each bit-29 select pin
-     - the select stops clearing bit 29 for a full-scale record
-   * - A
-     - 1 ``and2_2`` on the slots' inverted misaligned flag, 1 ``nand2_1`` at the bypass
-     - bit 30 becomes misaligned or full scale
-   * - B
-     - 1 ``nor3_1``, 1 ``nor2_2``, 1 ``or2_2``
-     - qualified full scale, ORed into status bits 0 and 1
+   * - cluster
+     - cells
+     - area (um2)
+   * - full, in the band
+     - ``inv_1``, ``buf_8``, ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``, ``nand4_1``, ``or4_1``, ``nor3_1``, ``or3_1``, ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, one ``sdfrbpq_1`` (the design's scan flop), five ``tielo``
+     - about 260
+   * - strip, under the partitions
+     - two ``buf_1``, ``buf_4``, ``inv_1``, ``inv_2``, ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``, one ``tielo``
+     - about 60
 
-That is 37 gates, all combinational and ending at the record FIFO's registers.
-A new input on an existing signal is taken from that signal's net or from one of its buffered copies, whichever lies nearest with fewer than 8 loads, so no net goes over the fanout limit of 8.
-The deficit flag needs no gate, because the compare already gives 0 at full scale, and the bench asserts it.
+Every input is tied low through a tie cell, at most 8 inputs a tie cell (the Liberty fanout limit), so a full cluster with its 40 tied pins needs five.
+The flop's clock, reset and scan pins are tied low too.
 
-The script runs on the final database of release 2.0 (after its timing ECO).
-It removes the fill, puts each gate beside the pins that it serves, and legalizes the new gates alone with every other cell locked, so they take the nearest free sites.
-The 93 nets on the new gates, new and old, lose their wires and are routed again incrementally, with antenna repair, and then fill is placed again, the parasitics are extracted at every corner, and the database, netlist, DEF and GDS are written.
-There is no resynthesis, no re-placement and no new clock tree.
+The count follows from reach.
+Every top cell in the band, the fenced port logic included, must lie within 150 um of a full cluster, and every strip cell within 300 um of a strip cluster, measured from the cell's centre to the centre of the cluster.
+The strip holds only the sample port buffers and their hold cells, so its clusters hold only buffers, inverters and delay cells.
+The clusters are planned on a lattice that covers every row site rather than today's cells, so the buffers that the tree and the repairs add later are reached too.
+The stage picks the number of lattice rows that needs the fewest clusters, with the reach planned 12 um short to cover the spread of a cluster's cells, moves each point to the nearest place with free rows of 2.5 times a cluster's area within 40 um, and drops a cluster whose reach the others already give.
 
-ECO targets
-^^^^^^^^^^^
-
-The ECO has its own sign-off configuration, ``signoff/edt_top_eco.toml``, with the same limits as ``edt_top``.
-Its design and bench are the patched copy, and its synthesis is the patched RTL's, so ``equiv`` proves the ECO netlist against the new RTL.
-Its ``[frozen]`` table starts from release 2.0's final top and keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``placement``.
-``logic`` and ``netlist`` are left out because the new gates change both, and ``base_layers`` because they take sites that fill held.
-The goals were set from the plan above:
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - goal
-     - reason
-   * - ``cells_moved``
-     - 0
-     - every existing cell is locked
-   * - ``cells_removed``
-     - 0
-     - the ECO only adds gates
-   * - ``cells_added``
-     - at most 74
-     - twice the 37 planned gates, for antenna diodes
-   * - ``nets_rerouted``
-     - at most 186
-     - twice the 93 nets on the new gates, for nets that the router moves aside
+Spares enter the flow in a stage of their own (``spares``), after the chains are stitched and before the clock tree.
+The stage places every cell in the nearest free sites with the existing cells locked, so nothing else moves, and names every cell and net ``spare_*``.
+Gates and tie cells are ``dont_touch``, so no repair sizes, buffers or removes them.
+The flops are not, because a ``dont_touch`` flop stops the tree builder, and their clock is a constant, so no tree reaches them.
+The stitch count and the endpoint checks of every later stage, in both modes, leave out ``spare_*``, since a spare flop belongs to no clock domain and its pins are untimed by design.
+Spares are on no scan chain.
+The hold-buffer share is measured without them, so their delay cells and buffers are not counted as hold cells, and the project's floorplan check holds the reach, the cluster contents, the tie fanout and the constant flop clock on every database from the spares stage on.
 
 Limits
 ------

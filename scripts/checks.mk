@@ -337,6 +337,13 @@ clock-pictures:
 	    PICTURE_CLOCKS="clk_core" $(PICTURE_RUN) $$gui scripts/clock_pictures.tcl || exit 1; \
 	done
 
+# SPARE PICTURES
+# The top with its spare cells highlighted, and one cluster near the middle of the die, for the run records.
+.PHONY: spare-pictures
+
+spare-pictures:
+	env PICTURE_ODB=$(CHECKS_TOP)/final.odb $(PICTURE_RUN) -gui scripts/spare_pictures.tcl
+
 # DELAY CELLS ON TIGHT MISSION PATHS
 # A report for the run records: each level's delay cells on mission paths with under 0.3 ns of setup slack at
 # slow, with the mode that asked for each, on the sign-off SPEF of the slow corner where one is named.
