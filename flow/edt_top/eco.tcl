@@ -8,16 +8,24 @@ set budget_file $top_build/eco_func_budget.txt
 # The mission session starts from the routed database, the shift session from the mission ECO's database, and
 # both read the flow's own extraction. The earlier repairs loaded only the slow and fast corners, and the
 # clk_cfg to clk_core paths of shift read -0.034 ns at typical, so all three corners are loaded here.
-if {$eco_mode eq "func"} {
+# A second mission round starts from the first round's database and extraction, because the first round's
+# repairs see the route stage's wires only: in edt_top_route_15 it left -0.259 ns behind an sg13g2_xnor2_1 with
+# 0.97 ns of transition on a net that it had not rebuilt.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_mode eq "func" && $eco_round == 1} {
   load_stage route {slow typ fast} $::env(TOP_SDC) 1 $top_build/route
+} elseif {$eco_mode eq "func"} {
+  load_stage eco {slow typ fast} $::env(TOP_SDC) 1 $top_build/eco
 } else {
   load_stage eco {slow typ fast} $::env(TOP_SHIFT_SDC) 1 $top_build/eco
 }
+# New cells and nets of a second round get names of their own.
+set round_suffix [expr {$eco_round == 1 ? "" : "_$eco_round"}]
 set block [ord::get_db_block]
 set reports $top_build/reports
 file mkdir $reports
 
-report_slack "$eco_mode before ECO" {slow typ fast}
+report_slack "$eco_mode round $eco_round before ECO" {slow typ fast}
 report_checks -path_delay min -group_path_count 10 -format end -digits 3 > $reports/eco_${eco_mode}_hold_before.rpt
 
 # REPAIR
@@ -42,14 +50,14 @@ if {$eco_mode eq "func"} {
   # 0.288 ns at slow, and flat timing read 0.088 ns less setup slack there than the views; the read address and tap
   # nets from the arbiter's registers reached the partitions at 0.5 to 0.95 ns. Each partition input above the
   # limit at slow gets an sg13g2_buf_4 of its own beside the pin, as the views assume.
-  buffer_block_inputs edt_sector 0.15 sg13g2_buf_4 partition_input {clk_*}
+  buffer_block_inputs edt_sector 0.15 sg13g2_buf_4 partition_input$round_suffix {clk_*}
   # Extraction read long nets that weak gates drive between the arbiter and the port logic up to 0.9 ns slower
   # than global route (an sg13g2_o21ai_1 into 480 um of wire took 1.62 ns with 2.06 ns of transition in
   # edt_top_route_10), and repair_timing cannot buffer them here, since it has no estimate of the new nets
   # (EST-0027): the ECO left -0.615 ns. Each driver over 0.4 ns of transition at slow on a path under 0.3 ns gets
   # an sg13g2_buf_8 beside it (26 drivers in edt_top_route_12). The timer keeps the old wire on the driver's net until the
   # extraction at the end of this session, so the repairs below still see the old delays of those nets.
-  buffer_slow_drivers 0.3 0.4 sg13g2_buf_8 slow_driver
+  buffer_slow_drivers 0.3 0.4 sg13g2_buf_8 slow_driver$round_suffix
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence "sizeup,swap,buffer"
   repair_timing -hold -hold_margin $eco_hold_margin
   set budget [dict create]
@@ -58,7 +66,7 @@ if {$eco_mode eq "func"} {
 }
 
 # In shift the repair added nothing to the eight scale copy pins at -0.005 ns, though it reported them repaired.
-insert_budgeted_hold_cells $eco_hold_margin $eco_setup_margin $::shift_hold_cells $budget eco_hold_$eco_mode
+insert_budgeted_hold_cells $eco_hold_margin $eco_setup_margin $::shift_hold_cells $budget eco_hold_$eco_mode$round_suffix
 
 # LOAD LIMITS ON THE EXTRACTED WIRES
 # repair_design estimates the nets that it builds without wires (EST-0027), and sign-off found three drivers over
@@ -88,8 +96,8 @@ foreach line [split $capacitance_report "\n"] {
   set master [[sta::sta_to_db_inst $cell] getMaster]
   if {[$master isBlock]} {
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_load_buffer_${eco_mode}_$buffered \
-      -net_name eco_load_net_${eco_mode}_$buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name eco_load_buffer_$eco_mode${round_suffix}_$buffered \
+      -net_name eco_load_net_$eco_mode${round_suffix}_$buffered
     incr buffered
     continue
   }
@@ -107,7 +115,7 @@ puts "drivers upsized for their load: $upsized, macro outputs buffered: $buffere
 # antenna deck counts, so in the mission session a pin over the limit with that wire added gets a diode beside
 # it (as in the partition), and the pins are read again once routed.
 set macro_lefs [list $sram/lef/$weight_ram.lef]
-if {$eco_mode eq "func"} {
+if {$eco_mode eq "func" && $eco_round == 1} {
   add_macro_pin_diodes $macro_lefs sg13g2_antennanp
 }
 place_and_route_change $masters $reports/eco_$eco_mode sg13g2_antennanp
@@ -126,7 +134,7 @@ write_db $top_build/eco.odb
 extract_routed
 write_corner_spefs $top_build/eco
 read_corner_spefs $top_build/eco
-report_slack "$eco_mode after ECO" {slow typ fast}
+report_slack "$eco_mode round $eco_round after ECO" {slow typ fast}
 if {$eco_mode eq "func"} {
   write_setup_budget $budget_file 5.0
 }

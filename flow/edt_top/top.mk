@@ -113,13 +113,14 @@ route-top: groute-top
 
 # ECO
 # Load, setup and hold are repaired on the flow's extraction of the routed database, read as one SPEF per corner,
-# in mission mode and then in shift mode (hold and load only), each in a session of its own, and only the
-# touched nets are routed again.
+# in mission mode twice, the second time on the first round's extraction, and then in shift mode (hold and load
+# only), each in a session of its own, and only the touched nets are routed again.
 eco-top: route-top
 	$(call top_stage,eco,$(TOP_BUILD)/route.stamp $(TOP_FLOW)/extract.tcl $(TOP_FLOW)/eco.tcl \
 	  $(TOP_COMMON), \
 	  $(TOP_ENV) $(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl && \
 	  $(TOP_ENV) ECO_MODE=func $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
+	  $(TOP_ENV) ECO_MODE=func ECO_ROUND=2 $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl && \
 	  $(TOP_ENV) ECO_MODE=shift $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
 
 final-top: eco-top
