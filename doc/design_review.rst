@@ -146,17 +146,17 @@ R10, R11 and S6 rest on the top's full sign-off run, which passes on routing run
      - 35 spare scan flops with their clock tied low are added after global placement. The stitch stage counts every scan flop and stops on one with no clock domain, and the endpoint check (``check_setup -no_clock``) after placement, stitching and the tree, in both modes, reports each tied clock pin as an unclocked register, so the top never reaches routing.
      - high
      - Spares are created in a stage of their own after the chains are stitched. The stitch count and the endpoint checks leave out ``spare_*`` cells, with the reason beside the filter. Spare flops are not ``dont_touch``, because that stops the tree builder.
-     - the top's stage logs from placement to the final database in both modes, sign-off's ``constrained`` and ``clocks``
+     - the top's stage logs from the spares stage to the final database in both modes (edt_top_route_16), sign-off's ``constrained`` and ``clocks`` on it
    * - P2
      - The south strip holds about 130 sample port buffers a sector, about 1,180 um below the band, so no band cluster reaches them, and the band alone needs about 32 clusters at 150 um. 35 clusters fail the reach. A cluster has about 40 tied pins, five times one tie cell's fanout of 8, and its cells add up to about 225 um2, not 200.
      - medium
      - The count follows from the reach: 150 um to a full cluster over the band and the fenced port logic, 300 um to a buffer and delay cluster over the strip, five tie cells a cluster.
-     - the floorplan check's reach and cluster contents (seen to fail with one cluster removed), sign-off's ``electrical``
+     - the floorplan check's reach and cluster contents on edt_top_route_16 (seen to fail with one cluster removed), sign-off's ``electrical``
    * - P3
      - With the derate written into the partition views' input arcs, ``feN_data`` hold gains about 90 ps of pessimism (5% of 1.645 ns of ``clk_fe`` insertion and of the input path) in a view check that removes the derate on both sides, on a side already 49 ps pessimistic at slow, so the hand-off fails at slow and typical. Derating the clock-to-output arcs too would derate them twice.
      - medium
      - The derate goes into the setup, hold, recovery and removal arcs only, and the view check compares with the sign-off derate on both the flat and the hierarchical side.
-     - the hand-off view check at three corners, per port group before and after, in the release 3.0 record
+     - the hand-off view check at three corners, per port group before and after, in the release 3.0 record (it fails at slow by under 3 ps on ``feN_data``, an open item)
    * - P4
      - The energy lane's record select substitutes the expired record whenever ``energy_expired`` is 1, so the status mux's expired branch is never used, and moving full scale ahead of expired there changes no port. The change that survived release 2.1's bench is unobservable, and the record select's expired input is what no bench tests.
      - medium

@@ -283,9 +283,8 @@ Hand-off views
 ``make handoff`` fills one folder for each level, ``build/handoff/edt_sector`` and ``build/handoff/edt_top``, from the routed databases and from the sign-off run of each level.
 The target fails when a database, GDS, partition view or constraint file differs from the one that the level's sign-off run read, so that only what was signed off is handed over.
 
-From release 2.1 the target also fills ``build/handoff/edt_top_eco`` with the top after the full-scale status ECO, from the ECO's database and its own sign-off run.
-Its files keep the design's name (``edt_top.gds`` and so on) and the same list as ``edt_top``, and they replace release 2.0's top at the chip.
-The ECO top uses the partition folder of release 2.0, which the target checks against its manifest and against the views that the ECO's sign-off read.
+From release 3.0 the top carries spare cells for a later fix in metal alone: 41 full clusters of logic gates, a scan flop and tie cells over the north band, and 8 clusters of buffers, inverters and delay cells over the south strip, every one named ``spare_*`` with its inputs tied low.
+They are on no scan chain and in no clock tree, and the netlist keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +435,10 @@ With that budget lowered, release 2.0 (run edt_top_route_13) agrees within 50 ps
 The reset ports are left out, because their bound ignores clock latency, which a view folds into its recovery arcs.
 
 With the derate kept on every side, views without it read up to 0.331 ns optimistic (``ring_update`` setup at slow, release 2.0's views on its own top).
-With the derate in both levels' views, the same top agrees within 47 ps at every corner, and the worst group is again ``feN_data`` hold at slow with the view pessimistic.
-These figures are provisional, because the release 3.0 top is laid out with the new partition views.
-The groups that stay above 25 ps read the same as in release 2.0, within 6 ps.
+On release 3.0's top, laid out with the derated views, the check passes at typical and fast (worst 0.029 ns) and fails at slow by under 3 ps: ``feN_data[*]`` reads 0.050 ns optimistic for setup and 0.053 ns pessimistic for hold.
+The partition's ``fe_data`` check arcs are scalars at the ramp of the ``sg13g2_buf_4`` that its constraints drive them with, while the top drives those pins from an ``sg13g2_buf_1`` after the hold delay cells that the derated arcs asked for, at about 0.13 ns.
+Until that is mended, a chip that takes the sample inputs through the views should time them flat.
+The other groups above 25 ps read as in release 2.1, within 6 ps.
 A view's tables are scalars or follow only the output load, so the port wire's delay from the last buffer to an output pin is lost (about 30 ps at slow on ``trig_record``), and the check arcs hold at the ramps of the session that wrote them rather than those that the chip delivers at the pins.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.

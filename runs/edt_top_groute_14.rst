@@ -79,7 +79,7 @@ Each suspect was tried alone on this run's databases, global route and the repai
      - +0.008
      - routes, 0 overflow
 
-Neither the spares nor the derated views caused it: without spares the detours stay, and with release 2.0's views global placement is the same to the last cell.
+Neither the spares nor the derated views caused it: without spares the detours stay, and with release 2.0's views global placement is the same to the last cell. The views do change the tree stage's hold repair, which inserted 509 hold cells with the derated views and 301 with release 2.0's, most of them on the sample inputs in the south strip.
 
 Fix
 ---
