@@ -28,3 +28,6 @@ edt_top_route_11,edt_top,GDS with held-net repair at 40% and a 0.2 ns setup marg
 edt_top_route_12,edt_top,GDS after ECO with buffers at slow drivers; first release 2.0 candidate (SIGNOFF PASS; view check at slow and flat hold at fast failed),0.195,0,0.080 (fast 0.040; shift fast 0.040),0,0,353483,25897 and 5 macros,release_2_0.rst
 edt_top_route_13,edt_top,GDS on the partition views at the lowered clk_fe budgets; release 2.0 (SIGNOFF PASS; view check and flat timing pass),0.211,0,0.080 (fast 0.044; shift fast 0.044),0,0,352721,25882 and 5 macros,release_2_0.rst
 edt_top_eco_1,edt_top_eco,GDS after the full-scale status ECO on edt_top_route_13 (37 gates placed and their nets routed); release 2.1 (SIGNOFF PASS),0.227,0,0.080 (fast 0.044; shift fast 0.044),0,0,353153,25924 and 5 macros,release_2_1.rst
+edt_top_groute_14,edt_top,global route of the release 3.0 top (status in the RTL; spares; derated views); stopped with 1 overflow in the weight table's column,-7.8 (trial route allowing congestion),not read,-0.152 (trial route),1,not run,not read,not read,edt_top_groute_14.rst
+edt_top_route_15,edt_top,GDS with Metal3 kept back 30% at global route; sign-off FAIL (setup -0.259 ns after one mission ECO round),-0.259,-3.255,0.084 (fast 0.070; shift fast 0.038),0,0,382290,not read,edt_top_route_15.rst
+edt_top_route_16,edt_top,GDS with a second mission ECO round; release 3.0 (SIGNOFF PASS; view check fails at slow by under 3 ps),0.074,0,0.084 (fast 0.070; shift fast 0.038),0,0,382519,28052 and 5 macros,release_3_0.rst
