@@ -887,7 +887,7 @@ The partition gets none yet, because it sits at 51.9% of its placeable area agai
      - about 260
    * - strip, under the partitions
      - two ``buf_1``, ``buf_4``, ``inv_1``, ``inv_2``, ``dlygate4sd1_1``, ``dlygate4sd2_1``, ``dlygate4sd3_1``, one ``tielo``
-     - about 60
+     - about 95
 
 Every input is tied low through a tie cell, at most 8 inputs a tie cell (the Liberty fanout limit), so a full cluster with its 40 tied pins needs five.
 The flop's clock, reset and scan pins are tied low too.
