@@ -172,20 +172,14 @@ def main():
     out += ["Typical-corner hold", "-------------------", ""]
     rows = []
     sections = []
-    for name, folder, level, _ in levels_read:
-        target = "make typ-hold"
-        for mode in MODES:
-            path = build / folder / "typ_hold" / f"{level}_{mode}.rpt"
-            endpoints = hold_endpoints(path)
-            rows.append([name, mode, f"{endpoints[0][0]:+.3f}", "MET" if endpoints[0][0] >= 0 else "VIOLATED"])
-            sections += worst_ten(f"{name}, {mode}", f"{target}: {folder}/typ_hold/{level}_{mode}.rpt", endpoints)
-    for label, folder, target in [("flat", "checks", "make flat-timing")]:
-        for mode in MODES:
-            path = build / folder / "flat" / f"timing_typical_{mode}.rpt"
-            endpoints = hold_endpoints(path)
-            rows.append([label, mode, f"{endpoints[0][0]:+.3f}", "MET" if endpoints[0][0] >= 0 else "VIOLATED"])
-            sections += worst_ten(f"{label.capitalize()}, {mode}", f"{target}: {folder}/flat/timing_typical_{mode}.rpt",
-                                  endpoints)
+    # Each report: level in the table, title of its section, mode, the target that writes it and its path
+    reports = [(name, name, mode, "make typ-hold", f"{folder}/typ_hold/{level}_{mode}.rpt")
+               for name, folder, level, _ in levels_read for mode in MODES]
+    reports += [("flat", "Flat", mode, "make flat-timing", f"checks/flat/timing_typical_{mode}.rpt") for mode in MODES]
+    for name, title, mode, target, report in reports:
+        endpoints = hold_endpoints(build / report)
+        rows.append([name, mode, f"{endpoints[0][0]:+.3f}", "MET" if endpoints[0][0] >= 0 else "VIOLATED"])
+        sections += worst_ten(f"{title}, {mode}", f"{target}: {report}", endpoints)
     out += ["Worst hold slack in ns at the typical corner.", "",
             table(["level", "mode", "hold WNS", "result"], rows), "",
             "The ten worst hold endpoints of each report follow as the report prints them (required, actual,",
