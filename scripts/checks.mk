@@ -95,19 +95,16 @@ hold-area-bad:
 	  env HOLD_ODB=$(CHECKS_BUILD)/hold_area_bad.odb $(CHECKS_OPENROAD) scripts/hold_area.tcl)
 
 # CLOCK INSERTION AND SKEW
-# The top's figure adds the partition's own insertion behind each partition pin, so the partition runs first and
-# its figures are kept even when it fails.
+# The partition is read from its database, and the top flat from both levels' sign-off netlists and slow SPEF.
 CLOCK_SECTOR_ODB ?= $(CHECKS_SECTOR)/final.odb
-CLOCK_TOP_ODB ?= $(CHECKS_TOP)/final.odb
-CLOCK_SECTOR_SPEF ?=
-CLOCK_TOP_SPEF ?=
+CLOCK_SECTOR_SPEF ?= $(FLAT_SECTOR_OUT)/parasitics/slow_1p08V_125C.spef
 CLOCK_BAD_ODB ?= $(CHECKS_SECTOR)/place.odb
 CLOCK_SECTOR_RUN = env CLOCK_LEVEL=sector CLOCK_ODB=$(CLOCK_SECTOR_ODB) CLOCK_SPEF=$(CLOCK_SECTOR_SPEF) \
   CLOCK_SDC=constraints/edt_sector.func.sdc CLOCK_OUT=$(CHECKS_BUILD)/clock \
   $(CHECKS_OPENROAD) scripts/clock_report.tcl
-CLOCK_TOP_RUN = env CLOCK_LEVEL=top CLOCK_ODB=$(CLOCK_TOP_ODB) CLOCK_SPEF=$(CLOCK_TOP_SPEF) \
+CLOCK_TOP_RUN = env CLOCK_LEVEL=top CLOCK_TOP_OUT=$(FLAT_TOP_OUT) CLOCK_SECTOR_OUT=$(FLAT_SECTOR_OUT) \
   CLOCK_SDC=constraints/edt_top.func.sdc CLOCK_OUT=$(CHECKS_BUILD)/clock \
-  CLOCK_PARTITION=$(CHECKS_BUILD)/clock/clock_sector.txt $(CHECKS_OPENROAD) scripts/clock_report.tcl
+  sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/clock_report.tcl
 
 .PHONY: clock-report clock-report-sector clock-report-top clock-report-bad clock-sinks
 
@@ -129,11 +126,20 @@ clock-sinks:
 	env SINKS_ODB=$(CLOCK_SECTOR_ODB) SINKS_SPEF=$(CLOCK_SECTOR_SPEF) SINKS_SDC=constraints/edt_sector.func.sdc \
 	  SINKS_OUT=$(CHECKS_BUILD)/clock_sinks SINKS_COUNT=$(CLOCK_SINKS_COUNT) $(CHECKS_OPENROAD) scripts/clock_sinks.tcl
 
-# The bad input is the placed partition, whose clocks have no tree yet.
+# The bad inputs are the placed partition, whose clocks have no tree yet, and the top's sign-off netlist with two
+# delay cells ahead of u_sector3's clk_core pin.
 clock-report-bad:
 	$(call expect_failure,CLOCK-REPORT FAIL: clk_core: skew,\
 	  env CLOCK_LEVEL=sector CLOCK_ODB=$(CLOCK_BAD_ODB) CLOCK_SDC=constraints/edt_sector.func.sdc \
 	  CLOCK_OUT=$(CHECKS_BUILD)/clock_bad $(CHECKS_OPENROAD) scripts/clock_report.tcl)
+	@mkdir -p $(CHECKS_BUILD)/clock_bad
+	tclsh tests/cases/clock_late_partition_pin.tcl $(FLAT_TOP_OUT)/layout/final.v \
+	  $(CHECKS_BUILD)/clock_bad/edt_top_late_pin.v
+	$(call expect_failure,CLOCK-REPORT FAIL: clk_core: skew,\
+	  env CLOCK_LEVEL=top CLOCK_TOP_OUT=$(FLAT_TOP_OUT) CLOCK_SECTOR_OUT=$(FLAT_SECTOR_OUT) \
+	  CLOCK_TOP_NETLIST=$(CHECKS_BUILD)/clock_bad/edt_top_late_pin.v CLOCK_SDC=constraints/edt_top.func.sdc \
+	  CLOCK_OUT=$(CHECKS_BUILD)/clock_bad sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit \
+	  scripts/clock_report.tcl)
 
 # TYPICAL-CORNER HOLD
 TYP_SECTOR_ODB ?= $(CHECKS_SECTOR)/final.odb
@@ -285,7 +291,9 @@ flat-timing:
 	done; \
 	exit $$status
 
-# The bad input is both levels' placed databases, without clock trees, written out as sign-off folders.
+# The bad inputs are both levels' placed databases, without clock trees, written out as sign-off folders, and the
+# top's mission constraints with 0.6 ns less minimum delay at the sample ports, which fails hold only when the
+# sample budgets count from the clk_feN pin.
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD_OUT)
 	for level in sector top; do \
@@ -296,6 +304,10 @@ flat-timing-bad:
 	$(call expect_failure,FLAT-TIMING slow func FAIL: negative setup slack,\
 	  env FLAT_SECTOR_OUT=$(FLAT_BAD_OUT)/sector FLAT_TOP_OUT=$(FLAT_BAD_OUT)/top FLAT_CORNER=slow FLAT_MODE=func \
 	  FLAT_OUT=$(FLAT_BAD_OUT)/report $(FLAT_RUN))
+	tclsh tests/cases/flat_timing_sample_hold.tcl constraints/edt_top.func.sdc $(FLAT_BAD_OUT)/edt_top.func.sdc
+	$(call expect_failure,FLAT-TIMING fast func FAIL: negative hold slack,\
+	  env FLAT_SECTOR_OUT=$(FLAT_SECTOR_OUT) FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_CORNER=fast FLAT_MODE=func \
+	  FLAT_SDC=$(FLAT_BAD_OUT)/edt_top.func.sdc FLAT_OUT=$(FLAT_BAD_OUT)/sample_hold $(FLAT_RUN))
 
 # SCAN ENABLE PROOF
 # The partition's shift constraints cut the D hold check of the write-time synchronizers' first stages. The

@@ -1,136 +1,165 @@
 source [file dirname [info script]]/load_level.tcl
 set level $::env(CLOCK_LEVEL)
 set out_dir $::env(CLOCK_OUT)
-set odb_file $::env(CLOCK_ODB)
 set sdc_file $::env(CLOCK_SDC)
-set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 file mkdir $out_dir
-file delete $out_dir/clock_$level.txt
 
 # LIMITS
-# Insertion and skew in ns. A partition counts from its own clock pins, and the top counts from the block pin to
-# every register of the block, those inside the partitions included.
+# Insertion and skew in ns. A partition counts from its own clock pins. The top counts from the block pins to
+# every sink of the block, those inside the partitions included, and also holds each partition, as the top
+# drives it, to the partition's limits from its pin.
+set partition_limits [dict create clk_core {2.7 0.6} clk_fe {2.7 0.6}]
 if {$level eq "sector"} {
-  set limits [dict create clk_core {2.7 0.6} clk_fe {2.7 0.6}]
+  set limits $partition_limits
 } elseif {$level eq "top"} {
-  set limits [dict create clk_core {5.1 0.8}]
+  set limits [dict create clk_core {5.1 0.8} clk_fe0 {2.7 0.6} clk_fe1 {2.7 0.6} clk_fe2 {2.7 0.6} \
+    clk_fe3 {2.7 0.6}]
 } else {
   check_fail CLOCK-REPORT "unknown level $level"
 }
-if {[info exists ::env(CLOCK_LIMIT_SCALE)]} {
-  dict for {clock pair} $limits {
-    dict set limits $clock [lmap value $pair {expr {$value * $::env(CLOCK_LIMIT_SCALE)}}]
-  }
-  puts "note: limits scaled by $::env(CLOCK_LIMIT_SCALE)"
-}
 
 # DESIGN AT THE SLOW CORNER
-require_file CLOCK-REPORT $odb_file
+# The partition is read from its database. The top is read flat from the sign-off netlists of both levels with
+# sign-off's slow SPEF of each, so every partition sink is timed through the top's real driver and wire.
 require_file CLOCK-REPORT $sdc_file
-read_level_libraries CLOCK-REPORT $level slow
-read_db $odb_file
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set parasitics [read_level_parasitics CLOCK-REPORT $spef_file $out_dir/$level]
+set partitions {}
+if {$level eq "sector"} {
+  set odb_file $::env(CLOCK_ODB)
+  set spef_file [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+  require_file CLOCK-REPORT $odb_file
+  read_level_libraries CLOCK-REPORT sector slow
+  read_db $odb_file
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set parasitics [read_level_parasitics CLOCK-REPORT $spef_file $out_dir/$level]
+  set design "database $odb_file"
+} else {
+  set top_out $::env(CLOCK_TOP_OUT)
+  set sector_out $::env(CLOCK_SECTOR_OUT)
+  set top_netlist [expr {[info exists ::env(CLOCK_TOP_NETLIST)] ? $::env(CLOCK_TOP_NETLIST) : "$top_out/layout/final.v"}]
+  set spef_name [dict get $cell_corner slow].spef
+  foreach file [list $top_netlist $sector_out/layout/final.v $top_out/parasitics/$spef_name \
+      $sector_out/parasitics/$spef_name] {
+    require_file CLOCK-REPORT $file
+  }
+  foreach file [list $cell_dir/sg13g2_stdcell_[dict get $cell_corner slow].lib \
+      $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_corner slow].lib \
+      $sram_dir/RM_IHPSG13_1P_256x16_c2_bm_bist_[dict get $sram_corner slow].lib] {
+    require_file CLOCK-REPORT $file
+    read_liberty $file
+  }
+  read_verilog $top_netlist
+  read_verilog $sector_out/layout/final.v
+  link_design edt_top
+  set partitions [lmap cell [get_cells -filter "ref_name == edt_sector"] {get_full_name $cell}]
+  if {[llength $partitions] != 4} {
+    check_fail CLOCK-REPORT "found [llength $partitions] partitions instead of 4"
+  }
+  read_spef $top_out/parasitics/$spef_name
+  foreach partition $partitions {
+    read_spef -path $partition $sector_out/parasitics/$spef_name
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  set parasitics "sign-off SPEF of both levels"
+  set design "netlists $top_netlist and $sector_out/layout/final.v"
+}
 
 # Insertion is a property of the tree, so the on-chip-variation derates of the constraints are taken off.
 unset_timing_derate
-puts "design [[ord::get_db_block] getName], database $odb_file, slow corner, $parasitics, no derate"
-
-# PARTITION REGISTERS
-# At the top, each partition's clk_core pin stands for the registers behind it, which arrive later by the
-# partition's own earliest and latest insertion from that pin.
-set partition_pins {}
-if {$level eq "top"} {
-  set partition_file $::env(CLOCK_PARTITION)
-  require_file CLOCK-REPORT $partition_file
-  set partition [dict create]
-  set handle [open $partition_file]
-  foreach line [split [read $handle] \n] {
-    if {[llength $line] == 3} {
-      dict set partition [lindex $line 0] [lrange $line 1 2]
-    }
-  }
-  close $handle
-  if {![dict exists $partition clk_core]} {
-    check_fail CLOCK-REPORT "$partition_file gives no clk_core insertion"
-  }
-  lassign [dict get $partition clk_core] partition_early partition_late
-  puts [format "partition clk_core insertion from its pin: %.3f to %.3f ns (%s)" \
-    $partition_early $partition_late $partition_file]
-  foreach cell [get_cells -filter "ref_name == edt_sector"] {
-    lappend partition_pins [get_full_name $cell]/clk_core
-  }
-  if {[llength $partition_pins] != 4} {
-    check_fail CLOCK-REPORT "found [llength $partition_pins] partitions instead of 4"
-  }
-}
+puts "design edt_$level, $design, slow corner, $parasitics, no derate"
 
 # ARRIVALS
-# Every register, latch and macro clock pin that the clock reaches is a sink. Its rising arrival counts from the
-# clock edge, through the driving cell that the constraints put on the clock port, so a partition's figure
-# includes one buffer delay that the top's own tree also gives.
-set failures {}
-set summary {}
-dict for {clock pair} $limits {
-  lassign $pair insertion_limit skew_limit
-  set root_loads [llength [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms]]
-
+# Every register, latch and macro clock pin that the clock reaches is a sink, and its rising arrival counts from
+# the clock edge at the block pin, through the driving cell that the constraints put on the clock port.
+proc sink_arrivals {clock} {
   set arrivals {}
-  set register_arrivals {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[lsearch -exact [get_name [get_property $pin clocks]] $clock] < 0} continue
-    if {[get_full_name $pin] in $partition_pins} continue
-    set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals [list [get_full_name $pin] $arrival $arrival]
-    if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
-      lappend register_arrivals $arrival
-    }
+    set is_memory [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]
+    lappend arrivals [list [get_full_name $pin] [get_property $pin arrival_max_rise] $is_memory]
   }
-  foreach name $partition_pins {
-    set arrival [get_property [get_pins $name] arrival_max_rise]
-    puts [format "  %s at %.3f ns" $name $arrival]
-    lappend arrivals [list "$name (partition registers)" [expr {$arrival + $partition_early}] \
-      [expr {$arrival + $partition_late}]]
-  }
-  if {[llength $arrivals] == 0} {
-    check_fail CLOCK-REPORT "$clock reaches no register"
-  }
+  return $arrivals
+}
 
+# Earliest and latest of a list of arrivals, with the flops and latches alone, as report lines and failures
+proc judge {label arrivals insertion_limit skew_limit {origin 0.0}} {
+  set lines {}
+  set failures {}
   set earliest [lindex [lsort -real -index 1 $arrivals] 0]
-  set latest [lindex [lsort -real -index 2 $arrivals] end]
-  set early [lindex $earliest 1]
-  set late [lindex $latest 2]
+  set latest [lindex [lsort -real -index 1 $arrivals] end]
+  set early [expr {[lindex $earliest 1] - $origin}]
+  set late [expr {[lindex $latest 1] - $origin}]
   set skew [expr {$late - $early}]
-  puts [format "%s: %d sinks, insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f)" \
-    $clock [llength $arrivals] $late $insertion_limit $skew $skew_limit]
-  puts [format "  earliest %s at %.3f ns" [lindex $earliest 0] $early]
-  puts [format "  latest %s at %.3f ns" [lindex $latest 0] $late]
-  if {[llength $register_arrivals]} {
-    set register_early [tcl::mathfunc::min {*}$register_arrivals]
-    set register_late [tcl::mathfunc::max {*}$register_arrivals]
-    puts [format "  flops and latches alone: %.3f to %.3f ns, skew %.3f ns" $register_early $register_late \
-      [expr {$register_late - $register_early}]]
+  lappend lines [format "%s: %d sinks, insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f)" \
+    $label [llength $arrivals] $late $insertion_limit $skew $skew_limit]
+  lappend lines [format "  earliest %s at %.3f ns" [lindex $earliest 0] $early]
+  lappend lines [format "  latest %s at %.3f ns" [lindex $latest 0] $late]
+  set registers [lmap entry $arrivals {expr {[lindex $entry 2] ? [continue] : [lindex $entry 1] - $origin}}]
+  if {[llength $registers]} {
+    set register_early [tcl::mathfunc::min {*}$registers]
+    set register_late [tcl::mathfunc::max {*}$registers]
+    lappend lines [format "  flops and latches alone: %.3f to %.3f ns, skew %.3f ns" $register_early \
+      $register_late [expr {$register_late - $register_early}]]
   }
-  lappend summary "$clock $early $late"
+  if {$late > $insertion_limit} {
+    lappend failures [format "%s: insertion %.3f ns above %.2f ns" $label $late $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "%s: skew %.3f ns above %.2f ns" $label $skew $skew_limit]
+  }
+  return [list $lines $failures]
+}
+
+set failures {}
+dict for {clock pair} $limits {
+  lassign $pair insertion_limit skew_limit
 
   # The kit's fanout limit of 8 binds the trees, so a port that drives more pins has no tree yet.
+  set port_net [get_nets -quiet $clock]
+  if {[llength $port_net] != 1} {
+    check_fail CLOCK-REPORT "no net $clock at the $clock port"
+  }
+  set root_loads [llength [get_pins -quiet -of_objects $port_net -filter "direction == input"]]
   if {$root_loads > 8} {
     lappend failures "$clock: the port drives $root_loads pins, so no clock tree is built"
   }
-  if {$late > $insertion_limit} {
-    lappend failures [format "%s: insertion %.3f ns above %.2f ns" $clock $late $insertion_limit]
+
+  set arrivals [sink_arrivals $clock]
+  if {[llength $arrivals] == 0} {
+    check_fail CLOCK-REPORT "$clock reaches no register"
   }
-  if {$skew > $skew_limit} {
-    lappend failures [format "%s: skew %.3f ns above %.2f ns" $clock $skew $skew_limit]
+  lassign [judge $clock $arrivals $insertion_limit $skew_limit] lines found
+  puts [join $lines \n]
+  lappend failures {*}$found
+
+  # Each partition from its own pin, with the transition that the top delivers there. The pin is read at the
+  # one cell that the partition's clock port drives, its root buffer, beside the antenna diode.
+  set partition_clock [expr {$clock eq "clk_core" ? "clk_core" : "clk_fe"}]
+  foreach partition $partitions {
+    set members [lsearch -all -inline -glob -index 0 $arrivals $partition/*]
+    if {![llength $members]} continue
+    set pin {}
+    foreach load [get_pins -quiet -of_objects [get_nets $partition/$partition_clock] -filter "direction == input"] {
+      if {[llength [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "direction == output"]]} {
+        lappend pin $load
+      }
+    }
+    if {[llength $pin] != 1} {
+      check_fail CLOCK-REPORT "$partition/$partition_clock drives [llength $pin] cells instead of its root buffer"
+    }
+    set pin_arrival [get_property $pin arrival_max_rise]
+    set pin_slew [get_property $pin slew_max_rise]
+    lassign [dict get $partition_limits $partition_clock] partition_insertion partition_skew
+    lassign [judge "$partition/$partition_clock" $members $partition_insertion $partition_skew $pin_arrival] \
+      lines found
+    puts [format "  %s at %.3f ns, transition %.3f ns" [get_full_name $pin] $pin_arrival $pin_slew]
+    puts [join [lmap line $lines {string cat "  " $line}] \n]
+    lappend failures {*}$found
   }
 }
 
 # RESULT
-# The partition's earliest and latest insertion are kept for the top's report.
-set handle [open $out_dir/clock_$level.txt w]
-puts $handle [join $summary \n]
-close $handle
 if {[llength $failures]} {
   foreach failure $failures {
     puts "CLOCK-REPORT FAIL: $failure"

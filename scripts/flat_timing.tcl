@@ -6,7 +6,7 @@ set mode $::env(FLAT_MODE)
 set out_dir $::env(FLAT_OUT)
 set name "FLAT-TIMING $corner $mode"
 set library_corner [dict get {slow slow typical typ fast fast} $corner]
-set sdc_file constraints/edt_top.$mode.sdc
+set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/edt_top.$mode.sdc"}]
 set sector_sdc_file constraints/edt_sector.$mode.sdc
 file mkdir $out_dir
 
@@ -42,12 +42,12 @@ foreach partition $partitions {
 
 # BUDGET REFERENCE
 # A port budget counts from the mean arrival of its clock at our port registers (specification, section Clock
-# trees). The top's sign-off sees the partitions as timing views, so its at_mean_arrival averages the top's
-# own registers of clk_core and clk_cfg, and finds no register of clk_feN, whose capture registers are inside
-# the partitions. Flat, the same call would average the partitions' registers too: at fast in release 2.0's
-# candidate that moved the clk_core reference from 1.286 to 1.240 ns, and scan_in[0] read 46 ps less hold than
-# sign-off on the same wires. So the flat session's constraints are the top's, with the mean taken over the
-# top's own registers wherever the top has registers of that clock; clk_feN keeps the partitions' registers.
+# trees). The top's sign-off sees the partitions as timing views, so its at_mean_arrival averages the top's own
+# registers of clk_core and clk_cfg, and finds no register of clk_feN, whose capture registers are inside the
+# partitions, so the sample port budgets count from the edge at the clk_feN pin. Flat, the same call would
+# average the partitions' registers too, which moves the clk_core reference and puts the clk_feN reference
+# behind the partitions' clk_fe trees. So the flat session takes the mean over the top's own registers alone,
+# and a clock that has none there keeps the edge at its pin.
 proc top_registers_first {} {
   if {[info commands ::clock_arrival::every_latency] eq ""} {
     rename ::clock_arrival::latencies ::clock_arrival::every_latency
@@ -58,7 +58,9 @@ proc top_registers_first {} {
       set own [dict filter $pins script {pin corners} {
         expr {![string match {u_sector[0-3]/*} [sta::get_full_name $pin]]}
       }]
-      dict set found $clock [expr {[dict size $own] ? $own : $pins}]
+      if {[dict size $own]} {
+        dict set found $clock $own
+      }
     }
     return $found
   }
@@ -81,6 +83,12 @@ read_sdc $flat_sdc
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
   puts "budget reference $corner $mode: $clock at $pin"
+}
+foreach clock [get_clocks *] {
+  set clock_name [get_name $clock]
+  if {![llength [array names ::clock_arrival::chosen $clock_name,*]]} {
+    puts "budget reference $corner $mode: $clock_name at its pin"
+  }
 }
 
 # PARTITION EXCEPTIONS
