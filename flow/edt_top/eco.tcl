@@ -49,8 +49,9 @@ if {$eco_mode eq "func"} {
   # partition than the views say: in edt_top_route_6 the sg13g2_buf_1 after scan_in[2] gave u_sector0/scan_in[0]
   # 0.288 ns at slow, and flat timing read 0.088 ns less setup slack there than the views; the read address and tap
   # nets from the arbiter's registers reached the partitions at 0.5 to 0.95 ns. Each partition input above the
-  # limit at slow gets an sg13g2_buf_4 of its own beside the pin, as the views assume.
-  buffer_block_inputs edt_sector 0.15 sg13g2_buf_4 partition_input$round_suffix {clk_*}
+  # limit at slow gets an sg13g2_buf_4 of its own beside the pin, as the views assume. The limit of 0.10 ns
+  # also takes the fe_data pins that hold delay cells after the port buffers leave with a slow ramp.
+  buffer_block_inputs edt_sector 0.10 sg13g2_buf_4 partition_input$round_suffix {clk_*}
   # Extraction read long nets that weak gates drive between the arbiter and the port logic up to 0.9 ns slower
   # than global route (an sg13g2_o21ai_1 into 480 um of wire took 1.62 ns with 2.06 ns of transition in
   # edt_top_route_10), and repair_timing cannot buffer them here, since it has no estimate of the new nets
