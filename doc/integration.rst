@@ -54,6 +54,9 @@ The tagger must keep the contract of the interface note, section Tagger contract
 Merging depends on the second and third rules.
 A tagger that breaks them still gets a record for every descriptor, but an overlapping pair may then be read as two isolated electrons, and both records then contain the whole shared energy with status ok.
 
+After the sample domains restart, the tagger must offer no descriptor until the frame of crossing 4 has reached the sample ports of every sector.
+Before every sector is live, a descriptor is accepted without waiting for its samples, and its record comes back misaligned, or expired against the write time kept from before the restart.
+
 Trigger processor
 -----------------
 
@@ -162,11 +165,12 @@ We recommend this sequence:
 
 1. At power-up, assert every reset together for at least 400 ns with every clock running.
 2. Release ``rst_cfg_n`` and ``rst_core_n``.
-3. Program the ring, weight table included.
-4. Release the four ``rst_feN_n`` together, and have the boards begin valid frames on a common crossing.
+3. Program the ring, weight table included, from the fourth ``clk_cfg`` edge after the release of ``rst_cfg_n``.
+4. Release the four ``rst_feN_n`` together, and have the boards begin valid frames on a common crossing that reaches every sector at its fourth ``clk_feN`` edge after the release or later. Hold the tagger back as the section Tagger states.
 
 ``rst_core_n`` must be released before the weight table is programmed, because the table is written in ``clk_core`` after the core sees each update.
 Step 4 leaves all four sectors restarted within 16 ``clk_core`` cycles of each other, which clears the misaligned marks.
+After any stop of ``clk_feN``, sector N must be reset with ``rst_feN_n``, because the block does not detect a clock that resumes.
 A sample reset of one sector alone marks that sector misaligned until all four sample domains are reset and restarted together.
 A ``clk_core`` reset alone loses the descriptors and records in flight but keeps the configuration, the weight table and the marks.
 A ``clk_cfg`` reset alone clears only the ring shift registers.
@@ -176,7 +180,7 @@ Programming the ring
 
 The ring is 1,489 bits long, made of the top segment (49 bits) and the four sector segments (360 bits each), with the fields given in the interface note, section Configuration ring.
 
-1. Hold ``ring_shift`` high for 1,489 ``clk_cfg`` cycles, with ``ring_update`` low.
+1. Hold ``ring_shift`` high for 1,489 ``clk_cfg`` cycles, with ``ring_update`` low, from the fourth ``clk_cfg`` edge after any release of ``rst_cfg_n`` or later.
 2. Present bit 359 of ``u_sector3`` first and bit 0 of the top segment last.
 3. Give one cycle with ``ring_update`` high and ``ring_shift`` low.
 

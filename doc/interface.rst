@@ -60,7 +60,7 @@ Every reset is active low, asserted asynchronously and released through a two-st
 
 State that must survive the reset of one domain alone is cleared only when both domains that it joins are in reset:
 
-* the held configuration registers and both ends of the configuration update toggle are cleared only while ``rst_cfg_n`` and ``rst_core_n`` are asserted together,
+* the held configuration registers, both ends of the configuration update toggle and a weight table write that an update has asked for are cleared only while ``rst_cfg_n`` and ``rst_core_n`` are asserted together,
 * the start toggle of each sector (see Sector restart) and its ``clk_core`` copy are cleared only while ``rst_feN_n`` and ``rst_core_n`` are asserted together,
 * the misaligned mark of each sector is cleared only while ``rst_core_n`` and all four ``rst_feN_n`` are asserted together, or as described under Sector restart.
 
@@ -71,7 +71,8 @@ No port accepts a transfer while the logic behind it is in reset.
 During ``rst_core_n`` and until its synchronizer releases, ``tag_ready`` and ``trig_valid`` are 0.
 During ``rst_feN_n`` the frames of sector N are ignored.
 During ``rst_cfg_n`` ``ring_shift`` and ``ring_update`` are ignored and ``ring_out`` is 0.
-An access in the first cycle after a reset ends is handled like any other.
+Frames at the first three ``clk_feN`` edges after ``rst_feN_n`` is released, and shifts and updates at the first three ``clk_cfg`` edges after ``rst_cfg_n`` is released, may be ignored, and from the fourth edge on they are handled like any other.
+After ``rst_core_n`` is released, ``tag_ready`` stays 0 until the live flags of the partitions are valid again, so it can first rise at the 11th ``clk_core`` edge after the release, or at the 12th if the reset synchronizer takes an extra edge.
 
 A reset of one domain alone does the following.
 
@@ -325,6 +326,7 @@ Descriptor and record formats
      - E is 65535 and the true energy may be higher. First sent by release 2.1. Earlier releases send such a record with status 0.
 
 Records leave in the order in which their descriptors were accepted, one per accepted descriptor.
+A record stays offered, with ``trig_record`` unchanged, until it is taken.
 A record whose status is expired has E = 0, merged = 0 and flag = 0.
 A record whose status is misaligned has flag = 0, and its energy is not defined.
 A record whose status is full scale has E = 65535 and flag = 0.
@@ -339,7 +341,7 @@ A cycle without valid writes a word of zeros.
 Sample time t is stored at address t modulo 512 of the four sample macros.
 Macro k (``u_ram0`` to ``u_ram3``) holds cells 4k to 4k+3, cell 4k+j in bits [8j+7:8j] of the word.
 
-The front-end boards begin valid frames on a common crossing, which is also sample time 0 for the tagger.
+The front-end boards begin valid frames on a common crossing, which is also sample time 0 for the tagger and reaches every sector no earlier than its fourth ``clk_feN`` edge after the release of ``rst_feN_n``.
 
 A frame on the ``fe*_`` pins at ``clk_fe`` edge P is captured at edge P, moved to the macro write registers at edge P+1 and written into the macros at edge P+2.
 Edge P+2 is the edge that wrote the sample, and the Gray write time changes on that edge too.
@@ -354,6 +356,7 @@ Stream live flag
 
 A sector's stream is live when it has started and its synchronized write time has changed within the last 6 ``clk_core`` cycles.
 It advances every 3 cycles when the clock runs.
+The block does not detect a clock that resumes, so after any stop of ``clk_feN`` sector N must be reset with ``rst_feN_n``, which marks it misaligned until the four sample domains restart together.
 
 Sector restart
 ^^^^^^^^^^^^^^
@@ -410,6 +413,7 @@ A descriptor that would start a new stream is accepted only when all of the foll
 * its first read address can be issued within 5 ``clk_core`` edges of its acceptance, so the stream before it is ending,
 * the output FIFO has room for every record in flight and for this one and a possible partner.
 
+When the arbiter is idle, the FIFO has room and samples t to t+9 are written, a descriptor is accepted at the second ``clk_core`` edge after the first edge that samples it.
 A descriptor that joins is accepted in the look-ahead cycle described above.
 Because ``tag_ready`` comes from a flip-flop, it is high in the look-ahead cycle whatever descriptor is then offered.
 A descriptor accepted in that cycle that does not join A becomes the first descriptor of the next stream, and the first two conditions above do not apply to it.
@@ -503,6 +507,7 @@ The slow control must therefore not update while a stream may be starting after 
 The block does not detect a breach of this rule.
 
 If the weight table write flag is set, the table is written once with the held address and data, in the first cycle after the update is seen in which the arbiter makes no weight read.
+This holds also when ``rst_core_n`` alone is asserted around the update, because the request is kept through that reset and the write is made after its release.
 A weight read in the cycle that the update is seen goes first and returns the old entry; every weight read after the write returns the new one.
 So that one table entry can be written for each update, the write does not wait for a stream.
 
@@ -582,4 +587,4 @@ Where requests meet
    * - descriptor at the port and expiry
      - the expiry test runs on the offered descriptor too, and its result is kept until acceptance
    * - FIFO full
-     - no descriptor is accepted; the read pipeline never stalls
+     - the FIFO holds 16 records besides the one in the output register; while it is full no descriptor is accepted, and the read pipeline never stalls

@@ -43,7 +43,7 @@ Sample write
 
 Each sector registers its 128-bit frame and its valid at the south pins on ``clk_fe``.
 The write time starts at 0 on the first valid frame after reset and then advances on every ``clk_fe`` cycle, so a missing frame writes a word of zeros and keeps the addresses in step with the crossings.
-The boards begin valid frames on a common crossing, which is also sample time 0 for the tagger, so the four sectors agree without depending on the phase of their reset synchronizers.
+The boards begin valid frames on a common crossing, which is also sample time 0 for the tagger, and that crossing reaches each sector at its fourth ``clk_fe`` edge after the reset is released or later, so the four sectors agree without depending on the phase of their reset synchronizers.
 Address bits [8:0] select one word in all four sample macros (port A), and 512 words at 25 ns hold 12.8 us of history.
 
 Write time crossing

@@ -15,6 +15,7 @@ module edt_arbiter (
   input  logic [3:0]  sector_live_q,     // the same, one cycle earlier
   input  logic [11:0] oldest_time,       // least advanced W of the live sectors, two cycles late
   input  logic        sector_bad,        // some sector not live or marked misaligned
+  input  logic        live_valid,        // the live flags are valid, which they are not just after a reset
 
   // RECORD SLOTS
   input  logic [3:0]  slot_next,
@@ -301,7 +302,7 @@ module edt_arbiter (
       ready_look <= 1'b0;
       ready_head <= 1'b0;
     end else begin
-      tag_ready <= accept_head | look_open | head_ok | expired_ok;
+      tag_ready <= live_valid & (accept_head | look_open | head_ok | expired_ok);
       ready_look <= accept_head | look_open;
       ready_head <= head_ok;
     end

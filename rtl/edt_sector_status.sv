@@ -11,7 +11,8 @@ module edt_sector_status (
 
   output logic [11:0] oldest_time,
   output logic [3:0]  sector_marked,
-  output logic        sector_bad
+  output logic        sector_bad,
+  output logic        live_valid         // the live flags are valid again after a clk_core reset
 );
 
   // LEAST ADVANCED WRITE TIME
@@ -104,6 +105,25 @@ module edt_sector_status (
       mark <= mark | sector_restart;
     end
   end
+
+  // LIVE FLAGS AFTER A CORE RESET
+  // A clk_core reset clears every partition's live flag, and a running sector's flag returns at its next write
+  // time step, up to 6 cycles after the partition's reset synchronizer releases, which can be one edge after
+  // ours. Until then every sample would pass the written tests, so acceptance waits for the registered copy
+  // of the flags as well: 8 cycles after our release.
+  localparam logic [3:0] SETTLE_CYCLES = 4'd8;
+
+  logic [3:0] settle_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!live_valid) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign live_valid = (settle_count == SETTLE_CYCLES);
 
   // A sector counts as bad until both copies of its live flag agree, because the read issue waits
   // only for sectors that were live a cycle earlier.

@@ -285,6 +285,7 @@ module edt_top (
   logic [11:0] oldest_time;
   logic [3:0]  sector_marked;
   logic        sector_bad;
+  logic        live_valid;
 
   edt_sector_status u_status (
     .clk           (clk_core),
@@ -296,7 +297,8 @@ module edt_top (
     .sector_restart(sector_restart),
     .oldest_time   (oldest_time),
     .sector_marked (sector_marked),
-    .sector_bad    (sector_bad)
+    .sector_bad    (sector_bad),
+    .live_valid    (live_valid)
   );
 
   // PACED SECTORS
@@ -347,6 +349,7 @@ module edt_top (
     .sector_live     (paced_live),
     .oldest_time     (oldest_time),
     .sector_bad      (sector_bad),
+    .live_valid      (live_valid),
     .slot_next       (slot_next),
     .slot_free       (slot_free),
     .alloc_valid     (alloc_valid),

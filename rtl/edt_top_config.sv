@@ -123,37 +123,42 @@ module edt_top_config (
 
   // WEIGHT TABLE PORT
   // A read always goes first. The write takes the next cycle without a read, once per update.
+  // The request is cleared only by the joint reset, like the toggle that sets it, so a write asked for just
+  // before or during a clk_core reset alone is made once the reset ends.
+  logic core_ready;
   logic write_pending;
   logic write_go;
 
-  assign write_go = write_pending & ~weight_read;
-
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      core_ready <= 1'b0;
+    end else begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  assign write_go = write_pending & core_ready & ~weight_read;
+
+  always_ff @(posedge clk_core or negedge core_held_rst_n) begin
+    if (!core_held_rst_n) begin
       write_pending <= 1'b0;
     end else begin
       write_pending <= (write_pending & ~write_go) | (update_seen & held[48]);
     end
   end
 
-  // The macro inputs come straight from flops, which keeps their hold paths short and known.
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      ram_enable <= 1'b0;
-      ram_write <= 1'b0;
-      ram_read <= 1'b0;
-      ram_addr <= '0;
-      ram_data <= '0;
-    end else begin
-      ram_enable <= weight_read | write_go;
-      ram_write <= write_go;
-      ram_read <= weight_read;
-      if (weight_read) begin
-        ram_addr <= weight_addr;
-      end else if (write_go) begin
-        ram_addr <= held[31:24];
-        ram_data <= held[47:32];
-      end
+  // The macro inputs come straight from flops, which keeps their hold paths short and known. They have no
+  // asynchronous clear, so a reset never moves them near an A_CLK edge. The enables are 0 from the first edge
+  // of a reset, because weight_read and write_go are.
+  always_ff @(posedge clk_core) begin
+    ram_enable <= weight_read | write_go;
+    ram_write <= write_go;
+    ram_read <= weight_read;
+    if (weight_read) begin
+      ram_addr <= weight_addr;
+    end else if (write_go) begin
+      ram_addr <= held[31:24];
+      ram_data <= held[47:32];
     end
   end
 

@@ -152,6 +152,7 @@ module edt_tb;
   longint board_next [4];
   bit presented [4];
   longint presented_time [4];
+  real presented_at [4];
   bit cap_pending [4];
   longint cap_time [4];
   logic [127:0] cap_word [4];
@@ -429,6 +430,18 @@ module edt_tb;
     end
   endtask
 
+  // Time at which frame n of the running boards reaches the first or the last of the four sample ports.
+  function automatic real frame_at_ports(input longint n, input bit last);
+    real at, result;
+    result = last ? 0.0 : 1.0e30;
+    for (int k = 0; k < SECTORS; k++) begin
+      at = presented_at[k] + real'(n - presented_time[k]) * fe_period[k];
+      if (last ? at > result : at < result)
+        result = at;
+    end
+    return result;
+  endfunction
+
   function automatic real next_fe_posedge(input int k, input real after);
     real cycles;
     // An edge within a picosecond of the given time counts as that time, whatever the rounding of the clock.
@@ -458,6 +471,7 @@ module edt_tb;
       if (board_active[k]) begin
         presented[k] = 1;
         presented_time[k] = board_next[k];
+        presented_at[k] = $realtime;
         fe_valid[k] = frame_valid(board_epoch[k], k, board_next[k]);
         fe_data[k] = fe_valid[k] ? frame_raw(board_epoch[k], k, board_next[k]) : junk_word();
         board_next[k]++;
@@ -1354,15 +1368,20 @@ module edt_tb;
     plan_q.push_back(e);
   endfunction
 
-  function automatic void predict(input longint t_a, input descriptor_t a, input descriptor_t b, input bit merged,
-                                  output record_t record_a, output record_t record_b);
+  function automatic void predict_under(input longint t_a, input descriptor_t a, input descriptor_t b, input bit merged,
+                                        input ring_image_t image, input logic [15:0] weight, output record_t record_a,
+                                        output record_t record_b);
     stream_frames_t frames;
-    logic [15:0] weight;
     for (int k = 0; k < SECTORS; k++)
       for (int j = 0; j < MAX_SPAN; j++)
         frames[k][j] = frame_written(tag_epoch, k, t_a + j);
-    weight = merged ? weight_now[weight_index(a, b)] : 16'h0;
-    predictor.stream_records(frames, cfg_image[cfg_image.size() - 1], weight, a, b, merged, record_a, record_b);
+    predictor.stream_records(frames, image, merged ? weight : 16'h0, a, b, merged, record_a, record_b);
+  endfunction
+
+  function automatic void predict(input longint t_a, input descriptor_t a, input descriptor_t b, input bit merged,
+                                  output record_t record_a, output record_t record_b);
+    predict_under(t_a, a, b, merged, cfg_image[cfg_image.size() - 1], weight_now[weight_index(a, b)], record_a,
+                  record_b);
   endfunction
 
   // Picks an expected energy in [low, high] next to the flag boundary of the present configuration.
@@ -2373,6 +2392,8 @@ module edt_tb;
     configure(1, 0);
     live_traffic(written_max() + 8, written_max() + 200, 10, 30);
     wait_idle();
+
+    min_reset_weight_write();
   endtask
 
   task automatic test_config_traffic();
@@ -2511,6 +2532,247 @@ module edt_tb;
     fe_joint_restart(40.0, 4);
     live_traffic(8, 250, 10, 30);
     wait_idle();
+
+    core_reset_held_head();
+  endtask
+
+  // HEAD AFTER A CLK_CORE RESET
+  // A head waits at the port for its samples while rst_core_n is pulsed at its minimum. The span from frame t-2 at
+  // the first sample port to frame t+10 at the last is cut into one slot per clk_core cycle or less, and each pair
+  // takes its release at a new phase in the next slot, so the releases cover the whole span whatever the board
+  // phases. The partner is held about one crossing before the contract's deadline.
+  task automatic core_reset_held_head();
+    entry_c head, partner;
+    record_t record_a, record_b;
+    real first_at, last_at, step, release_at, phase, position;
+    longint t, release_edge;
+    int slot, releases, fewest;
+    string missing, moment;
+
+    // entries at time difference 7, then a configuration
+    wait_idle();
+    load_weight(7 * 32 + 16, 16'(next_random()));
+    load_weight(7 * 32 + urange(17, 22), 16'(next_random()));
+    load_weight(7 * 32 + urange(10, 15), 16'(next_random()));
+    load_image(random_image());
+
+    // The boards share one period, so every pair sees the same span.
+    releases = int'($ceil((frame_at_ports(12, 1) - frame_at_ports(0, 0)) / core_period));
+    fewest = 1000;
+    for (int pair = 0; pair < releases; pair++) begin
+      wait_idle();
+      t = written_max() + 20;
+      first_at = frame_at_ports(t - 2, 0);
+      last_at = frame_at_ports(t + 10, 1);
+      step = (last_at - first_at) / real'(releases);
+      phase = real'(pair) * 0.618034;
+      phase -= $floor(phase);
+      release_at = first_at + (real'(pair) + phase) * step;
+
+      // A release within 50 ps of a clk_core edge would leave the edge count to the simulator's event order.
+      phase = (release_at - 1.0) / core_period;
+      phase = (phase - $floor(phase)) * core_period;
+      if (phase < 0.05 || phase > core_period - 0.05)
+        release_at += 0.1;
+      position = (release_at - frame_at_ports(t, 0)) / fe_period[0];
+      moment = $sformatf("frame t%s%0.2f at the first port", position < 0.0 ? "-" : "+",
+                         position < 0.0 ? -position : position);
+
+      // A offered 14 crossings ahead, B once sample t+5 is written
+      add_pair(t, loaded_for_dt(7), 1, t - 14, t + 6);
+      head = plan_q[plan_q.size() - 2];
+      partner = plan_q[plan_q.size() - 1];
+
+      // reset, with tag_ready low until the 11th edge after the release
+      #(release_at - 4.0 * core_period - $realtime);
+      core_reset_assert();
+      release_edge = core_edge;
+      fork
+        begin
+          #(4.0 * core_period);
+          core_reset_release();
+          release_edge = core_edge;
+        end
+        begin
+          #0.1;
+          if (tag_ready !== 1'b0)
+            fail($sformatf("tag_ready %b as rst_core_n is asserted", tag_ready));
+          forever begin
+            @(negedge clk_core);
+            if (rst_core_n === 1'b1 && core_edge >= release_edge + 11)
+              break;
+            if (tag_ready !== 1'b0 && rst_core_n === 1'b1) begin
+              fail($sformatf("tag_ready %b after edge %0d, %0d edges after the release of rst_core_n", tag_ready,
+                             core_edge, core_edge - release_edge));
+              break;
+            end
+            if (tag_ready !== 1'b0)
+              fail($sformatf("tag_ready %b during rst_core_n", tag_ready));
+          end
+        end
+      join
+
+      // sample t+9 written in every sector by the accepting edge
+      while (head.accept_edge < 0 || core_edge < head.accept_edge)
+        @(negedge clk_core);
+      slot = int'((head.t_abs + 9) % STORE);
+      missing = "";
+      for (int k = 0; k < SECTORS; k++)
+        if (store_tag[k][slot] != tag_of(head.epoch, head.t_abs + 9) || wr_edge[k][slot] > head.accept_edge)
+          missing = {missing, $sformatf(" %0d", k)};
+      if (missing != "")
+        fail($sformatf("t=%0d accepted at edge %0d, %0d edges after rst_core_n was released (at %s), before sample %0d was written in sector%s",
+                       head.desc.time_, head.accept_edge, head.accept_edge - release_edge, moment,
+                       (head.t_abs + 9) & 4095, missing));
+      if (head.accept_edge - release_edge < fewest)
+        fewest = int'(head.accept_edge - release_edge);
+      wait_idle();
+
+      // partner taken in the look-ahead cycle, both records as the model gives them
+      if (partner.accept_edge != head.accept_edge + 1)
+        fail($sformatf("t=%0d accepted at edge %0d, not in the look-ahead cycle of t=%0d accepted at edge %0d",
+                       partner.desc.time_, partner.accept_edge, head.desc.time_, head.accept_edge));
+      predict(head.t_abs, head.desc, partner.desc, 1, record_a, record_b);
+      if (head.got !== record_a || partner.got !== record_b)
+        fail($sformatf("pair t=%0d, t=%0d after a release at %s: records %s and %s, the model gives %s and %s",
+                       head.desc.time_, partner.desc.time_, moment, record_text(head.got), record_text(partner.got),
+                       record_text(record_a), record_text(record_b)));
+    end
+    $display("clk_core reset ahead of a head: %0d pairs, fewest edges from the release to the head's acceptance %0d",
+             releases, fewest);
+  endtask
+
+  // WEIGHT WRITE BEFORE A CLK_CORE RESET
+  // Every update writes a fresh weight into entry {dt, 16} and moves the deficit threshold to the other end of its
+  // range. rst_core_n is then asserted at its minimum, from k clk_core cycles after the update strobe. A pair on the
+  // entry must split with the new weight under the new threshold, and a pair on the entry next to it must still read
+  // the value that it was given first.
+  task automatic min_reset_weight_write();
+    ring_image_t image;
+    sector_cfg_t unit;
+    entry_c head, partner, near_head, near_partner;
+    record_t record_a, record_b, stale_a, stale_b;
+    logic [15:0] given [$];             // weights of the entry, the first written before round 0
+    longint t, near;
+    int dt, index, neighbour, match, span;
+
+    // both entries
+    wait_idle();
+    dt = urange(0, 7);
+    index = dt * 32 + 16;
+    neighbour = index + 1;
+    given.push_back(16'(urange(30000, 34000)));
+    load_weight(index, given[0]);
+    load_weight(neighbour, 16'(urange(2048, 63488)));
+
+    // Every update shifts the top segment and sector 0 alone, which gets unit gains and taps and no noise threshold.
+    // The windows are planted in sector 0 with bytes of 64 to 255 and zeros elsewhere, so the other sectors count
+    // nothing whatever the shifts leave in them. E is then the plain byte sum of a window, 32640 at most, so A's flag
+    // differs between the two ends of the threshold range, and the shared bytes (1024 or more) tell the weights apart.
+    for (int c = 0; c < CELLS; c++) begin
+      unit.gain[c] = 9'd256;
+      unit.threshold[c] = 9'd0;
+    end
+    for (int j = 0; j < TAPS; j++)
+      unit.tap[j] = 9'd256;
+    image = cfg_image[cfg_image.size() - 1];
+    image.sector[0] = unit;
+    image.top.scale = 8'd255;
+    image.top.deficit = 16'(urange(65300, 65535));
+    image.top.weight_write = 0;
+    ring_send(image, TOP_BITS + SECTOR_BITS);
+    ring_strobe();
+
+    // first round without an update, then k = 0 to 12
+    for (int k = -1; k <= 12; k++) begin
+      wait_idle();
+      if (k >= 0) begin
+        // Weights of alternate rounds lie at opposite ends of the range and 1024 apart within an end, so that the
+        // split tells every earlier weight apart.
+        given.push_back(16'((k % 2 == 0 ? 49152 : 2048) + 1024 * k + urange(0, 511)));
+        image = cfg_image[cfg_image.size() - 1];
+        image.sector[0] = unit;
+        image.top.weight_write = 1;
+        image.top.weight_addr = 8'(index);
+        image.top.weight_data = given[given.size() - 1];
+        image.top.deficit = 16'(k % 2 == 0 ? urange(0, 500) : urange(65300, 65535));
+        ring_send(image, TOP_BITS + SECTOR_BITS);
+
+        // strobe at clk_cfg edge E, rst_core_n from k clk_core cycles after it
+        @(negedge clk_cfg);
+        ring_update = 1;
+        @(posedge clk_cfg);
+        fork
+          begin
+            @(negedge clk_cfg);
+            ring_update = 0;
+          end
+          begin
+            #(k * core_period + 0.1);
+            core_reset_assert();
+            #(4.0 * core_period);
+            core_reset_release();
+          end
+        join
+        note_weight(index);
+        repeat (SETTLE) @(posedge clk_core);
+      end
+
+      // both pairs' windows, planted ahead of the boards
+      t = written_max() + 24;
+      near = t + dt + urange(8, 16);
+      span = int'(near + dt + 8 - t);
+      plant_range(t, span, 64, 255);
+      for (int sector = 1; sector < SECTORS; sector++)
+        for (int j = 0; j < span; j++)
+          planted[plant_key(tag_epoch, sector, t + j)] = '0;
+      wait_time_base(t + span + 10);
+
+      // A's expectation at the top of the range (65264 once scaled) sets its flag under the low threshold only.
+      add_pair(t, index, 0, core_edge, core_edge);
+      head = plan_q[plan_q.size() - 2];
+      partner = plan_q[plan_q.size() - 1];
+      head.desc.expected = 12'd4095;
+      partner.desc.expected = 12'(urange(2048, 4095));
+      add_pair(near, neighbour, 0, core_edge, core_edge);
+      near_head = plan_q[plan_q.size() - 2];
+      near_partner = plan_q[plan_q.size() - 1];
+      wait_idle();
+
+      // entry just written, with the new threshold
+      predict(t, head.desc, partner.desc, 1, record_a, record_b);
+      match = -1;
+      for (int i = 0; i + 1 < given.size(); i++) begin
+        predict_under(t, head.desc, partner.desc, 1, cfg_image[cfg_image.size() - 1], given[i], stale_a, stale_b);
+        if (stale_a == record_a && stale_b == record_b)
+          fail($sformatf("bench: k=%0d, weights %0d and %0d give the same records", k, given[i], weight_now[index]));
+        if (head.got === stale_a && partner.got === stale_b)
+          match = i;
+      end
+      if (head.got !== record_a || partner.got !== record_b)
+        fail($sformatf("k=%0d: pair t=%0d, t=%0d on entry %0d gave %s and %s, expected %s and %s with weight %0d%s", k,
+                       head.desc.time_, partner.desc.time_, index, record_text(head.got), record_text(partner.got),
+                       record_text(record_a), record_text(record_b), weight_now[index],
+                       match < 0 ? "" : $sformatf(", which is the split with weight %0d, written %s", given[match],
+                       match == 0 ? "before round 0" : $sformatf("in round %0d", match - 1))));
+      if (k >= 0) begin
+        image = cfg_image[cfg_image.size() - 1];
+        image.top.deficit = cfg_image[cfg_image.size() - 2].top.deficit;
+        predict_under(t, head.desc, partner.desc, 1, image, weight_now[index], stale_a, stale_b);
+        if (stale_a.flag == record_a.flag)
+          fail($sformatf("bench: k=%0d, the flag of t=%0d is the same under both thresholds", k, head.desc.time_));
+      end
+
+      // entry next to it, written once before the first round
+      predict(near_head.t_abs, near_head.desc, near_partner.desc, 1, record_a, record_b);
+      if (near_head.got !== record_a || near_partner.got !== record_b)
+        fail($sformatf("k=%0d: pair t=%0d, t=%0d on entry %0d gave %s and %s, expected %s and %s with weight %0d", k,
+                       near_head.desc.time_, near_partner.desc.time_, neighbour, record_text(near_head.got),
+                       record_text(near_partner.got), record_text(record_a), record_text(record_b),
+                       weight_now[neighbour]));
+    end
+    $display("weight write ahead of a clk_core reset: entry %0d, %0d rounds, weights %p", index, given.size() - 1,
+             given);
   endtask
 
   // RUN
@@ -2530,7 +2792,7 @@ module edt_tb;
       rng_state = 1;
     cfg_phase = 2.0 + 10.0 * ureal();
     for (int k = 0; k < SECTORS; k++) begin
-      fe_period[k] = (test_name == "live") ? 25.1 : 25.0;
+      fe_period[k] = (test_name == "live" || test_name == "core_reset_marks") ? 25.1 : 25.0;
       fe_phase[k] = 1.0 + 24.0 * ureal();
     end
 
@@ -2543,6 +2805,12 @@ module edt_tb;
       fe_phase[2] = fe_phase[0] + 20.0 + ureal();
       fe_period[2] = 25.13;
     end
+
+    // The core reset marks run keeps the four boards within 2 ns, so that for most of each crossing no write time
+    // moves and the release of rst_core_n can fall before any live flag is back.
+    if (test_name == "core_reset_marks")
+      for (int k = 1; k < SECTORS; k++)
+        fe_phase[k] = fe_phase[0] + 2.0 * ureal();
     time_limit_us = 3000.0;
   endtask
 
@@ -2624,6 +2892,7 @@ module edt_tb;
       board_next[k] = 0;
       presented[k] = 0;
       presented_time[k] = 0;
+      presented_at[k] = 0.0;
       cap_pending[k] = 0;
       cap_time[k] = 0;
       cap_word[k] = '0;
