@@ -332,7 +332,7 @@ Clock trees
      - 2.7 ns from the partition pin
      - 0.6 ns
    * - ``clk_core`` at the top
-     - top flops and the four partition pins
+     - top flops, the table's clock and every sink inside the partitions
      - 5.1 ns from the block pin to every register
      - 0.8 ns across the block
 
@@ -342,6 +342,7 @@ Clock trees
 * The skew figure counts the macro clock pins too, so each offset spends part of the 0.6 ns. With ``B_CLK`` 0.30 ns before the mean, no ``clk_core`` register may sit more than 0.30 ns above the mean, and the registers are balanced into a window of 0.30 ns below the latest one. With ``A_CLK`` 0.50 ns before the latest ``clk_fe`` register, the ``clk_fe`` registers must spread less than 0.50 ns, and they are balanced into 0.40 ns. The margins of 0.05 and 0.10 ns cover the hanging miss.
 * The trees lose their balance in routing, because nets across the macro column route round it at 2 to 4 times their estimated length, so the partition balances them once more on its extracted routed database before the hold ECO.
 * At the top, the tree is built for the top's own registers alone. The partition pins get a branch of their own from the block pin, and a delay at the root of the register tree makes the top registers' mean arrival equal the latest partition pin plus the partitions' mean register insertion. Earlier partition pins are then delayed to the same mean, so the block figure is the union of two spreads around one mean.
+* The block's insertion and skew are read flat at the slow corner, from both levels' sign-off netlists and slow SPEF without the derate, so every partition sink is timed through the top's own driver and wire. A partition's own figure counts from an ideal edge through the ``sg13g2_buf_4`` that its constraints put on the clock port, which reads its registers about 40 ps later than the top's ``sg13g2_buf_16`` drives them.
 * The partitions' mean register insertion at each corner is written beside their timing views, because a view gives only the earliest and latest arrival, and the earliest is a macro clock pin.
 * Each partition ``clk_core`` and ``clk_cfg`` pin has its own ``sg13g2_buf_16`` beside it at the end of its branch, and the branch delays go in front of that driver, so the transition at the pin follows the driver and the pin's load alone.
 * The partition's timing views hold at one clock transition at each partition clock pin, because their tables follow only the output load: a view written with an undriven clock port put the slow outputs 60 to 81 ps earlier than flat timing in edt_top_route_5. The top must deliver at most the budget below at every partition clock pin, as its own flow times the pin with the partition's load lumped, and its final stage checks each pin at every corner. ``clk_fe`` reaches the partition straight from the top's port, so its budget covers the chip's driver as the top's constraints model it (``sg13g2_buf_4``).
