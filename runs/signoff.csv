@@ -16,19 +16,19 @@ edt_sector,timed_endpoints,12154
 edt_sector,wire_length_um,959578
 edt_top,bench_electron_cycles,8
 edt_top,bench_latency_cycles,32
-edt_top,cell_area_um2,382519
+edt_top,cell_area_um2,381715
 edt_top,core_area_um2,6.72634e+06
 edt_top,die_area_um2,6.79061e+06
-edt_top,excepted_endpoints,200
+edt_top,excepted_endpoints,198
 edt_top,exceptions,10
-edt_top,hold_slack_ns,0.037603
+edt_top,hold_slack_ns,0.032776
 edt_top,max_delays_ns,8.333
 edt_top,period_ns,8.333
-edt_top,power_mw,72.4012
-edt_top,setup_slack_ns,0.073511
-edt_top,synth_cells,18847
-edt_top,timed_endpoints,10145
-edt_top,wire_length_um,1.92022e+06
+edt_top,power_mw,72.728
+edt_top,setup_slack_ns,0.201289
+edt_top,synth_cells,18800
+edt_top,timed_endpoints,10124
+edt_top,wire_length_um,1.91092e+06
 edt_top_eco,bench_electron_cycles,8
 edt_top_eco,bench_latency_cycles,32
 edt_top_eco,cell_area_um2,353153
