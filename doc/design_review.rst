@@ -156,7 +156,7 @@ R10, R11 and S6 rest on the top's full sign-off run, which passes on routing run
      - With the derate written into the partition views' input arcs, ``feN_data`` hold gains about 90 ps of pessimism (5% of 1.645 ns of ``clk_fe`` insertion and of the input path) in a view check that removes the derate on both sides, on a side already 49 ps pessimistic at slow, so the hand-off fails at slow and typical. Derating the clock-to-output arcs too would derate them twice.
      - medium
      - The derate goes into the setup, hold, recovery and removal arcs only, and the view check compares with the sign-off derate on both the flat and the hierarchical side.
-     - the hand-off view check at three corners, per port group before and after, in the release 3.0 record (it fails at slow by under 3 ps on ``feN_data``, an open item)
+     - the hand-off view check at three corners, per port group before and after, in the release 3.0 record (it fails at slow by under 3 ps on ``feN_data``) and the release 3.1 record (it passes at every corner, with the partition inputs buffered above 0.10 ns)
    * - P4
      - The energy lane's record select substitutes the expired record whenever ``energy_expired`` is 1, so the status mux's expired branch is never used, and moving full scale ahead of expired there changes no port. The change that survived release 2.1's bench is unobservable, and the record select's expired input is what no bench tests.
      - medium

@@ -287,7 +287,7 @@ Hand-off views
 ``make handoff`` fills one folder for each level, ``build/handoff/edt_sector`` and ``build/handoff/edt_top``, from the routed databases and from the sign-off run of each level.
 The target fails when a database, GDS, partition view or constraint file differs from the one that the level's sign-off run read, so that only what was signed off is handed over.
 
-From release 3.0 the top carries spare cells for a later fix in metal alone: 41 full clusters of logic gates, a scan flop and tie cells over the north band, and 8 clusters of buffers, inverters and delay cells over the south strip, every one named ``spare_*`` with its inputs tied low.
+From release 3.0 the top carries spare cells for a later fix in metal alone: in release 3.1, 42 full clusters of logic gates, a scan flop and tie cells over the north band, and 8 clusters of buffers, inverters and delay cells over the south strip, every one named ``spare_*`` with its inputs tied low.
 They are on no scan chain and in no clock tree, and the netlist keeps them.
 
 .. list-table::
@@ -380,7 +380,7 @@ The two sessions run the same timer on the same netlist, SPEF and Liberty and ag
 
 The timing views hold mode ``func`` only (``scan_en`` and ``test_mode`` low), and their arcs count from the edge at the clock pin, with the block's own tree inside them.
 The top's views are written with every port undriven, because ``write_timing_model`` would otherwise fold the driver's delay into every arc and the chip would add its own driver again.
-The partition's views leave only the clock ports undriven, so their input arcs carry the delay of the ``sg13g2_buf_4`` that the partition's constraints put on every data input; the top gives each partition data pin above 0.15 ns of transition at slow an ``sg13g2_buf_4`` beside it, so that the pins see about the transition that the views assume.
+The partition's views leave only the clock ports undriven, so their input arcs carry the delay of the ``sg13g2_buf_4`` that the partition's constraints put on every data input; the top gives each partition data pin above 0.10 ns of transition at slow an ``sg13g2_buf_4`` beside it, so that the pins see about the transition that the views assume.
 From release 2.0 each partition clock pin drives one ``sg13g2_buf_16`` root buffer at the pin, and the partition's views are written at the clock transition budget (``set_input_transition``, which adds no delay), because a view's tables follow only the output load and so hold its clock arcs at one transition: 0.045, 0.072 and 0.060 ns at slow on ``clk_core``, ``clk_fe`` and ``clk_cfg`` (the specification's clock section gives every corner).
 The top delivers at most that budget at every partition clock pin (``edt_sector_transition_CORNER.txt`` in the partition's folder), and its final stage checks every pin against it.
 ``clk_fe`` reaches the partitions straight from the top's ports ``clk_fe0`` to ``clk_fe3``, so its budget holds for a chip driver no weaker than the ``sg13g2_buf_4`` that the top's constraints model; a weaker one needs its own check against flat timing.
@@ -439,10 +439,9 @@ With that budget lowered, release 2.0 (run edt_top_route_13) agrees within 50 ps
 The reset ports are left out, because their bound ignores clock latency, which a view folds into its recovery arcs.
 
 With the derate kept on every side, views without it read up to 0.331 ns optimistic (``ring_update`` setup at slow, release 2.0's views on its own top).
-On release 3.0's top, laid out with the derated views, the check passes at typical and fast (worst 0.029 ns) and fails at slow by under 3 ps: ``feN_data[*]`` reads 0.050 ns optimistic for setup and 0.053 ns pessimistic for hold.
-The partition's ``fe_data`` check arcs are scalars at the ramp of the ``sg13g2_buf_4`` that its constraints drive them with, while the top drives those pins from an ``sg13g2_buf_1`` after the hold delay cells that the derated arcs asked for, at about 0.13 ns.
-Until that is mended, a chip that takes the sample inputs through the views should time them flat.
-The other groups above 25 ps read as in release 2.1, within 6 ps.
+The partition's ``fe_data`` check arcs are scalars at the ramp of the ``sg13g2_buf_4`` that its constraints drive them with, so the top's ECO gives every partition input slower than 0.10 ns at slow an ``sg13g2_buf_4`` of its own beside the pin.
+On release 3.1's top the check passes at every corner: the worst is 0.048 ns at slow (``feN_data[*]`` hold, view pessimistic, and ``trig_record[*]`` setup), and 0.039 and 0.030 ns at typical and fast.
+With 2 ps to spare at slow, a chip that wants more margin on the sample inputs should time them flat.
 A view's tables are scalars or follow only the output load, so the port wire's delay from the last buffer to an output pin is lost (about 30 ps at slow on ``trig_record``), and the check arcs hold at the ramps of the session that wrote them rather than those that the chip delivers at the pins.
 
 The SRAM Liberty files of the kit are characterized at the same slow and typical points as the standard cells, but the fast one at -55 C against -40 C for the cells.

@@ -31,3 +31,4 @@ edt_top_eco_1,edt_top_eco,GDS after the full-scale status ECO on edt_top_route_1
 edt_top_groute_14,edt_top,global route of the release 3.0 top (status in the RTL; spares; derated views); stopped with 1 overflow in the weight table's column,-7.8 (trial route allowing congestion),not read,-0.152 (trial route),1,not run,not read,not read,edt_top_groute_14.rst
 edt_top_route_15,edt_top,GDS with Metal3 kept back 30% at global route; sign-off FAIL (setup -0.259 ns after one mission ECO round),-0.259,-3.255,0.084 (fast 0.070; shift fast 0.038),0,0,382290,not read,edt_top_route_15.rst
 edt_top_route_16,edt_top,GDS with a second mission ECO round; release 3.0 (SIGNOFF PASS; view check fails at slow by under 3 ps),0.074,0,0.084 (fast 0.070; shift fast 0.038),0,0,382519,28052 and 5 macros,release_3_0.rst
+edt_top_route_17,edt_top,GDS of the release 3.1 top (core-reset fixes; partition inputs over 0.10 ns buffered); release 3.1 (SIGNOFF PASS; view check passes at every corner),0.201,0,0.085 (fast 0.033; shift fast 0.033),0,0,381715,27973 and 5 macros,release_3_1.rst

@@ -4,7 +4,7 @@ Pornic-EDT is the per-electron calorimeter energy-deficit engine of a missing-en
 For every electron that the tagger reports, it sums the calorimeter energy of an 8-sample window, splits energy shared with an overlapping electron by a likelihood weight, and flags the electron when the energy falls short of the tagger's expectation by more than a programmable threshold.
 One sector partition (`edt_sector`: four 512x32 two-port sample SRAMs, 16 gain lanes, the adder tree and two tap lanes) is hardened once and placed four times under the top level (`edt_top`: window arbiter, sector combine, weight split with a 256x16 weight table, deficit compare, output FIFO, configuration ring and spare cells).
 
-<img src="runs/edt_top_route_16.png" width="600" alt="edt_top routed, run edt_top_route_16 of release 3.0">
+<img src="runs/edt_top_route_17.png" width="600" alt="edt_top routed, run edt_top_route_17 of release 3.1">
 
 The design is specified in `doc/`:
 
@@ -58,7 +58,7 @@ Build results go to `build/`, and every stage is redone only when the content of
 ## Releases
 
 Each release is one commit of `main`, built by one `make signoff` in a fresh clone of it with an empty `build/`.
-Later commits only add its record and figures, and change no file that a build stage or a sign-off run reads, except that the record of release 3.0 adds `signoff/pending` with one row of the project's own.
+Later commits only add its record and figures, and change no file that a build stage or a sign-off run reads, except that the record of release 3.0 adds `signoff/pending` with one row of the project's own, which release 3.1 removes.
 
 | release | commit | change | block outline | partition | runs | record |
 |---|---|---|---|---|---|---|
@@ -67,47 +67,51 @@ Later commits only add its record and figures, and change no file that a build s
 | 2.0 | afd25e1 | outline at about 3:1 | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_13 | `runs/release_2_0.rst` |
 | 2.1 | 34cdc08 | ECO on 2.0: full-scale status | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_13, edt_top_eco_1 | `runs/release_2_1.rst` |
 | 3.0 | c26924f | respin base: full-scale status in the RTL, spare cells at the top, derated partition views | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_16 | `runs/release_3_0.rst` |
+| 3.1 | 4e43d5b | top respin: acceptance and the weight-table write after a `clk_core` reset alone, partition input buffers for the view check, clock report and flat timing from the real clock edges | 4,468.80 x 1,519.56 um, 2.94:1 | 1,084.8 x 1,198 um | edt_sector_route_10, edt_top_route_17 | `runs/release_3_1.rst` |
 
 Release 3.0 puts release 2.1's full-scale status into the RTL and lays the top out again from synthesis, with spare cells and with partition views that carry the 5% OCV derate in their check arcs; its partition is release 2.0's, with only its views written again.
+Release 3.1 lays release 3.0's top out again with two top RTL fixes for a `clk_core` reset alone; its partition is still release 2.0's.
 Releases 1.0 to 2.1 stay buildable from their own commits; release 2.1's ECO, its patch and its sign-off configuration live only there.
 
 ## Targets and results
 
-The columns are release 3.0's figures: runs edt_sector_route_10 and edt_top_route_16, from one `make signoff` of commit c26924f in a fresh clone.
+The columns are release 3.1's figures: runs edt_sector_route_10 and edt_top_route_17, from one `make signoff` of commit 4e43d5b in a fresh clone.
 The partition is release 2.0's (commit afd25e1), rebuilt to the same layout, with its views written again.
-Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results of the release run with the worst hold paths, and `runs/release_3_0.rst` sets release 3.0 beside release 2.1.
+Rows name `signoff run` unless they name one of the project's own checks; `doc/results.rst` gives the measured results of the release run with the worst hold paths, and `runs/release_3_1.rst` sets release 3.1 beside release 3.0.
 
 | target (requirements) | edt_sector | edt_top | source |
 |---|---|---|---|
 | outline, a rectangle of about 3:1 (own check, 2.9:1 to 3.1:1) | 1,084.8 x 1,198 um | 4,468.80 x 1,519.56 um, 2.941:1 | `make check-floorplan-top` |
-| setup at 8.333 ns, slow corner with 5% OCV and 250 ps uncertainty | +0.786 ns | +0.074 ns | sign-off |
-| hold at slow, typical and fast, 50 ps uncertainty, both modes | +0.041 / +0.060 / +0.040 ns in `func`, +0.041 / +0.060 / +0.040 ns in `shift` | +0.084 / +0.123 / +0.070 ns in `func`, +0.084 / +0.109 / +0.038 ns in `shift` | sign-off |
-| typical-corner hold in `func` and `shift` (own check) | +0.060, +0.059 ns | +0.123, +0.061 ns; flat +0.060, +0.060 ns | `make typ-hold`, `make flat-timing` |
-| hold buffers under 10% of cell area (own check) | 1.80% | 2.68% without the spares, 2.59% with them in the cell area | `make hold-area` |
-| `clk_core` insertion 2.7 ns, skew 0.6 ns in the partition (own check) | 2.010 ns, 0.421 ns | | `make clock-report` |
-| `clk_fe` insertion 2.7 ns, skew 0.6 ns (own check) | 1.645 ns, 0.493 ns | | same |
-| `clk_core` 5.1 ns from the block pin, 0.8 ns across the block (own check) | | 3.291 ns, 0.791 ns | same |
+| setup at 8.333 ns, slow corner with 5% OCV and 250 ps uncertainty | +0.786 ns | +0.201 ns | sign-off |
+| hold at slow, typical and fast, 50 ps uncertainty, both modes | +0.041 / +0.060 / +0.040 ns in `func`, +0.041 / +0.060 / +0.040 ns in `shift` | +0.085 / +0.077 / +0.033 ns in `func`, +0.085 / +0.077 / +0.033 ns in `shift` | sign-off |
+| typical-corner hold in `func` and `shift` (own check) | +0.060, +0.059 ns | +0.077, +0.077 ns; flat +0.060, +0.060 ns | `make typ-hold`, `make flat-timing` |
+| hold buffers under 10% of cell area (own check) | 1.80% | 2.55% without the spares, 2.47% with them in the cell area | `make hold-area` |
+| `clk_core` insertion 2.7 ns, skew 0.6 ns in the partition (own check) | 2.079 ns, 0.450 ns | each partition as the top drives it: 2.038 ns, 0.450 ns | `make clock-report` |
+| `clk_fe` insertion 2.7 ns, skew 0.6 ns (own check) | 1.720 ns, 0.535 ns | from each `clk_feN` pin: 1.730 ns, 0.535 ns at most | same |
+| `clk_core` 5.1 ns from the block pin, 0.8 ns across the block (own check, flat with sign-off's slow SPEF) | | 3.299 ns, 0.728 ns | same |
 | utilization 52% in the partition (floorplan goal 1,300,000 um2) | die 1,299,590 um2 | die 6,790,610 um2 (goal 6,850,000) | sign-off |
-| static IR drop, 2.0% partition and 1.0% top share | 0.138% | 0.741% | sign-off |
+| static IR drop, 2.0% partition and 1.0% top share | 0.138% | 0.904% | sign-off |
 | DRC and LVS | clean | clean (the kit's extra rules run on the partition only) | sign-off |
-| antenna, stricter deck (own check) | none at 200 or more | none at 200 or more | `make antenna` |
-| flat timing across the hierarchy, three corners, both modes (own check) | | passes: `func` setup +0.074 ns at slow, `shift` +0.485 ns, hold +0.037 ns worst (fast, `shift`) | `make flat-timing` |
-| spare cells: every band cell within 150 um of a full cluster, every strip cell within 300 um of a strip cluster (own check) | none (release 3.1) | 41 full and 8 strip clusters, 892 cells, 11,393 um2 (3.03% of the top's cell area); worst band cell 135.5 um, worst strip cell 277.9 um from its cluster | `make check-floorplan-top` |
+| antenna, stricter deck (own check) | none at 200 or more | one net between 200 and 220, which the check allows, none above | `make antenna` |
+| flat timing across the hierarchy, three corners, both modes (own check) | | passes: `func` setup +0.201 ns at slow, `shift` +0.437 ns, hold +0.033 ns worst (fast, both modes), sample ports from the `clk_feN` pin | `make flat-timing` |
+| spare cells: every band cell within 150 um of a full cluster, every strip cell within 300 um of a strip cluster (own check) | none | 42 full and 8 strip clusters, 912 cells, 11,652 um2 (3.05% of the top's cell area); worst band cell 133.9 um, worst strip cell 277.9 um from its cluster | `make check-floorplan-top` |
 | scan shift, four-state reset, floorplan, scan-enable proof (own checks) | pass | pass | `make checks` (10 of 10) |
 | energy lane unit bench (own check) | | pass, every record compared whole | `make lane-bench` |
 | hand-off: standalone SDC per mode and corner against sign-off (own check) | 6 of 6 agree | 6 of 6 agree | `make handoff` |
-| hand-off: the top's Liberty views against flat timing, 50 ps (own check) | | fails at slow by under 3 ps (`feN_data` +0.050 ns setup, -0.053 ns hold); passes at typical and fast, worst 0.029 ns | `make handoff`, `signoff/pending` |
-| `signoff run` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | `runs/release_3_0.rst` |
+| hand-off: the top's Liberty views against flat timing, 50 ps (own check) | | passes at slow, typical and fast, worst 0.048 ns at slow (`feN_data` hold, `trig_record` setup), 0.039 and 0.030 ns at typical and fast | `make handoff` |
+| `signoff run` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | `runs/release_3_1.rst` |
 | `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | same |
-| power | 15.05 mW | 72.40 mW | sign-off |
+| power | 15.05 mW | 72.73 mW | sign-off |
 | latency 32 cycles, 8 cycles per isolated electron | 32, 8.00 | 32, 8.00 | bench, `make function-top`, sign-off |
 | bench coverage 90% of lines and branches | 100%, 100% | 100%, 100% | `make function-top`, sign-off |
-| mutants 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make mutants-sector`, `make mutants-top`, sign-off |
+| mutants 26 of 30 and 14 of 20 | 28 of 30, 14 of 20 | 26 of 30, 17 of 20 | `make mutants-sector`, `make mutants-top`, sign-off |
 
 ## Status
 
 RTL freeze was declared at commit c1466bd.
-The one RTL change since, release 3.0's full-scale status, was made because release 2.1's bench failed on the frozen RTL (status 0 where 3 is expected); the same change removed the energy lane's unreachable expired branch, after the release 3.0 plan's review (finding P4).
+Two RTL changes were made since, each because a bench run failed on the RTL before it.
+Release 3.0's full-scale status followed release 2.1's bench (status 0 where 3 is expected), and the same change removed the energy lane's unreachable expired branch, after the release 3.0 plan's review (finding P4).
+Release 3.1's fixes follow two faults of a `clk_core` reset alone, which the `core_reset_marks` and `min_reset` runs show on release 3.0's RTL: a head accepted before its window was written, and a weight-table write lost.
 A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 Closed:
@@ -116,12 +120,12 @@ Closed:
 * Reference model and self-checking bench: twelve runs, 100% of lines and branches covered, worst latency 32 cycles, 8.00 cycles per isolated electron; a descriptor that expires after its acceptance is compared whole in both lanes, and the planted fault that holds the lane's expired select at 0 is caught by sign-off's `faults` check; a unit bench of the energy lane covers full scale and below in both lanes.
 * Both levels from synthesis to GDS through the project's own stages, with a scripted ECO on each routed database, from one `make signoff` in a fresh clone.
 * Sign-off at both levels, clock skew at both levels, flat timing at three corners in both modes, typical-corner hold and the hold-buffer area.
-* Spare cells at the top (release 3.0): 41 full clusters over the band and 8 buffer and delay clusters over the strip, placed after stitching by a script that finds their sites, with the reach and contents held by the floorplan check.
+* Spare cells at the top (from release 3.0): 42 full clusters over the band and 8 buffer and delay clusters over the strip in release 3.1, placed after stitching by a script that finds their sites, with the reach and contents held by the floorplan check.
 * Partition views with the 5% OCV derate in their setup, hold, recovery and removal arcs, and a view check that keeps the sign-off derate on every side.
-* The hand-off folders of both levels (`make handoff`), whose standalone SDC files reproduce sign-off at every endpoint.
+* After a `clk_core` reset alone, `tag_ready` waits until the partitions' live flags are valid again, and a weight-table write that an update asked for is made once the reset ends (release 3.1).
+* The block's clock report read flat from both levels' sign-off netlists and slow SPEF, and flat timing with the sample port budgets counted from the `clk_feN` pin, as the top's sign-off counts them (release 3.1).
+* The hand-off folders of both levels (`make handoff`), whose standalone SDC files reproduce sign-off at every endpoint, and whose view check passes at every corner.
 
-Open, listed in `signoff/pending`:
+Nothing is open, so `signoff/pending` is gone.
 
-* The hand-off view check at slow: the top's view reads `feN_data[*]` at +0.050 ns (setup) and -0.053 ns (hold) from flat timing, over its 0.050 ns tolerance, so the release run's `make handoff`, and with it `make signoff`, ends with a failure. Typical and fast pass. The cause and the fix that is planned are in `runs/release_3_0.rst`; a chip that takes the sample inputs through the views should time them flat until then.
-
-Weaknesses seen and left are listed in `runs/release_3_0.rst`: the block's `clk_core` skew is 0.791 ns against 0.8, and setup at slow has 0.074 ns left, down from 0.227 ns in release 2.1, on the `trig_ready` paths whose port buffer the placer moved 829 um from its pin; the views still carry only the path to the reset synchronizers, so `rst_cfg_n` recovery in `shift` reads kinder through them than flat; the energy lane's expired records through the top's ports reach lane B only with a misaligned sector; and the partition has no spare cells yet.
+Weaknesses seen and left are listed in `runs/release_3_1.rst` and `runs/release_3_0.rst`: the view check passes at slow with 2 to 3 ps to spare; the top's hold at fast is +0.033 ns in `func`, down from +0.070 ns in release 3.0; static IR drop at the top is 0.904% of its 1.0% share, up from 0.741%, most likely from the partition input buffers that the ECO adds in the south strip; the views still carry only the path to the reset synchronizers, so `rst_cfg_n` recovery in `shift` reads kinder through them than flat; the energy lane's expired records through the top's ports reach lane B only with a misaligned sector; and the partition has no spare cells yet.
