@@ -37,28 +37,7 @@ if {$level eq "sector"} {
   set top_out $::env(CLOCK_TOP_OUT)
   set sector_out $::env(CLOCK_SECTOR_OUT)
   set top_netlist [expr {[info exists ::env(CLOCK_TOP_NETLIST)] ? $::env(CLOCK_TOP_NETLIST) : "$top_out/layout/final.v"}]
-  set spef_name [dict get $cell_corner slow].spef
-  foreach file [list $top_netlist $sector_out/layout/final.v $top_out/parasitics/$spef_name \
-      $sector_out/parasitics/$spef_name] {
-    require_file CLOCK-REPORT $file
-  }
-  foreach file [list $cell_dir/sg13g2_stdcell_[dict get $cell_corner slow].lib \
-      $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_corner slow].lib \
-      $sram_dir/RM_IHPSG13_1P_256x16_c2_bm_bist_[dict get $sram_corner slow].lib] {
-    require_file CLOCK-REPORT $file
-    read_liberty $file
-  }
-  read_verilog $top_netlist
-  read_verilog $sector_out/layout/final.v
-  link_design edt_top
-  set partitions [lmap cell [get_cells -filter "ref_name == edt_sector"] {get_full_name $cell}]
-  if {[llength $partitions] != 4} {
-    check_fail CLOCK-REPORT "found [llength $partitions] partitions instead of 4"
-  }
-  read_spef $top_out/parasitics/$spef_name
-  foreach partition $partitions {
-    read_spef -path $partition $sector_out/parasitics/$spef_name
-  }
+  set partitions [read_flat_block CLOCK-REPORT slow $top_netlist $top_out $sector_out]
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set parasitics "sign-off SPEF of both levels"

@@ -10,35 +10,12 @@ set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constrai
 set sector_sdc_file constraints/edt_sector.$mode.sdc
 file mkdir $out_dir
 
-# LIBRARIES
-foreach file [list $cell_dir/sg13g2_stdcell_[dict get $cell_corner $library_corner].lib \
-    $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_corner $library_corner].lib \
-    $sram_dir/RM_IHPSG13_1P_256x16_c2_bm_bist_[dict get $sram_corner $library_corner].lib] {
-  require_file $name $file
-  read_liberty $file
-}
-
-# NETLISTS AND PARASITICS
-# The partition netlist is read after the top's, so that its module stands in every partition instance.
-# Sign-off names each SPEF after its corner's full Liberty name.
-set partitions {u_sector0 u_sector1 u_sector2 u_sector3}
-set corner_name [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-foreach file [list $top_out/layout/final.v $sector_out/layout/final.v $top_out/parasitics/$corner_name.spef \
-    $sector_out/parasitics/$corner_name.spef $sdc_file $sector_sdc_file] {
+# LIBRARIES, NETLISTS AND PARASITICS
+foreach file [list $sdc_file $sector_sdc_file] {
   require_file $name $file
 }
-read_verilog $top_out/layout/final.v
-read_verilog $sector_out/layout/final.v
-link_design edt_top
-foreach partition $partitions {
-  if {[llength [get_cells -quiet $partition]] != 1} {
-    check_fail $name "the top netlist has no instance $partition"
-  }
-}
-read_spef $top_out/parasitics/$corner_name.spef
-foreach partition $partitions {
-  read_spef -path $partition $sector_out/parasitics/$corner_name.spef
-}
+set partitions [read_flat_block $name $library_corner $top_out/layout/final.v $top_out $sector_out]
+set corner_name [dict get $cell_corner $library_corner]
 
 # BUDGET REFERENCE
 # A port budget counts from the mean arrival of its clock at our port registers (specification, section Clock

@@ -63,3 +63,36 @@ proc read_level_parasitics {name spef out_dir} {
   estimate_parasitics -placement
   return "placement estimate, no net routed"
 }
+
+# FLAT BLOCK
+# Both levels' sign-off netlists, linked at the top, with sign-off's SPEF of one corner for the top and for each
+# partition. The partition netlist is read after the top's, so that its module stands in every partition instance,
+# and sign-off names each SPEF after its corner's full Liberty name.
+proc read_flat_block {name corner top_netlist top_out sector_out} {
+  global cell_dir sram_dir cell_corner sram_corner
+  set files [list $cell_dir/sg13g2_stdcell_[dict get $cell_corner $corner].lib \
+    $sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist_[dict get $sram_corner $corner].lib \
+    $sram_dir/RM_IHPSG13_1P_256x16_c2_bm_bist_[dict get $sram_corner $corner].lib]
+  set spef_name [dict get $cell_corner $corner].spef
+  foreach file [list {*}$files $top_netlist $sector_out/layout/final.v $top_out/parasitics/$spef_name \
+      $sector_out/parasitics/$spef_name] {
+    require_file $name $file
+  }
+  foreach file $files {
+    read_liberty $file
+  }
+  read_verilog $top_netlist
+  read_verilog $sector_out/layout/final.v
+  link_design edt_top
+  set partitions {u_sector0 u_sector1 u_sector2 u_sector3}
+  foreach partition $partitions {
+    if {[llength [get_cells -quiet $partition]] != 1} {
+      check_fail $name "the top netlist has no instance $partition"
+    }
+  }
+  read_spef $top_out/parasitics/$spef_name
+  foreach partition $partitions {
+    read_spef -path $partition $sector_out/parasitics/$spef_name
+  }
+  return $partitions
+}
