@@ -7,6 +7,7 @@ The released commit is 4e43d5b.
 
 Its figures come from one ``make signoff`` in a fresh clone of 4e43d5b with an empty ``build/`` folder, started at 14:04 UTC on 2026-12-25.
 It built the partition, its views and the top from synthesis to GDS, signed off the partition beside the top's build and then the top, and then ran ``make checks`` and ``make handoff`` side by side.
+``make signoff`` exited with status 0 at 16:59 UTC.
 Both DEF files and the three partition views from the clone are byte for byte those of the development build, and the sign-off figures are the same to the printed digit.
 The ``signoff run --release`` runs used the clone's build, each with its own ``--out``.
 
@@ -20,7 +21,7 @@ The ``signoff run --release`` runs used the clone's build, each with its own ``-
    * - ``signoff run signoff/edt_top.toml`` (in ``make signoff``)
      - SIGNOFF PASS, 31 checks (``record`` compared and passed, ``faults`` caught the planted fault)
    * - ``make checks``, on both levels
-     - reset simulation (RTL and netlists), hold area, clock report, typical hold, scan shift and flat timing passed in the clone with the development build's figures; the antenna check, the top's floorplan check and the scan-enable proof were still running in the clone when this record was written, and passed on the development build of the same layout (10 of 10)
+     - 10 of 10 pass, with the development build's figures
    * - ``make handoff``: ``edt_sector`` and ``edt_top``
      - PASS: every standalone SDC check (6 of 6 at each level), and the view check at slow, typical and fast, with the same port tables as the development build
    * - ``signoff run signoff/edt_sector.toml --release``
