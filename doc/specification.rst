@@ -212,27 +212,27 @@ Sample t+9 is written two samples (six core periods) later, and the synchronized
    * - sample t+7 written
      - L
    * - first core edge after sample t+9 is written
-     - L+6
+     - L+6, or L+7 when that write comes just after edge L+6
    * - synchronized write time shows t+9
-     - L+8 at the latest
+     - L+8 at the latest, or L+9
    * - ``tag_ready`` register set
-     - L+9
+     - L+9, or L+10
    * - A accepted
-     - L+10
+     - L+10, or L+11
    * - look-ahead
-     - L+11
+     - L+11, or L+12
    * - read addresses t to t+7
-     - L+12 to L+19
+     - L+12 to L+19, or L+13 to L+20
    * - A transferred
-     - L+32
+     - L+32, or L+33
 
-By the interface note's definition the latency runs from acceptance and is 22 cycles.
-Counted from the last write, as the tagger sees it, the record leaves 32 cycles after L.
-That meets the specification's limit of 32 cycles with no edge to spare, so no stage can be added to the acceptance path, the read pipeline or the output without breaking it.
-A frequency offset between ``clk_fe`` and ``clk_core`` does not add an edge, because the third synchronizer edge already covers a write that just misses a core edge.
+A ``clk_fe`` period a little longer than three ``clk_core`` periods, or a first synchronizer stage that resolves late, can put the write of t+9 just after edge L+6, and every later step then comes one edge later.
+Counted from L, as the tagger sees the last write, the record leaves 32 or 33 cycles after L.
+By the interface note's definition the latency runs from acceptance, which comes after L, and is 22 cycles in both cases, 10 cycles within the specification's limit of 32.
 
-A partner B at time difference 7 is accepted at L+11 and its last sample is written 21 core periods after L.
-The stream reads sample by sample as the writes arrive, so B's last address is at L+26 and B leaves at L+39, 18 cycles after its own last write.
+A partner B at time difference 7 is accepted at L+11, or L+12, and its last sample is written about 21 core periods after L.
+The stream reads sample by sample as the writes arrive, one sample a cycle, so B's last address is at L+26 and B leaves at L+39, or at L+27 and L+40 when A comes one edge later.
+That is 18 or 19 cycles after the first core edge after B's own last write.
 An electron whose acceptance is also held by the 5-edge rule leaves at most 25 cycles after acceptance.
 
 Throughput
