@@ -88,7 +88,8 @@ def hold_area(path, names=("edt_sector", "edt_top")):
             current["verdict"] = line.strip()
     for name in names:
         level = levels.get(name)
-        if not level or not all(key in level for key in ("cells", "area", "base", "share", "limit", "verdict", "names")):
+        if not level or not all(key in level for key in ("cells", "area", "base", "share", "share_with_spares", "limit",
+                                                    "verdict", "names")):
             fail(f"{path} lacks the hold-area figures of {name}")
     return levels
 
@@ -131,6 +132,8 @@ def main():
         path = signoff / level / "report.json"
         report = json.loads(read(path))
         figures = report.get("figures", {})
+        if "verdict" not in report:
+            fail(f"{path} has no verdict")
         failed = [name for name, check in report.get("checks", {}).items() if check.get("status") == "fail"]
         for mode in MODES:
             cells = []
@@ -140,7 +143,7 @@ def main():
                 if setup is None or hold is None:
                     fail(f"{path} has no {mode} slack at {corner}")
                 cells.append(f"{setup:+.3f} / {hold:+.3f}")
-            rows.append([level, mode, report.get("verdict", "none")] + cells + [", ".join(failed) or "none"])
+            rows.append([level, mode, report["verdict"]] + cells + [", ".join(failed) or "none"])
     try:
         shown = signoff.resolve().relative_to(build.resolve().parent)
     except ValueError:
@@ -153,9 +156,8 @@ def main():
     rows = []
     for name, _, _, _ in levels_read:
         level = levels[name]
-        with_spares = level.get("share_with_spares")
         rows.append([name, level["cells"], f"{level['area']:.1f}", f"{level['base']:.1f}", f"{level['share']:.2f}%",
-                     "none" if with_spares is None else f"{with_spares:.2f}%", f"{level['limit']:.1f}%",
+                     f"{level['share_with_spares']:.2f}%", f"{level['limit']:.1f}%",
                      level["verdict"]])
     out += ["``make hold-area`` counts every delay cell and every cell that hold repair inserted, at any stage and",
             "in the ECO, by name and master; the area it divides by is the standard-cell area, with the macros",
