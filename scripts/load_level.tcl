@@ -85,10 +85,9 @@ proc read_flat_block {name corner top_netlist top_out sector_out} {
   read_verilog $sector_out/layout/final.v
   link_design edt_top
   set partitions {u_sector0 u_sector1 u_sector2 u_sector3}
-  foreach partition $partitions {
-    if {[llength [get_cells -quiet $partition]] != 1} {
-      check_fail $name "the top netlist has no instance $partition"
-    }
+  set found [lsort [lmap cell [get_cells -quiet -filter "ref_name == edt_sector"] {get_full_name $cell}]]
+  if {$found ne $partitions} {
+    check_fail $name "the top netlist has partitions {$found} instead of {$partitions}"
   }
   read_spef $top_out/parasitics/$spef_name
   foreach partition $partitions {
